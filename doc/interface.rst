@@ -1,0 +1,681 @@
+pnce interface
+==============
+
+``pnce`` takes samples on a 256-bit AXI4-Stream target and emits combining
+weights on a 256-bit AXI4-Stream source, both on ``clk``. Two cascade edges,
+also on ``clk``, connect it to the instances to its west and east. Software
+configures it through an APB3 target on ``pclk``, which is asynchronous to
+``clk``. The arithmetic behind every value below is given in the *Pangolin-PNCE
+specification*.
+
+The module has one parameter, ``LANES`` (2 to 8, default 8), which sets the
+number of rotation lanes and therefore the number of passes per symbol.
+
+
+Ports
+-----
+
+The ports appear in the module header in this order: clocks and resets,
+``s_axis``, ``m_axis``, ``casc_w``, ``casc_e``, APB and test. A transfer on
+either stream takes place at a rising edge of ``clk`` with valid and ready both
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 10 48
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock, 678 ps
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - compute reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ``clk``
+     - eight fields of {I, Q}, field f in bits 32f+31 to 32f
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - beat offered
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted at this edge
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a symbol
+   * - ``s_axis_tuser``
+     - in
+     - 11
+     - ``clk``
+     - [3:0] symbol (0 to 13), [10:4] slot (0 to 79), constant over a symbol
+   * - ``m_axis_tdata``
+     - out
+     - 256
+     - ``clk``
+     - lane j in bits 32j+31 to 32j, {I, Q}
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - weight beat offered
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - weight beat taken
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a symbol's weights
+   * - ``m_axis_tuser``
+     - out
+     - 4
+     - ``clk``
+     - symbol number of the weights
+   * - ``m_axis_tkeep``
+     - out
+     - 32
+     - ``clk``
+     - bytes 4j+3 to 4j high when lane j carries a weight
+   * - ``casc_w_sum_valid``
+     - in
+     - 1
+     - ``clk``
+     - running sum from the west neighbor, one-cycle pulse
+   * - ``casc_w_sum_tag``
+     - in
+     - 4
+     - ``clk``
+     - symbol tag of the sum
+   * - ``casc_w_sum_num``
+     - in
+     - 40
+     - ``clk``
+     - N, signed
+   * - ``casc_w_sum_den``
+     - in
+     - 24
+     - ``clk``
+     - D, unsigned
+   * - ``casc_w_sum_anchor``
+     - in
+     - 1
+     - ``clk``
+     - some instance to the west holds a ``ref`` older than this symbol
+   * - ``casc_w_total_valid``
+     - out
+     - 1
+     - ``clk``
+     - chain total to the west neighbor, one-cycle pulse
+   * - ``casc_w_total_tag``
+     - out
+     - 4
+     - ``clk``
+     - symbol tag of the total
+   * - ``casc_w_total_num``
+     - out
+     - 40
+     - ``clk``
+     - N_t, signed
+   * - ``casc_w_total_den``
+     - out
+     - 24
+     - ``clk``
+     - D_t, unsigned
+   * - ``casc_w_total_phase``
+     - out
+     - 16
+     - ``clk``
+     - P_t, the east end's ``theta_prev``
+   * - ``casc_w_total_anchor``
+     - out
+     - 1
+     - ``clk``
+     - anchor_t, the OR over the chain
+   * - ``casc_e_sum_valid``
+     - out
+     - 1
+     - ``clk``
+     - running sum to the east neighbor, one-cycle pulse
+   * - ``casc_e_sum_tag``
+     - out
+     - 4
+     - ``clk``
+     - symbol tag of the sum
+   * - ``casc_e_sum_num``
+     - out
+     - 40
+     - ``clk``
+     - N, signed
+   * - ``casc_e_sum_den``
+     - out
+     - 24
+     - ``clk``
+     - D, unsigned
+   * - ``casc_e_sum_anchor``
+     - out
+     - 1
+     - ``clk``
+     - this instance or one to its west holds an older ``ref``
+   * - ``casc_e_total_valid``
+     - in
+     - 1
+     - ``clk``
+     - chain total from the east neighbor, one-cycle pulse
+   * - ``casc_e_total_tag``
+     - in
+     - 4
+     - ``clk``
+     - symbol tag of the total
+   * - ``casc_e_total_num``
+     - in
+     - 40
+     - ``clk``
+     - N_t, signed
+   * - ``casc_e_total_den``
+     - in
+     - 24
+     - ``clk``
+     - D_t, unsigned
+   * - ``casc_e_total_phase``
+     - in
+     - 16
+     - ``clk``
+     - P_t
+   * - ``casc_e_total_anchor``
+     - in
+     - 1
+     - ``clk``
+     - anchor_t
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - APB select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - APB access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - access completes at this edge
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - access refused, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - either
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - either
+     - scan chain outputs, tied low in the RTL and driven after stitching
+
+After reset every valid, ready and error output (``s_axis_tready``,
+``m_axis_tvalid``, ``casc_e_sum_valid``, ``casc_w_total_valid``,
+``apb_pready``, ``apb_pslverr``) is known. Data, tag, keep, last and user
+outputs are meaningful only with their valid, and ``apb_prdata`` only in a
+completing read.
+
+
+Sample stream
+-------------
+
+A symbol is 1,584 subcarriers of two beats each, 3,168 beats in all. Beat 2k
+carries ports 0 to 7 of subcarrier k and beat 2k+1 carries ports 8 to 15. Each
+32-bit field holds {I[15:0], Q[15:0]} with I in the upper half. Every byte of
+``s_axis_tdata`` is valid, and there is no ``tkeep`` on this stream.
+
+The block reads ``s_axis_tuser`` of a symbol's first beat for its symbol
+number and slot, which set the symbol's kind and its reference sequence. It
+reads ``s_axis_tuser[3:0]`` of the tlast beat for the tag of a discarded
+symbol. The source should hold ``s_axis_tuser`` constant over a symbol.
+
+A symbol ends at its tlast beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Stream
+     - Outcome
+   * - tlast on beat 3,167
+     - good symbol, counted in ``SYMBOLS``
+   * - tlast on an earlier beat
+     - symbol discarded, one framing error
+   * - no tlast on beat 3,167
+     - beats discarded through the next tlast, symbol discarded, one framing
+       error
+   * - symbol begun in resync (after ``rst_n``)
+     - symbol discarded through its tlast, no error counted
+
+A discarded symbol still takes part in the cascade with a zero contribution,
+and it emits no weights. A DMRS symbol that ends with a framing error clears
+``est_valid``, because it may have overwritten some estimates. Other discarded
+symbols leave ``est_valid`` unchanged.
+
+``s_axis_tready`` falls while a reset is asserted, while ``CTRL.ENABLE`` is 0,
+while the input clock gate wakes up, and under the input throttle. The
+specification (Input throttle) gives each condition. The exact stall cycles
+are free, and ``STALLS`` counts them.
+
+
+Weight stream
+-------------
+
+Every good symbol emits ceil(8/``LANES``) passes of 1,584 beats each, in
+symbol order. Lane j of pass q carries the weights of subarray q*``LANES``+j,
+one per beat, in the order given in the specification (Lanes and output
+order). Each weight is {I[15:0], Q[15:0]}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Value
+   * - ``m_axis_tkeep``
+     - bytes 4j+3 to 4j high for every lane j with a subarray in the pass.
+       The other lanes' bytes are low and their ``tdata`` bits are 0.
+   * - ``m_axis_tuser``
+     - the symbol number (``s_axis_tuser[3:0]`` of its first beat)
+   * - ``m_axis_tlast``
+     - high on the last beat of the last pass only
+
+A good symbol for which ``est_valid`` is 0 (before the first DMRS symbol after
+``rst_n``, for example) emits all its beats with the usual ``tkeep``,
+``tuser`` and ``tlast``, and every weight is zero.
+
+``m_axis_tvalid`` can drop between beats. While ``m_axis_tvalid`` is high and
+``m_axis_tready`` low, ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` hold
+their values.
+
+
+Cascade
+-------
+
+Four instances abut in a row, west to east, and ``CTRL.POSITION`` tells each
+where it stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Value
+     - Position
+     - Behavior
+   * - 0
+     - middle
+     - adds the west sum to its own, sends the result east, forwards every
+       total from the east to the west
+   * - 1
+     - west end
+     - ignores ``casc_w_sum_*`` and sends its own sum east at once
+   * - 2
+     - east end
+     - uses its combined sum as the total, holds ``casc_e_sum_valid`` low,
+       ignores ``casc_e_total_*`` and sends its total west
+   * - 3
+     - single
+     - both ends at once
+
+Every valid is a pulse of exactly one cycle, and every input and output is
+registered at the pins. The tag is the symbol number of a good symbol, or
+``s_axis_tuser[3:0]`` of the tlast beat of a discarded one. An instance has at
+most one exchange open at a time, because its solver takes one symbol at a
+time. The neighbors' symbols must be aligned within 128 cycles for the latency
+target.
+
+Running sum
+~~~~~~~~~~~
+
+When the local sum (N, D, anchor) of tag t is ready, a west end or a single
+instance uses it alone at once. Any other instance waits for a west sum of tag
+t for at most ``WEST_WAIT`` = 160 cycles from that moment, and combines the
+two::
+
+   num    = N_west + N              (40 bits)
+   den    = D_west + D              (24 bits)
+   anchor = anchor_west | anchor_own
+
+On a time-out it uses its own sum alone and counts a west time-out. A west end
+or a middle instance sends the result east as a pulse with tag t. The add takes
+exactly one cycle from the west input register to the east output register.
+
+The west input register holds the latest west sum. A newer arrival replaces
+it, and the replaced sum is dropped and counted as a dropped tag. While the
+local sum of tag t waits, a held sum of tag t is used at once, and a held sum
+of another tag is dropped and counted. A west sum that arrives after its symbol
+has timed out is therefore dropped and counted when the next local sum is
+ready, or when a newer sum replaces it. A west end or a single instance
+ignores every west sum and counts nothing.
+
+An east end or a single instance keeps the result as the chain's total, with
+``phase`` = its own ``theta_prev`` (0 while its ``tp_valid`` is 0). It uses
+that total itself at once and also sends it west on ``casc_w_total_*``.
+
+Total
+~~~~~
+
+Every pulse on ``casc_e_total_*`` is registered at the east edge and appears
+unchanged on ``casc_w_total_*`` two cycles later, whatever its tag, in the
+middle and west-end positions. A symbol waits for its total from the moment
+its local sum is ready. The instance takes the total whose tag equals that
+symbol's tag if it arrives within ``TOTAL_WAIT`` = 320 cycles. A total with
+another tag, or one that arrives while no symbol waits (after a time-out, for
+example), is dropped and counted as a dropped tag. On a time-out the instance
+counts a total time-out and closes the symbol by the missing-total rule of the
+specification (Solver).
+
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x504E4345
+     - [31:0] the characters PNCE
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``, [2:1] ``POSITION`` (0 middle, 1 west end, 2 east
+       end, 3 single)
+   * - 0x008
+     - ``DMRS_MASK``
+     - RW
+     - 0x0004
+     - [13:0] bit n set for a DMRS symbol n
+   * - 0x00C
+     - ``PTRS_MASK``
+     - RW
+     - 0x0000
+     - [13:0] bit n set for a PTRS symbol n
+   * - 0x010
+     - ``PTRS_CFG``
+     - RW
+     - 0
+     - [5:0] ``PTRS_OFFSET``, [8] ``PTRS_DENSE`` (every 24 subcarriers,
+       else every 48)
+   * - 0x014
+     - ``SCRAMBLING_ID``
+     - RW
+     - 0
+     - [15:0]
+   * - 0x018
+     - ``SMOOTH_C0``
+     - RW
+     - 0x0000
+     - [15:0] signed, 16384 = 1.0, weight of group m-1
+   * - 0x01C
+     - ``SMOOTH_C1``
+     - RW
+     - 0x4000
+     - [15:0] signed, weight of group m
+   * - 0x020
+     - ``SMOOTH_C2``
+     - RW
+     - 0x0000
+     - [15:0] signed, weight of group m+1
+   * - 0x024
+     - ``LAMBDA``
+     - RW
+     - 0x0100
+     - [15:0] unsigned, prior precision
+   * - 0x028
+     - ``WEIGHT_SHIFT``
+     - RW
+     - 0
+     - [5:0] right shift of the PTRS power
+   * - 0x030
+     - ``STALLS``
+     - RO
+     - 0
+     - [31:0] cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+       while ``ENABLE`` is 1, wraps
+   * - 0x034
+     - ``SYMBOLS``
+     - RO
+     - 0
+     - [31:0] good symbols taken, wraps
+   * - 0x038
+     - ``ERRORS``
+     - RO
+     - 0
+     - [7:0] framing errors, [15:8] west time-outs, [23:16] total time-outs,
+       [31:24] dropped tags, each saturating at 255
+
+Unused bits read 0, and writes to them are ignored. A write to a RO or
+unmapped address, or a read of an unmapped address, completes with
+``apb_pslverr`` = 1, changes nothing, and reads 0. The status registers are
+kept in ``clk`` and are cleared by ``rst_n`` only.
+
+``apb_pready`` is high in the first access cycle for every access except a
+write to a RW register. It is also low while either reset is asserted and while
+the crossing realigns after a reset.
+A write to a RW register updates the register and then sends the whole
+configuration, all RW fields and a start bit, to ``clk`` by a toggle handshake
+with held data. ``apb_pready`` stays low until the acknowledge returns, so
+the write completes only once ``clk`` has the new set. The start bit is 1 when
+the write sets ``CTRL.ENABLE`` from 0 to 1, and it ends resync at once. Every
+such write is a transfer, even one that rewrites the same value.
+
+The status registers cross from ``clk`` to ``pclk`` the same way, over and
+over. A read returns a value that ``clk`` held a few ``pclk`` cycles earlier.
+
+Configuration changes during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input side takes a snapshot of the configuration in ``clk`` when a
+symbol's first beat is accepted, and the whole symbol, through the solver and
+the lanes, uses that snapshot:
+
+* A symbol whose first beat is accepted after the write completes takes the
+  new value.
+* A symbol whose first beat was accepted before the write began keeps the old
+  value to its last weight.
+* A symbol whose first beat is accepted while the write waits for its
+  acknowledge takes either the old or the new set, and never a mix. The order
+  is free, so write between symbols when you need to know which symbol
+  changes.
+
+Clearing ``ENABLE`` in mid-symbol pauses the input. The symbol continues with
+its own snapshot when you set ``ENABLE`` again. Set ``ENABLE`` from 0 to 1
+only at a symbol boundary of the stream if the input may be in resync, since
+the next beat is then taken as a first beat.
+
+Write ``CTRL.POSITION`` only while the chain is idle, with no symbol between
+its first beat and its weights. The cascade reads ``POSITION`` directly rather
+than from the snapshot, so a change while an exchange is in flight leaves the
+outcome of that exchange undefined.
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and must last at least 40 ns. The reset
+synchronizer's output drops ``s_axis_tready`` (for ``rst_n``) or
+``apb_pready`` (for ``presetn``) combinationally, so no transfer is accepted
+while the logic behind the port is in reset. Registered outputs return to their
+reset values at the first rising edge of their clock after the reset asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``s_axis``
+     - ``s_axis_tready`` is low while ``rst_n`` is asserted and until the
+       configuration has been resent. The input is then in resync and
+       discards beats through the next tlast.
+     - Beats offered between ``presetn`` asserting and the end of the
+       realignment may or may not be accepted, and every beat accepted is kept.
+       Then ``ENABLE`` is 0 and ``s_axis_tready`` stays low. The symbol in
+       progress continues intact when you set ``ENABLE`` again.
+   * - ``m_axis``
+     - A beat that is valid at the first edge after ``rst_n`` asserts
+       transfers normally if ``m_axis_tready`` is high. After that edge
+       ``m_axis_tvalid`` is low until the first good symbol after the reset,
+       and the weights not yet emitted are lost.
+     - Unaffected. Symbols already taken emit their weights.
+   * - cascade
+     - Pulses that arrive while ``rst_n`` is asserted are ignored and are not
+       forwarded. No pulse leaves after the first edge. After the release no
+       symbol waits for a west sum or a total.
+     - Unaffected, but ``POSITION`` returns to 0 (middle) in ``clk``, so at
+       a chain end the outcome of an exchange in flight is undefined, as for
+       any change of ``POSITION`` in flight.
+   * - APB
+     - ``apb_pready`` is low while ``rst_n`` is asserted and during the
+       realignment and resend. An access in that time waits and then
+       completes. The registers keep their values.
+     - ``apb_pready`` is low while ``presetn`` is asserted, and an access in
+       progress is abandoned. After the release the registers hold their
+       reset values, and the first access waits until the reset values have
+       reached ``clk``.
+
+When both resets are asserted together, each side behaves as in its own
+column, and the input stays in resync until the write that sets ``ENABLE``
+sends start = 1. The source must then resume at a symbol boundary.
+
+A beat that transferred in the cycle ``rst_n`` asserts is discarded with the
+rest of its symbol, because the input is in resync afterwards. The source
+counts a beat as taken exactly when it saw ``s_axis_tvalid`` and
+``s_axis_tready`` high at a rising edge, so the beats it counts equal the beats
+the block took, and none is taken twice.
+
+A write that is waiting for its acknowledge when ``rst_n`` asserts completes
+after the resend, and ``clk`` then holds the whole APB configuration including
+the written value. A write caught by ``presetn`` is lost with the other
+register values, and you must repeat it.
+
+
+Test ports
+----------
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
+is ignored. In shift mode both are 1, both clocks run at 10 ns, and chain i
+shifts from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` connects
+``rst_n`` and ``presetn`` straight to the logic, bypassing the synchronizers.
+
+
+Conflicts
+---------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - A lane read and an input-side access to the same SRAM in one cycle
+     - The input side wins, and the lane reads again in the next cycle. The
+       prefetch hides the delay, and the weights and their timing on
+       ``m_axis`` are unaffected.
+   * - A DMRS write to word a and an earlier symbol's pending lane read of
+       word a
+     - The write waits and the input stalls. The earlier symbol's weights use
+       the old estimates.
+   * - A write to a RW register and a symbol's first beat
+     - As in Configuration changes during traffic. A symbol never mixes two
+       sets.
+   * - Two APB accesses
+     - Cannot meet. APB carries one transfer at a time, and a write's wait
+       holds the bus.
+   * - A status read and a counter event in ``clk``
+     - Order free. An event within a few ``pclk`` cycles of the read may or
+       may not be in the value read.
+   * - A west sum and the symbol that waits for one
+     - As in Running sum. A newer west sum replaces the held one, which is
+       counted as dropped.
+   * - A total and the symbol that waits for one
+     - As in Total. Every total is forwarded west, whether taken or dropped.
+   * - Backpressure on ``m_axis`` and beats on ``s_axis``
+     - No weight or sample is lost. Once more than 128 output beats wait, or
+       the solver still holds a symbol, the next symbol's last beat stalls. A
+       stall long enough to delay this instance's exchange beyond
+       ``WEST_WAIT`` or ``TOTAL_WAIT`` makes its neighbors time out, so the
+       sink must take weights at the carrier's rate.
+   * - A beat and the assertion of ``rst_n``
+     - As in Resets. A beat taken in that cycle is discarded with its symbol.
+   * - An APB access and the assertion of ``presetn``
+     - An access that completed at that edge stands, but a write is then
+       lost to the reset. Any later access waits.

@@ -1,0 +1,943 @@
+Pangolin-PNCE specification
+===========================
+
+``pnce`` estimates the channel and the phase noise of one 200 MHz carrier in a
+5G millimeter-wave base-station receiver. The carrier has 1,584 subcarriers at
+120 kHz spacing and two layers, and it is received on sixteen ports from eight
+dual-polarized subarrays. For every OFDM symbol the block takes the sixteen
+ports' samples from a 256-bit AXI4-Stream, keeps a smoothed DMRS channel
+estimate of both layers for each port, measures the phase on the PTRS
+subcarriers, and emits the estimates, rotated by that phase, as combining
+weights on a second 256-bit stream. The baseband places four instances in a
+row, one per carrier, and they share the oscillator's common phase through a
+cascade that runs west to east and back.
+
+The block is hardened in ASAP7 as one flat hard macro clocked at 1.475 GHz
+(678 ps). Its ports, registers and stream formats are specified in the *pnce
+interface* document. All arithmetic is fixed point and bit-exact to the
+reference model in ``model/``.
+
+RTL freeze has not been declared yet. Until it is, the outline and the lane
+count below are plan values, and every area and timing figure is an estimate.
+
+
+Data flow
+---------
+
+Samples arrive subcarrier by subcarrier, two beats per subcarrier, so a symbol
+is 3,168 beats. The input side descrambles them, writes DMRS estimates into
+the SRAMs and correlates PTRS subcarriers against the stored estimates. When a
+symbol's last beat has been taken, the solver turns the correlations into one
+phase per subarray, exchanges sums with the neighbors, and hands eight phasors
+to the rotation lanes, which read the SRAMs again and stream the weights out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 46 20
+
+   * - Unit
+     - Module
+     - Work
+     - Placed in
+   * - Input slice
+     - ``pnce_axis_in``
+     - Register slice on ``s_axis_*``, beat parity, symbol and slot tags,
+       framing, resync, wake-up of the input clock gate
+     - north, above each channel
+   * - Reference generator
+     - ``pnce_refgen``
+     - Gold sequence from slot, symbol and scrambling ID, with the 1,600-step
+       advance done by a constant jump
+     - spine
+   * - Subarray slice (x8)
+     - ``pnce_slice``
+     - Descrambling, DMRS estimate of both layers, smoother, SRAM writes and
+       reads, PTRS correlation and power
+     - channel
+   * - SRAM wrapper (x16)
+     - ``pnce_sram``
+     - One ``fakeram_256x128`` per port, with its own clock gate
+     - beside its channel
+   * - Solver
+     - ``pnce_solver``
+     - Per-symbol weighted least squares, common phase, residuals, phasors
+     - spine
+   * - Cascade
+     - ``pnce_cascade``
+     - Edge registers and the one-cycle add
+     - corridor
+   * - Rotation lanes (x ``LANES``)
+     - ``pnce_lane``
+     - Rotation of the stored estimates by the subarray's phasor
+     - channel, next to its SRAM pair
+   * - Output buffer
+     - ``pnce_axis_out``
+     - Lane words into ``m_axis_*`` beats
+     - south, below the channels
+   * - Control
+     - ``pnce_ctrl``
+     - Configuration snapshot, symbol sequencing, throttle, root clock
+       enables, status counters
+     - spine
+   * - APB registers
+     - ``pnce_apb``
+     - APB3 target on ``pclk`` and the crossings to ``clk``
+     - spine, north end
+
+Every macro and special cell is behind a wrapper: ``pnce_sram``,
+``pnce_clock_gate`` (ASAP7 ICG with test enable), ``pnce_sync`` (two-flop
+synchronizer) and ``pnce_reset_sync``.
+
+
+Numbers
+-------
+
+Values are two's complement unless they are called unsigned. ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity. ``sat16(x)`` clamps
+to [-32768, 32767]. Where a result is rounded, it is rounded half up, as
+``(x + 2^(n-1)) >>> n``.
+A complex value is written {I, Q}, and wherever it is packed into 32 bits, I is
+in the upper half. A phase is 16 bits of a turn (65536 is one turn) and is taken
+modulo 2^16. Where a phase is used as a signed number it lies in
+[-32768, 32767].
+
+
+Beats, fields and ports
+-----------------------
+
+Beat 2k of a symbol carries ports 0 to 7 of subcarrier k, and beat 2k+1
+carries ports 8 to 15. Field f of a beat (bits 32f+31 to 32f) is port f in
+the even beat and port f+8 in the odd beat. Subarray s owns ports 2s and 2s+1.
+Channel k (k = 0 to 3) holds the slices and lanes of subarrays k and k+4,
+which take fields 2k and 2k+1 of both beats.
+
+The kind of a symbol follows from its symbol number (``s_axis_tuser[3:0]`` of
+its first accepted beat) and the configuration in force for it:
+
+* A DMRS symbol has its bit set in ``DMRS_MASK``.
+* A PTRS symbol has its bit set in ``PTRS_MASK`` and clear in ``DMRS_MASK``.
+  DMRS wins where both are set.
+* Every other symbol is plain, including symbol numbers 14 and 15.
+
+The configuration in force is a snapshot of every register field, taken in
+``clk`` when the symbol's first beat is accepted. The input side, the solver
+and the lanes all use that snapshot for the symbol, so a register write never
+splits a symbol. The *pnce interface* document states which symbol takes a
+write.
+
+A symbol is good when it ends with its tlast on beat 3,167. Every symbol that
+ends, good or not, gives exactly one solver pass and one cascade exchange.
+Only a good symbol gives weights.
+
+
+Reference sequence
+------------------
+
+DMRS and PTRS use the Gold sequence c(n) of 3GPP *NR; Physical channels and
+modulation*, section 5.2.1, with Nc = 1600::
+
+   x1(0) = 1, x1(1..30) = 0
+   x2(i) = bit i of c_init
+   x1(n+31) = x1(n+3) ^ x1(n)
+   x2(n+31) = x2(n+3) ^ x2(n+2) ^ x2(n+1) ^ x2(n)
+   c(n) = x1(n+1600) ^ x2(n+1600)
+
+   c_init = (2^17 * (14*slot + symbol + 1) * (2*SCRAMBLING_ID + 1) + 2*SCRAMBLING_ID) mod 2^31
+
+Slot and symbol are taken from ``s_axis_tuser`` of the symbol's first beat as
+they are, without a range check. Reference symbol n (n = 0 to 791) is
+``rI(n) = 1 - 2*c(2n)`` and ``rQ(n) = 1 - 2*c(2n+1)``. Subcarrier k uses
+reference n = k >> 1, in DMRS and in PTRS symbols alike.
+
+The reference generator jumps x2 over the first 1,600 steps with a constant
+GF(2) matrix and uses the constant value of x1 at step 1,600. It has the
+first reference bits ready within eight cycles of a symbol's first beat, and
+the input side delays the samples to match.
+
+
+DMRS estimate
+-------------
+
+In a DMRS symbol, sample y of port p at subcarrier k is descrambled without
+scaling::
+
+   zI = yI*rI + yQ*rQ
+   zQ = yQ*rI - yI*rQ
+
+z lies in [-65536, 65536] and is carried with 18 bits, because the corner
+``yI = yQ = -32768`` with ``rI = rQ = -1`` gives 65536.
+
+DMRS type 1 uses the even subcarriers, and the OCC pair at subcarriers 4m and
+4m+2 separates the two layers. With z0 = z(4m) and z2 = z(4m+2), group m
+(m = 0 to 395) gives, for I and Q separately::
+
+   h0[m] = sat16((z0 + z2 + 2) >>> 2)      layer 0
+   h1[m] = sat16((z0 - z2 + 2) >>> 2)      layer 1
+
+Odd subcarriers are not used in a DMRS symbol.
+
+The smoother works per port, per layer and per component, with the signed
+16-bit coefficients ``SMOOTH_C0`` to ``SMOOTH_C2`` (16384 is 1.0)::
+
+   e[m] = sat16((C0*h[m-1] + C1*h[m] + C2*h[m+1] + 8192) >>> 14)
+
+At the band edges the end group is repeated, so h[-1] = h[0] and
+h[396] = h[395]. With the reset coefficients (0, 1.0, 0) the smoother passes
+the estimate through unchanged.
+
+
+SRAM contents and access
+------------------------
+
+Each port has one ``fakeram_256x128`` (single port, 16.72 x 84.0 um). Word a
+(a = 0 to 197) holds groups 2a and 2a+1 of both layers of that port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 31:0
+     - e, layer 0, group 2a, {I, Q}
+   * - 63:32
+     - e, layer 1, group 2a, {I, Q}
+   * - 95:64
+     - e, layer 0, group 2a+1, {I, Q}
+   * - 127:96
+     - e, layer 1, group 2a+1, {I, Q}
+
+Words 198 to 255 are never written and never read. Estimates are written only
+by a DMRS symbol that is accepted outside resync.
+
+``est_valid`` tells whether the SRAMs hold a usable estimate. It is kept by the
+input side, becomes 1 when a DMRS symbol ends with exactly 3,168 beats, and is
+cleared by ``rst_n`` and by a DMRS symbol that ends with a framing error, since
+that symbol may have overwritten some words. A discarded plain or PTRS symbol
+leaves it unchanged. Each symbol carries the value of ``est_valid`` after its
+own end into the solver and the lanes. While it is 0 the correlator uses
+h = 0 and the lanes emit zero weights, so the unknown SRAM contents after
+power-up never reach an output.
+
+One port per SRAM is enough because the accesses are sparse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Rate in one SRAM
+   * - Estimator write
+     - one word every 16 beats of a DMRS symbol
+   * - Correlator read
+     - one word for each PTRS subcarrier (every 48 or 96 beats)
+   * - Lane read
+     - one word every 8 cycles while a pass reads that SRAM
+
+The input side has fixed priority. A lane read that meets an input-side access
+in the same cycle is refused and is asked again in the next cycle. Each lane
+prefetches two words from each of its SRAMs, so a refused read, which can
+happen at most once in 16 cycles, never starves the rotation. Read data is
+valid in the cycle after the read and is captured in that cycle only.
+
+A DMRS symbol overwrites estimates that earlier symbols' weights still need.
+In each SRAM the write of word a therefore waits until the lane pass that
+reads that SRAM last for every earlier symbol with weights has read word a.
+This holds also for an earlier symbol that is still in the solver and whose
+passes have not started. The wait stalls the input (``s_axis_tready`` low).
+The lanes of a symbol start only after that symbol's last write, which the
+solver's latency guarantees.
+
+The platform's Verilog model of the macro ORs each write into the old word. The
+project's own model in ``tb/`` overwrites, and returns unknown read data after a
+cycle with ``ce_in`` low. Every simulation and the sign-off bench use it. The
+macro has only a typical timing view, so it is derated by 10% and every figure
+that rests on it is an estimate.
+
+
+PTRS correlation
+----------------
+
+The PTRS subcarriers of a symbol are ``k = PTRS_OFFSET + j*S`` for j >= 0 and
+k < 1584, with S = 24 when ``PTRS_DENSE`` is set and 48 otherwise. For
+subarray s, each PTRS subcarrier k, and each port p of the subarray, z is the
+descrambled sample of port p (as in the DMRS estimate) and h is the stored
+estimate of port p, layer 0, group k >> 2::
+
+   cI_s += zI*hI + zQ*hQ
+   cQ_s += zQ*hI - zI*hQ
+   P_s  += hI*hI + hQ*hQ
+
+The sums are exact, with cI and cQ in 42 bits and P in 40 bits unsigned. In a
+DMRS or plain symbol, in a discarded symbol, or with ``est_valid`` = 0, every
+c_s and P_s is 0.
+
+
+Solver
+------
+
+The solver runs one pass per symbol, in symbol order. Its state is reset by
+``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - State
+     - Reset
+     - Meaning
+   * - ``theta_prev``
+     - 0
+     - the chain's common phase of the previous symbol (16 bits)
+   * - ``tp_valid``
+     - 0
+     - ``theta_prev`` came from the chain
+   * - ``ref``
+     - 0
+     - the common phase that the stored estimates carry (16 bits)
+   * - ``ref_valid``
+     - 0
+     - ``ref`` is on the chain's present origin
+
+Local terms
+~~~~~~~~~~~
+
+For each subarray s::
+
+   arg_s = ATAN2(cI_s, cQ_s)                      0 when cI_s = cQ_s = 0
+   x_s   = (arg_s + ref - theta_prev) mod 2^16    signed
+   w_s   = min(P_s >> WEIGHT_SHIFT, 2^32 - 1)
+   g_s   = 0                                      when w_s + LAMBDA = 0
+         = min(65535, floor(w_s * 65536 / (w_s + LAMBDA)))   otherwise
+   a_s   = (LAMBDA * g_s + 4096) >> 13
+
+The instance contributes ``N = sum a_s*x_s`` and ``D = sum a_s`` only when the
+symbol is a good PTRS symbol and ``est_valid``, ``ref_valid`` and
+``tp_valid`` are all 1. Otherwise it sends N = D = 0. It also sends its own
+anchor bit::
+
+   anchor_own = est_valid & ref_valid & tp_valid & good & (symbol is not DMRS)
+
+Common phase and residuals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cascade returns, for the symbol's tag, the chain's total N_t and D_t, the
+phase P_t and the anchor bit anchor_t. The solver then proceeds in this
+order::
+
+   if tp_valid and P_t != theta_prev:  ref_valid := 0
+   mean    = 0                                          when D_t = 0
+           = sat16(floor((N_t + floor(D_t/2)) / D_t))   otherwise
+   theta   = (P_t + mean) mod 2^16
+   delta_s = (g_s * (x_s - mean) + 32768) >>> 16        contributing symbol only, else 0
+
+The division is a floor division of the signed N_t. Then the rotation phi_s of
+the symbol's weights and the new ``ref`` are chosen by the first rule that
+applies:
+
+1. A good DMRS symbol. If D_t > 0 or anchor_t = 0, then ``ref := theta`` and
+   ``ref_valid := 1``. Otherwise ``ref_valid := 0``. In both cases phi_s = 0
+   for every s, because the new estimates already carry this symbol's phase.
+2. A symbol that is not DMRS, with ``ref_valid`` = 0, ``est_valid`` = 1,
+   D_t > 0 and a local sum of P_s above 0. The instance takes up the origin
+   again with ``ref := (theta - ATAN2(sum cI_s, sum cQ_s)) mod 2^16``,
+   ``ref_valid := 1``, delta_s = 0 and phi_s = theta - ref for every s.
+3. Any other symbol. With ``ref_valid`` = 1, ``phi_s = (theta + delta_s - ref)
+   mod 2^16``. With ``ref_valid`` = 0, phi_s = 0.
+
+Finally ``theta_prev := theta`` and ``tp_valid := 1``.
+
+When no total arrives in time, the missing-total rule applies instead. mean = 0,
+theta = theta_prev, delta_s = 0, and phi_s = theta_prev - ref if ``ref_valid``
+is 1, else 0. A good DMRS symbol clears ``ref_valid`` first, so its phi_s is 0.
+``theta_prev`` is left as it is and ``tp_valid := 0``, so the next returned
+phase is taken up without the restart check.
+
+A discarded symbol enters the solver with c_s = P_s = 0 and is otherwise
+treated like any other symbol. It emits no weights. A good symbol whose
+``est_valid`` is 0 emits all its weight beats with zero data.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Value
+     - Width
+     - Note
+   * - cI_s, cQ_s
+     - 42, signed
+     - sums of the correlator
+   * - P_s
+     - 40, unsigned
+     -
+   * - sum cI_s, sum cQ_s
+     - 45, signed
+     - re-acquisition only
+   * - arg_s, x_s, theta, ref, phi_s
+     - 16
+     - phases
+   * - w_s
+     - 32, unsigned
+     - saturates at 2^32 - 1
+   * - g_s
+     - 16, unsigned
+     - 65535 at most, also with LAMBDA = 0
+   * - a_s
+     - 19, unsigned
+     -
+   * - N
+     - 38, signed
+     - sign-extended to 40 on the cascade
+   * - D
+     - 22, unsigned
+     - zero-extended to 24 on the cascade
+   * - N_t, D_t
+     - 40 signed, 24 unsigned
+     - chain of four
+   * - x_s - mean
+     - 17, signed
+     -
+   * - delta_s
+     - 17, signed
+     - only bits 15:0 matter in phi_s
+   * - cos, sin
+     - 16, signed
+     - about 16384 = 1.0
+
+ATAN2
+~~~~~
+
+ATAN2 is a CORDIC in vectoring mode, 16 iterations, with internal x and y of
+25 bits signed and the angle table::
+
+   A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+
+For inputs cI, cQ of up to 45 bits::
+
+   L  = bit length of (|cI| | |cQ|)
+   sh = max(0, L - 22)
+   x = cI >>> sh,  y = cQ >>> sh,  z = 0
+   if x < 0:  x = -x,  y = -y,  z = 32768
+   for i = 0..15:
+       if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+       else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+   result = z mod 2^16
+
+Small inputs are not scaled up, so a weak correlation gives a coarse angle.
+For example ATAN2(1, 0) is 63738, not 0. This is intended, and the model does
+the same.
+
+SINCOS
+~~~~~~
+
+SINCOS is a CORDIC in rotation mode with the same table, z of 17 bits signed
+and a start value of 9949, which makes the gain-corrected amplitude about
+16384::
+
+   if phi (signed) in [-16384, 16383]:  x = 9949,  z = phi
+   else:                                x = -9949, z = (phi - 32768) mod 2^16, signed
+   y = 0
+   for i = 0..15:
+       if z >= 0:  (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+       else:       (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+   cos = x,  sin = y
+
+SINCOS(0) is (16383, 4).
+
+Rotation
+~~~~~~~~
+
+Each lane rotates an estimate e by its subarray's phasor::
+
+   wI = sat16((eI*cos - eQ*sin + 8192) >>> 14)
+   wQ = sat16((eI*sin + eQ*cos + 8192) >>> 14)
+
+
+Chain phase origin
+------------------
+
+A phase measured by one carrier is only comparable with another carrier's if
+both use the same origin. Every instance of the chain therefore holds the same
+``theta_prev``, the chain's common phase of the previous symbol. It measures
+each subarray's phase against ``ref``, the common phase of the DMRS symbol
+whose estimates it has stored, because those estimates carry that phase. The
+chain averages x_s, and each instance rotates its weights by
+theta + delta_s - ref. Carriers with DMRS in different symbols still agree,
+and a wrap at half a turn never splits the average.
+
+The origin of the chain is kept by the east end. The total that returns from
+the east carries the east end's ``theta_prev`` as P_t, and every instance takes
+it up as its own. When an instance with ``tp_valid`` = 1 sees a P_t that
+differs from its own ``theta_prev``, the east end has restarted its origin
+(after its own reset, for example). The instance then drops its ``ref``,
+because ``ref`` belongs to the old origin, and takes it up again by rule 2 at
+the next PTRS symbol that the chain measures.
+
+The anchor bit keeps a DMRS symbol from recording a wrong ``ref``. It is the
+OR of anchor_own over the chain, and anchor_own is 1 in an instance that holds
+a ``ref`` from an earlier symbol and is able to measure this one. If a DMRS symbol's total has D_t = 0, nobody
+measured the phase of this symbol, so theta is only the previous symbol's
+phase. With anchor_t = 0 no carrier holds an older ``ref`` either, the origin
+is free, and recording ``ref := theta`` is correct. With anchor_t = 1 the
+recorded ``ref`` would be off by the drift since the last measurement, so
+``ref_valid`` is cleared and the instance re-acquires at the next measured
+symbol.
+
+An instance that was reset alone comes back with ``est_valid``, ``ref_valid``
+and ``tp_valid`` at 0. It contributes nothing, takes up P_t from the first
+total it receives, and takes up ``ref`` at its next DMRS symbol or, when the
+anchor bit forbids that, at the first measured symbol after it.
+
+
+Cascade timing
+--------------
+
+The cascade's protocol, its tags and its time-outs are specified in the *pnce
+interface* document (Cascade). The running sum travels east. In each instance
+the west input register, the 40-bit and 24-bit add with the position select,
+and the east output register form exactly one cycle, so one hop from an east
+output register to the neighbor's east output register takes two cycles. The
+total returns west through two registers per instance, so that hop takes two
+cycles as well. Both are within the three cycles per hop that the requirements
+allow (R4).
+
+The waits are bounded, so that a neighbor that stops (after a reset in
+mid-exchange, for example) never hangs the chain. The neighbors' symbols must
+be aligned within 128 cycles. ``WEST_WAIT`` (160 cycles) covers that skew plus
+two cycles for each of up to three hops from the west. ``TOTAL_WAIT``
+(320 cycles) covers the 128-cycle skew, a west time-out of 160 cycles further
+up the chain and the round trip of about 30 cycles, which add up to 318.
+
+
+Lanes and output order
+----------------------
+
+Lane j serves the subarrays s with s mod ``LANES`` = j, one per pass. Pass q
+(q = 0 to ceil(8/LANES) - 1) serves subarray q*LANES + j and emits 1,584
+beats. Within a pass, weight i of a subarray is taken in this order, from
+the outermost loop to the innermost::
+
+   word a = 0..197,  port p = 2s, 2s+1,  group g = 2a, 2a+1,  layer 0, 1
+   w = ROT(e of port p, layer, group g; phi_s)
+
+so ``a = i >> 3``, ``p = 2s + ((i >> 2) & 1)``, ``g = 2a + ((i >> 1) & 1)`` and
+the layer is ``i & 1``. The lanes run in lockstep, and a symbol's weights
+start only after the previous symbol's weights are complete, so the output
+stream is in symbol order. The beat format is in the *pnce interface* document
+(Weight stream).
+
+
+Input throttle
+--------------
+
+``s_axis_tready`` is low while any of the following holds:
+
+* ``rst_n`` is asserted. The synchronizer's output drops ``s_axis_tready``
+  combinationally, so no beat is taken by logic in reset.
+* ``CTRL.ENABLE`` is 0 in ``clk``.
+* The input clock gate is closed.
+* A DMRS write waits for a lane read (the write-behind-read rule above).
+* The symbol's last beat is offered while more than 128 output beats of
+  earlier symbols remain to be emitted, or while the solver still holds an
+  earlier symbol.
+
+The last rule keeps the latency within R3 at fewer than eight lanes. When the last beat is taken, at most
+128 older beats stand before the symbol's own weights, and 128 plus the 234
+cycles of the latency budget is below 400. At eight lanes with the output
+always ready it never acts, because a symbol's 3,168 beats outlast the 1,818
+cycles to its last weight. The exact stall timing is free, and the ``STALLS``
+register counts every stall cycle.
+
+
+Clocks, gating and wake-up
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 678 ps (func), 10 ns (shift)
+     - everything but the APB registers
+   * - ``pclk``
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+``clk`` enters at the north pin, runs down a trunk over the spine, and feeds
+three root gates in the corridor: the input side (reference generator and the
+slices' datapath), the solver, and the lanes. Each SRAM has its own gate in its
+wrapper, fed from the ungated branch and opened by its accesses, because writes
+come from the input side and reads from the lanes. The input register slice
+and the wake-up logic, control, the cascade edges, the APB crossings and the
+output buffer stay on the ungated branch. Every gate is an ASAP7 ICG whose test
+enable is ``scan_en``.
+
+A gate is open while its unit has work, and while a reset is asserted, so that
+every branch sees the clock edges that its synchronous reset needs. The
+solver's gate is open from the symbol's hand-over until the lanes take the
+phasors.
+
+The input gate closes when the stream is idle. ``s_axis_tready`` is low while
+it is closed. When the ungated wake-up logic sees ``s_axis_tvalid``, it opens
+the gate through a register, and ``s_axis_tready`` rises only once the gated
+logic has its clock. Opening the gate straight from ``s_axis_tvalid`` would
+miss the ICG's enable setup, and a beat taken with the gate closed would be
+lost. The wake-up costs a few stall cycles, which ``STALLS`` counts.
+
+The idle window of the workload must draw at most 15% of the full-load
+standard-cell power, because the receive path idles through the downlink part
+of every TDD frame.
+
+
+Resets
+------
+
+``rst_n`` resets the compute side and ``presetn`` the APB side. Each is
+asserted asynchronously and released through its own ``pnce_reset_sync`` (two
+flops, asynchronous assert, synchronous release). In ``test_mode`` the
+synchronizer passes the raw pin through, so the pins control reset during scan.
+Every other register resets synchronously through its D input, because no
+ASAP7 scan flop has an asynchronous reset. The datapath registers have no
+reset.
+
+Both resets have the same minimum length of 40 ns, that is four ``pclk``
+periods or 59 ``clk`` cycles. The longest thing a reset must clear is the other
+domain learning of it. The APB side sees a compute reset through a two-flop
+synchronizer, which needs up to three ``pclk`` edges, and 40 ns gives four. The
+59 ``clk`` cycles cover the root gates opening through their enable registers
+and the reset reaching every branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The compute side returns to reset. ``est_valid``, ``ref_valid`` and
+       ``tp_valid`` are 0, the output stream restarts empty, the status
+       counters are cleared and the configuration in ``clk`` takes its reset
+       values. The APB side sees the reset, realigns both crossings and
+       resends its whole configuration with start = 0, with ``apb_pready``
+       low meanwhile. The input is then in resync.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values, the crossings realign,
+       and the reset values are sent to ``clk``. ``CTRL.ENABLE`` = 0 therefore
+       stops the input shortly after ``presetn`` asserts. The compute side keeps its state. A symbol in
+       progress pauses and continues intact when you set ``ENABLE`` again, and
+       symbols already taken complete.
+   * - both
+     - Both sides return to reset. The input is in resync until the write that
+       sets ``ENABLE`` ends it.
+
+Resync means that the input accepts and discards beats through the next tlast,
+because after a reset in mid-symbol the input cannot know where the next
+symbol starts. A configuration transfer with start = 1 ends resync at once.
+The *pnce interface* document (Resets) gives the outcome at each port.
+
+
+Scan
+----
+
+The design is full scan. Every register except the four flops of the two
+reset synchronizers is an ASAP7 scan flop on one of 16 chains, with
+``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. The synchronizers'
+flops need asynchronous assertion, which no scan flop has, so they stay off the
+chains. Each chain holds flops of one clock only. The flops are swapped to
+scan flops after the floorplan and stitched by location after the first global
+placement. In the RTL ``scan_out`` is tied low.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 10 ns (100 MHz). ``scan_en`` holds every clock gate open. In the ``func``
+mode both pins are 0.
+
+
+Sizing parameter
+----------------
+
+``LANES`` (2 to 8, default 8) sets the number of rotation lanes and moves the
+cell count most. The plan and the floorplan below are for eight lanes. After
+the first synthesis ``LANES`` is set to the count whose cell total comes
+nearest 80,000. Fewer lanes need more passes, and the throttle then keeps the
+latency within R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``LANES``
+     - Passes
+     - Output cycles per symbol
+     - Steady state, input back to back
+   * - 8
+     - 1
+     - 1,584
+     - about 3,200, bound by the input
+   * - 4 to 7
+     - 2
+     - 3,168
+     - about 3,200, bound by the input
+   * - 3
+     - 3
+     - 4,752
+     - about 4,752
+   * - 2
+     - 4
+     - 6,336
+     - about 6,336
+
+The input side takes one symbol at a time and stalls for about 30 cycles
+after each symbol's end, while the slices drain and the symbol is handed to the
+solver. The DMRS write waits add some cycles to a DMRS symbol that follows a
+symbol with weights. A symbol lasts about 13,150 cycles (8.92 us at 120 kHz), so
+every lane count keeps up with the carrier.
+
+
+Floorplan
+---------
+
+Utilization counts standard cells and macros over the core area. The main sizes
+follow from the plan's area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Standard cells, about 80,000 with scan flops
+     - about 10,500 um2
+   * - SRAMs, 16 x 16.72 x 84.0 um
+     - 22,470 um2
+   * - Core at 62% utilization
+     - about 53,200 um2
+   * - Core at 1.6:1, wider than tall
+     - about 292 x 182 um
+   * - Two SRAM rows, 84 um each
+     - 168 um, leaving a corridor of about 14 um
+   * - Free width in each row, 292 - 8 x 16.72
+     - about 158 um
+   * - Four channels and the spine
+     - channels about 32 um, spine about 30 um
+
+The outline is fixed at RTL freeze from the measured area, and it then joins
+the locked limits.
+
+::
+
+   north pins: s_axis bits 64k+63..64k above channel k; APB, clocks, resets, test above the spine
+   +----+---+----+----+---+----+-------+----+---+----+----+---+----+
+   | p0 |ch0| p1 | p2 |ch1| p3 |       | p4 |ch2| p5 | p6 |ch3| p7 |   subarrays 0 to 3
+   | MY |   | R0 | MY |   | R0 | spine | MY |   | R0 | MY |   | R0 |
+   +----+---+----+----+---+----+-------+----+---+----+----+---+----+
+   | corridor: cascade, adder, root clock gates, phasor broadcasts |
+   +----+---+----+----+---+----+-------+----+---+----+----+---+----+
+   | p8 |ch0| p9 |p10 |ch1|p11 | spine |p12 |ch2|p13 |p14 |ch3|p15 |   subarrays 4 to 7
+   +----+---+----+----+---+----+-------+----+---+----+----+---+----+
+   south pins: weight lanes k and k+4 below channel k
+
+The sixteen SRAMs stand in two rows of eight, flush with the north and south
+core edges. Each subarray's pair faces its pins (on the macro's left edge, M4)
+into the channel between them, so the left SRAM of a pair is mirrored (MY) and the
+right one is not (R0). Neighboring pairs stand back to back. Channel k holds
+the slices and lanes of subarrays k and k+4, whose samples arrive on bits
+64k+63 to 64k of both beats, right above it. The spine between the second and
+third pair holds the solver, the reference generator, control and APB. The
+corridor carries the cascade, the clock root gates and the phasor broadcasts.
+The channels, spine and corridor offer about 30,700 um2 to the standard cells,
+so the cells fill about a third of it, which leaves room for the 256-bit buses
+and their buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - north
+     - ``s_axis_*`` (270), APB (81), clocks and resets (4), test (34)
+     - 389
+     - M5, M7
+   * - south
+     - ``m_axis_*``
+     - 295
+     - M5, M7
+   * - west
+     - ``casc_w_*``
+     - 156
+     - M4, M6
+   * - east
+     - ``casc_e_*``
+     - 156
+     - M4, M6
+
+``casc_e_sum_X[i]`` sits at the same offset and layer as ``casc_w_sum_X[i]``,
+and ``casc_w_total_X[i]`` as ``casc_e_total_X[i]``, so instances abut. The
+cascade pins are placed at the height of the corridor, next to their edge
+registers, where the SRAMs leave M4 free. The corridor's 14 um give about 290
+M4 and 220 M6 tracks for the 156 pins of each side. Signals and clocks route on
+M1 to M7 and cross the SRAMs on M5 to M7, above the macros' M1 to M4
+obstruction.
+
+
+Power grid
+----------
+
+The grid has M1 rails and M2, M5 and M6 straps, and M7 straps as the block's
+top layer and its power pins. Each SRAM gets M5 straps over its M4 supply
+pins. The chip's M8 straps, assumed every 20 um, cross the M7 straps, and those
+crossings are the feed points for the static analysis. The static drop must
+stay within 3% of the supply on each rail, with 2.5 mW assumed per SRAM
+(40 mW for the sixteen) and the standard-cell power from the workload's
+activity.
+
+
+Timing budgets
+--------------
+
+The targets hold at SS, 0.63 V and 100 C with OCV, and hold is also checked at
+FF. A port budget is the delay outside the block, on ``clk`` or, for APB, on
+``pclk``, with a minimum of 0 for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - ``clk`` period
+     - 678 ps (1.475 GHz), 20 ps setup and 8 ps hold uncertainty
+   * - Samples, in and out
+     - 300 ps
+   * - Weights, in and out
+     - 340 ps
+   * - Cascade, in and out (abutted neighbor)
+     - 240 ps
+   * - APB, in and out
+     - 4 ns
+   * - Clock insertion delay
+     - at most 380 ps, skew within 60 ps
+   * - SLVT cells
+     - at most 28% of all cells
+   * - Utilization at RTL freeze
+     - 62%
+
+The cascade add is the one path that crosses the block. The west input register
+sits at the west pins, the adder and the own-sum register in the corridor, and
+the east output register at the east pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, at SS
+     - ps
+   * - Scan flop, clock to output
+     - 100
+   * - About 290 um of buffered M4 and M6 wire
+     - 130
+   * - 40-bit parallel-prefix add, eight stages, low-Vt cells
+     - 190
+   * - Position select
+     - 15
+   * - Setup
+     - 40
+   * - Uncertainty
+     - 20
+   * - OCV on the two branches
+     - 37
+   * - Total, against 678
+     - about 530
+
+In RVT cells throughout, the same path is about 700 ps, so the adder must be
+low-Vt. Both edge registers hang on one matched ungated branch, within 20 ps of
+each other, and must still meet the insertion and skew bounds at both edges.
+
+R3 counts from the symbol's last beat at the latest instance of the chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after a symbol's last beat
+     - Cycles
+   * - Correlator drain, including the SRAM read
+     - 12
+   * - Eight phases, one pipelined CORDIC
+     - 24
+   * - g_s and a_s, two sequential dividers
+     - 80
+   * - Local sums
+     - 12
+   * - Cascade up and back, four instances
+     - 30
+   * - theta, delta_s and eight sine and cosine pairs
+     - 60
+   * - Broadcast, lane pipeline and output buffer
+     - 16
+   * - Total, against 400
+     - 234
+
+At eight lanes a symbol's 12,672 weights leave in 1,584 cycles, so the last
+weight follows the last beat by about 1,818 cycles, against a symbol period of
+about 13,150. These figures assume that the output is always ready.
+
+
+Verification
+------------
+
+The reference model writes the test vectors in ``tests/cases/``. The
+self-checking testbench is written from this specification and compares every
+output beat, with its ``tkeep``, ``tuser`` and ``tlast``, bit-exactly. It also
+checks the stream, APB and cascade protocol rules as assertions. Each run is
+selected by a plusarg:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it exercises
+   * - ``+test=workload``
+     - One slot back to back with the weights always accepted and the
+       neighbors modeled. It prints ``FIGURE symbol_cycles`` and
+       ``FIGURE latency_cycles`` for the goals of 13,150 and 400 cycles, then
+       idles for a measured window that gives the power ratio.
+   * - ``+test=channels``
+     - Random channels, a non-trivial smoother, dense PTRS and symbols
+       without PTRS
+   * - ``+test=corner_values``
+     - Saturating samples, a phase wrap at half a turn, zero PTRS power,
+       ``LAMBDA`` = 0 and a large ``WEIGHT_SHIFT``
+   * - ``+test=chain_ends``
+     - The west end, the east end and a single instance
+   * - ``+test=tag_errors``
+     - Wrong tags, missing west sums and missing totals
+   * - ``+test=apb_change``
+     - Register writes between symbols
+   * - ``+test=two_slots``
+     - Two slots whose DMRS estimates differ, from an unknown start state
+   * - ``+test=backpressure``
+     - Random gaps in ``s_axis_tvalid`` and ``m_axis_tready``
+   * - ``+test=idle_gaps``
+     - Idle gaps of random length before a DMRS symbol
+   * - ``+test=reset_compute``
+     - ``rst_n`` alone in mid-traffic, at the minimum length
+   * - ``+test=reset_apb``
+     - ``presetn`` alone in mid-traffic, at the minimum length
+   * - ``+test=reset_both``
+     - Both resets together, at the minimum length
+   * - Chain test
+     - Four instances with different DMRS positions, skewed symbols and a
+       reset of one instance, with the R3 latency over the chain
+
+The design review cases that each run covers are listed in the *pnce design
+review* document.
