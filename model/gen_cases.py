@@ -1,0 +1,711 @@
+#!/usr/bin/env python3
+# Test vector generator
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+import zlib
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pnce_model import (  # noqa: E402
+    BEATS_PER_SYMBOL, POSITION_EAST, POSITION_MIDDLE, POSITION_SINGLE, POSITION_WEST, PORTS, REG_CTRL,
+    REG_DMRS_MASK, REG_ID, REG_LAMBDA, REG_PTRS_CFG, REG_PTRS_MASK, REG_SCRAMBLING_ID, REG_SMOOTH_C0,
+    REG_SMOOTH_C1, REG_SMOOTH_C2, REG_WEIGHT_SHIFT, SUBARRAYS, SUBCARRIERS, WEST_NONE, WEST_OK, WEST_WRONG,
+    WEST_WRONG_THEN_OK, Instance, Neighbour, cascade_exchange, pack_fields, reference_symbols,
+)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FFT_SIZE = 2048
+TWO_PI = 2.0 * math.pi
+
+
+# Stimulus
+
+class Radio:
+    """Common oscillator phase per symbol time, in turns, with small per-subarray offsets."""
+
+    def __init__(self, rng, start=0.0, step=0.004, wander=0.001, spread=0.002, phases=None):
+        self.rng = rng
+        self.start = start
+        self.step = step
+        self.wander = wander
+        self.spread = spread
+        self.fixed = phases or {}
+        self.common = {}
+        self.offsets = [rng.uniform(-spread, spread) for _ in range(SUBARRAYS)]
+        self.jitter = {}
+
+    def phase(self, time, subarray):
+        if time not in self.common:
+            if time in self.fixed:
+                self.common[time] = self.fixed[time]
+            else:
+                self.common[time] = self.start + self.step * time + self.rng.gauss(0.0, self.wander)
+            self.jitter[time] = [self.rng.gauss(0.0, self.spread / 4) for _ in range(SUBARRAYS)]
+        return self.common[time] + self.offsets[subarray] + self.jitter[time][subarray]
+
+
+class Carrier:
+    """Channels of the sixteen ports of one carrier, two layers each."""
+
+    def __init__(self, rng, amplitude=3000.0, taps=3, max_delay=12, noise=100.0, dead=None):
+        self.rng = rng
+        self.noise = noise
+        self.dead = dead
+        self.channels = []
+        gains = [rng.uniform(0.4, 1.0) for _ in range(SUBARRAYS)]
+        if dead is not None:
+            gains[dead] = 0.0
+        for port in range(PORTS):
+            layers = []
+            for _ in range(2):
+                delays = sorted(rng.randrange(0, max_delay) for _ in range(taps))
+                powers = [math.exp(-d / 8.0) for d in delays]
+                norm = math.sqrt(sum(powers))
+                coefficients = [amplitude * gains[port >> 1] * math.sqrt(p) / norm
+                                * cmath.exp(1j * rng.uniform(0, TWO_PI)) for p in powers]
+                response = []
+                for k in range(SUBCARRIERS):
+                    value = 0j
+                    for delay, coefficient in zip(delays, coefficients):
+                        value += coefficient * cmath.exp(-1j * TWO_PI * k * delay / FFT_SIZE)
+                    response.append(value)
+                layers.append(response)
+            self.channels.append(layers)
+
+    def qpsk(self):
+        return complex(self.rng.choice((-1, 1)), self.rng.choice((-1, 1))) / math.sqrt(2)
+
+    def symbol_beats(self, cfg, slot, symbol, radio, time, gain=1.0, length=BEATS_PER_SYMBOL, tag=None,
+                     extremes=False):
+        """Return the beats of one symbol as the bench sends them."""
+        kind = cfg.kind(symbol)
+        reference = reference_symbols(slot, symbol, cfg.scrambling_id)
+        ptrs = set(cfg.ptrs_subcarriers()) if kind == 'ptrs' else set()
+        rotations = [cmath.exp(1j * TWO_PI * radio.phase(time, s)) * gain for s in range(SUBARRAYS)]
+        samples = [[None] * SUBCARRIERS for _ in range(PORTS)]
+        for k in range(SUBCARRIERS):
+            r_i, r_q = reference[k >> 1]
+            pilot = complex(r_i, r_q) / math.sqrt(2)
+            if kind == 'dmrs' and k % 2 == 0:
+                layer0 = pilot
+                layer1 = pilot if k % 4 == 0 else -pilot
+            elif k in ptrs:
+                layer0 = pilot
+                layer1 = 0j
+            else:
+                layer0 = self.qpsk()
+                layer1 = self.qpsk()
+            for port in range(PORTS):
+                value = self.channels[port][0][k] * layer0 + self.channels[port][1][k] * layer1
+                value *= rotations[port >> 1]
+                value += complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+                samples[port][k] = (clamp16(value.real), clamp16(value.imag))
+                if port >> 1 == self.dead:
+                    samples[port][k] = (0, 0)
+
+        # Put the largest descrambled value on a few DMRS subcarriers
+        if extremes and kind == 'dmrs':
+            for k in range(0, SUBCARRIERS, 64):
+                r_i, r_q = reference[k >> 1]
+                samples[0][k] = (-32768 if r_i < 0 else 32767, -32768 if r_q < 0 else 32767)
+                samples[1][k] = (-32768, -32768)
+
+        user = ((slot & 0x7F) << 4) | ((symbol if tag is None else tag) & 0xF)
+        beats = []
+        for index in range(length):
+            position = index % BEATS_PER_SYMBOL
+            k = position >> 1
+            half = position & 1
+            fields = [samples[8 * half + f][k] for f in range(8)]
+            beats.append((int(index == length - 1), user, fields))
+        return beats
+
+
+def clamp16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def neighbour_correlation(rng, kind, est_valid, radio, time, dmrs_time, power):
+    """Correlations of a modelled neighbour: phase change since its own DMRS symbol."""
+    corr_i = [0] * SUBARRAYS
+    corr_q = [0] * SUBARRAYS
+    corr_p = [0] * SUBARRAYS
+    if kind != 'ptrs' or not est_valid:
+        return corr_i, corr_q, corr_p
+    for s in range(SUBARRAYS):
+        turn = radio.phase(time, s) - radio.phase(dmrs_time, s) + rng.gauss(0.0, 0.002)
+        magnitude = 2.8 * power[s]
+        corr_i[s] = int(round(magnitude * math.cos(TWO_PI * turn)))
+        corr_q[s] = int(round(magnitude * math.sin(TWO_PI * turn)))
+        corr_p[s] = int(power[s])
+    return corr_i, corr_q, corr_p
+
+
+# Formats
+
+def hex_signed(value, digits):
+    return format(value & ((1 << (4 * digits)) - 1), '0%dx' % digits)
+
+
+def in_line(beat):
+    last, user, fields = beat
+    for value in (part for field in fields for part in field):
+        if not -32768 <= value <= 32767:
+            raise ValueError('sample %d does not fit 16 bits' % value)
+    return '%d %03x %064x' % (last, user, pack_fields(fields))
+
+
+def out_line(beat):
+    last, user, keep, data = beat
+    return '%d %x %08x %064x' % (last, user, keep, data)
+
+
+class CaseWriter:
+    def __init__(self, name, lanes, seed, folder):
+        self.name = name
+        self.lanes = lanes
+        self.seed = seed
+        self.folder = folder
+        os.makedirs(folder, exist_ok=True)
+        self.header = '# generated by model/gen_cases.py --lanes %d --seed %d (case %s)' % (lanes, seed, name)
+        self.sizes = {}
+
+    def write(self, filename, lines):
+        path = os.path.join(self.folder, filename)
+        with open(path, 'w') as handle:
+            handle.write(self.header + '\n')
+            for line in lines:
+                handle.write(line + '\n')
+        self.sizes[filename] = len(lines) + 1
+
+
+# Single-instance cases
+
+class Neighbourhood:
+    """Modelled neighbours around the device, arranged per symbol from its position."""
+
+    def __init__(self, rng, radio, count=3, dmrs_masks=None, ptrs_mask=0x3FFF, lambda_=0x0100, weight_shift=20):
+        self.rng = rng
+        self.radio = radio
+        self.members = [Neighbour(lambda_, weight_shift) for _ in range(count)]
+        self.dmrs_masks = dmrs_masks or [0x0004] * count
+        self.ptrs_mask = ptrs_mask
+        self.dmrs_time = [None] * count
+        self.power = [[rng.uniform(0.6e9, 1.6e9) * 2.0 ** (weight_shift - 20) for _ in range(SUBARRAYS)]
+                      for _ in range(count)]
+
+    def exchange_alone(self, locals_in):
+        count = len(self.members)
+        positions = [POSITION_WEST] + [POSITION_MIDDLE] * (count - 2) + [POSITION_EAST]
+        members = [(positions[i], locals_in[i], self.members[i].state) for i in range(count)]
+        for member, local, result in zip(self.members, locals_in, cascade_exchange(members)):
+            member.finish(local, result.total, result.total is None)
+
+    def kind(self, index, tag):
+        if (self.dmrs_masks[index] >> tag) & 1:
+            return 'dmrs'
+        if (self.ptrs_mask >> tag) & 1:
+            return 'ptrs'
+        return 'plain'
+
+    def locals(self, tag, time):
+        result = []
+        for index, member in enumerate(self.members):
+            kind = self.kind(index, tag)
+            if kind == 'dmrs':
+                self.dmrs_time[index] = time
+            est_valid = member.est_valid or kind == 'dmrs'
+            corr = neighbour_correlation(self.rng, kind, est_valid, self.radio, time,
+                                         self.dmrs_time[index], self.power[index])
+            result.append(member.local(kind, *corr))
+        return result
+
+
+def arrange(position, count):
+    """Return the member order (device as 'dut', neighbours by index) and positions for one exchange."""
+    if position == POSITION_SINGLE:
+        return ['dut'], [POSITION_SINGLE]
+    if position == POSITION_WEST:
+        return ['dut'] + list(range(count)), [POSITION_WEST] + [POSITION_MIDDLE] * (count - 1) + [POSITION_EAST]
+    if position == POSITION_EAST:
+        return list(range(count)) + ['dut'], [POSITION_WEST] + [POSITION_MIDDLE] * (count - 1) + [POSITION_EAST]
+    return ([0, 'dut'] + list(range(1, count)),
+            [POSITION_WEST, POSITION_MIDDLE] + [POSITION_MIDDLE] * (count - 2) + [POSITION_EAST])
+
+
+FLAG_NO_TOTAL = 1
+FLAG_WRONG_TOTAL = 2
+FLAG_WRONG_WEST = 4
+
+
+class SymbolPlan:
+    def __init__(self, slot, symbol, writes=(), west=WEST_OK, total=WEST_OK, length=BEATS_PER_SYMBOL,
+                 gain=1.0, extremes=False, carrier=None, reset_before=None):
+        self.slot = slot
+        self.symbol = symbol
+        self.writes = list(writes)
+        self.west = west
+        self.total = total
+        self.length = length
+        self.gain = gain
+        self.extremes = extremes
+        self.carrier = carrier
+        self.reset_before = reset_before
+
+
+def run_single(writer, rng, plans, radio, carriers, neighbourhood=None, lanes=8):
+    dut = Instance(lanes)
+    dummy_rng = random.Random(rng.random())
+    config_lines = []
+    in_lines = []
+    out_lines = []
+    out_reset_lines = []
+    casc_lines = []
+    expect_lines = []
+    reset_index = None
+
+    for index, plan in enumerate(plans):
+
+        # Apply the writes for this symbol
+        for addr, data in plan.writes:
+            dut.apb_write(addr, data)
+            config_lines.append('%03x %03x %08x' % (index, addr, data))
+
+        # Generate and accept the symbol
+        carrier = carriers[plan.carrier or 0]
+        beats = carrier.symbol_beats(dut.apb, plan.slot, plan.symbol, radio, index, plan.gain, plan.length,
+                                     extremes=plan.extremes)
+        in_lines.extend(in_line(beat) for beat in beats)
+        if plan.reset_before is not None:
+            reset_index = index
+        symbol = dut.accept_symbol(beats, plan.reset_before)
+        local = dut.local(symbol)
+
+        # Place the device among its neighbours
+        position = symbol.cfg.position
+        if neighbourhood is not None:
+            neighbour_locals = neighbourhood.locals(symbol.tag, index)
+            order, positions = arrange(position, len(neighbourhood.members))
+        else:
+            neighbour_locals = []
+            order, positions = ['dut'], [POSITION_SINGLE]
+            if position != POSITION_SINGLE:
+                raise ValueError('a case without neighbours must use POSITION 3')
+        members = []
+        events = []
+        for name, member_position in zip(order, positions):
+            if name == 'dut':
+                members.append((member_position, local, dut.state))
+                events.append((plan.west, plan.total))
+            else:
+                members.append((member_position, neighbour_locals[name], neighbourhood.members[name].state))
+                events.append((WEST_OK, WEST_OK))
+
+        # Run the exchange
+        exchange = cascade_exchange(members, events)
+        if position == POSITION_SINGLE and neighbourhood is not None:
+            neighbourhood.exchange_alone(neighbour_locals)
+        dut_index = order.index('dut')
+        mine = exchange[dut_index]
+        dut.counters.west_timeout += mine.west_timeout
+        dut.counters.total_timeout += mine.total_timeout
+        dut.counters.tag_drop += mine.tag_drop
+        casc_lines.append(casc_line(position, plan, exchange, members, dut_index, dummy_rng))
+
+        # Close every member
+        for name, result in zip(order, exchange):
+            if name != 'dut':
+                neighbourhood.members[name].finish(neighbour_locals[name], result.total, result.total is None)
+        beats_out = dut.finish(symbol, local, mine.total, mine.total is None)
+        target = out_lines if reset_index is None else out_reset_lines
+        target.extend(out_line(beat) for beat in beats_out)
+        expect_lines.append(symbol_summary(index, symbol, dut))
+
+    writer.write('config.hex', config_lines)
+    writer.write('in.hex', in_lines)
+    writer.write('out.hex', out_lines)
+    if reset_index is not None:
+        writer.write('out_reset.hex', out_reset_lines)
+    writer.write('casc.hex', casc_lines)
+
+    summary = [
+        'lanes %d' % lanes,
+        'symbols %d' % len(plans),
+        'beats_in %d' % len(in_lines),
+        'beats_out %d' % len(out_lines),
+    ]
+    if reset_index is not None:
+        summary += [
+            'reset_symbol %d' % reset_index,
+            'beats_out_reset %d' % len(out_reset_lines),
+        ]
+    summary += counter_lines(dut) + expect_lines + ramp_lines(radio, len(plans))
+    writer.write('expect.txt', summary)
+    return dut
+
+
+def ramp_lines(radio, count):
+    return ['ramp %d 0x%04x' % (time, int(round(radio.common[time] * 65536)) & 0xFFFF) for time in range(count)]
+
+
+def sum_fields(num, den, anchor):
+    return '%s %s %d' % (hex_signed(num, 10), hex_signed(den, 6), anchor)
+
+
+def casc_line(position, plan, exchange, members, index, dummy_rng):
+    mine = exchange[index]
+    flags = 0
+    if plan.total in (WEST_NONE, WEST_WRONG):
+        flags |= FLAG_NO_TOTAL
+    if plan.total in (WEST_WRONG_THEN_OK, WEST_WRONG):
+        flags |= FLAG_WRONG_TOTAL
+    if plan.west == WEST_WRONG:
+        flags |= FLAG_WRONG_WEST
+
+    # West sum as the west neighbour sends it; an end ignores a made-up one
+    if position in (POSITION_MIDDLE, POSITION_EAST):
+        west_valid = int(plan.west != WEST_NONE)
+        west = exchange[index - 1].east_sum if west_valid else (0, 0, 0)
+    elif dummy_rng is not None:
+        west_valid = 1
+        west = (dummy_rng.randrange(-(1 << 37), 1 << 37), dummy_rng.randrange(0, 1 << 22), 1)
+    else:
+        west_valid = 0
+        west = (0, 0, 0)
+
+    # East part is the total less the device's own east sum
+    if position in (POSITION_WEST, POSITION_MIDDLE):
+        total = exchange[-1].total
+        east_num = total[0] - mine.east_sum[0]
+        east_den = total[1] - mine.east_sum[1]
+        east_anchor = 0
+        for _, local, _ in members[index + 1:]:
+            east_anchor |= local.anchor
+        phase = total[2]
+        own = mine.east_sum + (0,)
+    else:
+        flags &= ~(FLAG_NO_TOTAL | FLAG_WRONG_TOTAL)
+        east_num, east_den, east_anchor, phase = 0, 0, 0, 0
+        own = mine.total[0], mine.total[1], mine.total[3], mine.total[2]
+    return '%d %s %d %s %s %x %s %s' % (
+        west_valid, '%d %s %s' % (west[2], hex_signed(west[0], 10), hex_signed(west[1], 6)),
+        east_anchor, '%s %s' % (hex_signed(east_num, 10), hex_signed(east_den, 6)), hex_signed(phase, 4),
+        flags, sum_fields(*own[:3]), hex_signed(own[3], 4))
+
+
+def counter_lines(dut):
+    counters = dut.counters
+    return [
+        'reg_symbols %d' % counters.symbols,
+        'reg_errors 0x%08x' % counters.errors_register(),
+        'errors_framing %d' % counters.framing,
+        'errors_west_timeout %d' % counters.west_timeout,
+        'errors_total_timeout %d' % counters.total_timeout,
+        'errors_tag_drop %d' % counters.tag_drop,
+    ]
+
+
+def symbol_summary(index, symbol, dut):
+    result = symbol.result
+    state = dut.state
+    return ('sym %d tag %x slot %d kind %s status %s est_valid %d num %s den %s theta %04x '
+            'ref %04x ref_valid %d tp_valid %d phi %s x %s g %s' % (
+                index, symbol.tag, symbol.slot, symbol.kind, symbol.reason, result.local.est_valid,
+                hex_signed(result.local.num, 10), hex_signed(result.local.den, 6), result.theta,
+                state.ref, state.ref_valid, state.tp_valid, ','.join('%04x' % p for p in result.phi),
+                ','.join('%04x' % (x & 0xFFFF) for x in result.local.x),
+                ','.join('%04x' % g for g in result.local.g)))
+
+
+# Configuration writes
+
+def ctrl(position, enable=1):
+    return (REG_CTRL, enable | (position << 1))
+
+
+def base_writes(rng, position, dmrs_mask, ptrs_mask, dense=0, offset=None, lambda_=0x0100, weight_shift=20,
+                coefficients=(0x0000, 0x4000, 0x0000), scrambling_id=None):
+    step = 24 if dense else 48
+    if offset is None:
+        offset = rng.randrange(0, step)
+    if scrambling_id is None:
+        scrambling_id = rng.randrange(0, 65536)
+    return [
+        (REG_DMRS_MASK, dmrs_mask),
+        (REG_PTRS_MASK, ptrs_mask),
+        (REG_PTRS_CFG, offset | (dense << 8)),
+        (REG_SCRAMBLING_ID, scrambling_id),
+        (REG_SMOOTH_C0, coefficients[0]),
+        (REG_SMOOTH_C1, coefficients[1]),
+        (REG_SMOOTH_C2, coefficients[2]),
+        (REG_LAMBDA, lambda_),
+        (REG_WEIGHT_SHIFT, weight_shift),
+        ctrl(position),
+    ]
+
+
+def case_rng(seed, name):
+    return random.Random(seed * 1000003 + zlib.crc32(name.encode()))
+
+
+# Cases
+
+def case_workload(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    neighbours = Neighbourhood(rng, radio, dmrs_masks=[0x0804, 0x0004, 0x0084], ptrs_mask=0x2AAA)
+    slot = 7
+    plans = [SymbolPlan(slot, symbol) for symbol in range(14)]
+    plans[0].writes = base_writes(rng, POSITION_MIDDLE, 0x0804, 0x2AAA, offset=4 * rng.randrange(0, 12) + 1)
+    run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)
+
+
+def case_channels(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=-0.006)
+    carrier = Carrier(rng, taps=6, max_delay=64, noise=160.0)
+    plans = [SymbolPlan(11, symbol) for symbol in (2, 3, 4, 5, 6)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x0068, dense=1,
+                                  coefficients=(0x1000, 0x2000, 0x1000), weight_shift=21)
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
+def case_corner_values(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=0.1, phases={0: 0.1, 1: 0.53, 2: 0.62, 3: 0.63, 4: 0.64, 5: 0.9})
+    carrier = Carrier(rng, amplitude=9000.0, dead=7)
+    plans = [
+        SymbolPlan(79, 2, gain=1.5, extremes=True),
+        SymbolPlan(79, 3),
+        SymbolPlan(79, 4),
+        SymbolPlan(79, 5, writes=[(REG_LAMBDA, 0x0000)]),
+        SymbolPlan(79, 6, writes=[(REG_LAMBDA, 0xFFFF), (REG_WEIGHT_SHIFT, 0x3F)]),
+        SymbolPlan(79, 7, writes=[(REG_WEIGHT_SHIFT, 0x00)], gain=3.0),
+    ]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x00F8, offset=47, lambda_=0x0100,
+                                  weight_shift=22, coefficients=(0x8000, 0x7FFF, 0x2000), scrambling_id=0xFFFF)
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
+def case_chain_ends(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
+    carrier = Carrier(rng)
+    neighbours = Neighbourhood(rng, radio, dmrs_masks=[0x0004, 0x0004, 0x0008], ptrs_mask=0x00F8)
+    plans = [SymbolPlan(30, symbol) for symbol in range(2, 8)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x00F8)
+    plans[2].writes = [ctrl(POSITION_WEST)]
+    plans[4].writes = [ctrl(POSITION_EAST)]
+    run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)
+
+
+def case_tag_errors(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.003)
+    carrier = Carrier(rng)
+    neighbours = Neighbourhood(rng, radio, dmrs_masks=[0x0004, 0x0004, 0x0004], ptrs_mask=0x1FF8)
+    plans = [
+        SymbolPlan(12, 2),
+        SymbolPlan(12, 3, west=WEST_WRONG),
+        SymbolPlan(12, 4, west=WEST_NONE, total=WEST_WRONG_THEN_OK),
+        SymbolPlan(12, 5, total=WEST_NONE),
+        SymbolPlan(12, 6, total=WEST_WRONG),
+        SymbolPlan(12, 7, length=BEATS_PER_SYMBOL - 168),
+        SymbolPlan(12, 8, length=BEATS_PER_SYMBOL + 32),
+        SymbolPlan(12, 9),
+    ]
+    plans[0].writes = base_writes(rng, POSITION_MIDDLE, 0x0104, 0x1FF8)
+    run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)
+
+
+def case_apb_change(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    plans = [SymbolPlan(21, symbol) for symbol in range(5)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0001, 0x0002, weight_shift=20)
+    plans[1].writes = [(REG_PTRS_CFG, 0x105), (REG_LAMBDA, 0x0400), (REG_WEIGHT_SHIFT, 18)]
+    plans[2].writes = [(REG_SCRAMBLING_ID, rng.randrange(0, 65536)), (REG_SMOOTH_C0, 0xF000),
+                       (REG_SMOOTH_C1, 0x5000), (REG_SMOOTH_C2, 0x0800), (REG_DMRS_MASK, 0x0004)]
+    plans[3].writes = [(REG_PTRS_MASK, 0x0008), (REG_ID, 0x12345678), (0x02C, 0xFFFFFFFF), (0x040, 1)]
+    plans[4].writes = [ctrl(POSITION_SINGLE), (REG_PTRS_MASK, 0x0000)]
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
+def case_two_slots(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carriers = [Carrier(rng), Carrier(rng)]
+    plans = [
+        SymbolPlan(4, 2, carrier=0),
+        SymbolPlan(4, 3, carrier=0),
+        SymbolPlan(5, 2, carrier=1),
+        SymbolPlan(5, 3, carrier=1),
+    ]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x0008)
+    run_single(writer, rng, plans, radio, carriers, None, lanes)
+
+
+def case_first_weights(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    plans = [SymbolPlan(0, symbol) for symbol in range(4)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x0009)
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
+def case_resets(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    neighbours = Neighbourhood(rng, radio, dmrs_masks=[0x0004, 0x0044, 0x0004], ptrs_mask=0x00B8)
+    plans = [SymbolPlan(40, symbol) for symbol in range(2, 8)]
+    plans[0].writes = base_writes(rng, POSITION_MIDDLE, 0x0044, 0x00B8)
+    plans[2].reset_before = 1584
+    run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)
+
+
+# Chain of four
+
+def case_chain4(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
+    count = 4
+    positions = [POSITION_WEST, POSITION_MIDDLE, POSITION_MIDDLE, POSITION_EAST]
+    dmrs_masks = [0x0012, 0x0002, 0x0004, 0x0011]
+    ptrs_mask = 0x003F
+    symbols = list(range(6))
+    slot = 17
+    reset_instance = 3
+    reset_symbol = 2
+    reset_beat = 1584
+
+    instances = [Instance(lanes) for _ in range(count)]
+    carriers = [Carrier(rng) for _ in range(count)]
+    config_lines = [[] for _ in range(count)]
+    in_lines = [[] for _ in range(count)]
+    out_lines = [[] for _ in range(count)]
+    out_reset_lines = [[] for _ in range(count)]
+    casc_lines = [[] for _ in range(count)]
+    expect_lines = [[] for _ in range(count)]
+    total_lines = []
+
+    # Configure every instance
+    for index, instance in enumerate(instances):
+        offset = 4 * rng.randrange(0, 12) + 1
+        for addr, data in base_writes(rng, positions[index], dmrs_masks[index], ptrs_mask, offset=offset):
+            instance.apb_write(addr, data)
+            config_lines[index].append('%03x %03x %08x' % (0, addr, data))
+
+    for time, symbol_number in enumerate(symbols):
+
+        # Accept one symbol on every instance
+        symbols_in = []
+        locals_in = []
+        for index, instance in enumerate(instances):
+            beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time)
+            in_lines[index].extend(in_line(beat) for beat in beats)
+            reset = reset_beat if (index == reset_instance and time == reset_symbol) else None
+            symbol = instance.accept_symbol(beats, reset)
+            symbols_in.append(symbol)
+            locals_in.append(instance.local(symbol))
+        if len({symbol.tag for symbol in symbols_in}) != 1:
+            raise ValueError('chain symbols must carry one tag')
+
+        # Run the exchange along the chain
+        members = [(symbols_in[i].cfg.position, locals_in[i], instances[i].state) for i in range(count)]
+        exchange = cascade_exchange(members)
+        total = exchange[-1].total
+        total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
+                                         hex_signed(total[2], 4)))
+        plan = SymbolPlan(slot, symbol_number)
+        for index in range(count):
+            casc_lines[index].append(casc_line(positions[index], plan, exchange, members, index, None))
+
+        # Close every instance
+        for index, instance in enumerate(instances):
+            result = exchange[index]
+            instance.counters.west_timeout += result.west_timeout
+            instance.counters.total_timeout += result.total_timeout
+            instance.counters.tag_drop += result.tag_drop
+            beats_out = instance.finish(symbols_in[index], locals_in[index], result.total, result.total is None)
+            after = index == reset_instance and time >= reset_symbol
+            (out_reset_lines if after else out_lines)[index].extend(out_line(beat) for beat in beats_out)
+            expect_lines[index].append(symbol_summary(time, symbols_in[index], instance))
+
+    for index in range(count):
+        writer.write('config%d.hex' % index, config_lines[index])
+        writer.write('in%d.hex' % index, in_lines[index])
+        writer.write('casc%d.hex' % index, casc_lines[index])
+        writer.write('out%d.hex' % index, out_lines[index])
+        if index == reset_instance:
+            writer.write('out%d_reset.hex' % index, out_reset_lines[index])
+    writer.write('totals.hex', total_lines)
+
+    summary = [
+        'lanes %d' % lanes,
+        'instances %d' % count,
+        'symbols %d' % len(symbols),
+        'reset_instance %d' % reset_instance,
+        'reset_symbol %d' % reset_symbol,
+    ]
+    for index, instance in enumerate(instances):
+        summary.append('%d.position %d' % (index, positions[index]))
+        summary.append('%d.beats_in %d' % (index, len(in_lines[index])))
+        summary.append('%d.beats_out %d' % (index, len(out_lines[index])))
+        if index == reset_instance:
+            summary.append('%d.beats_out_reset %d' % (index, len(out_reset_lines[index])))
+        summary += ['%d.%s' % (index, line) for line in counter_lines(instance)]
+        summary += ['%d.%s' % (index, line) for line in expect_lines[index]]
+    summary += ramp_lines(radio, len(symbols))
+    writer.write('expect.txt', summary)
+
+
+CASES = [
+    ('workload', case_workload),
+    ('channels', case_channels),
+    ('corner_values', case_corner_values),
+    ('chain_ends', case_chain_ends),
+    ('tag_errors', case_tag_errors),
+    ('apb_change', case_apb_change),
+    ('two_slots', case_two_slots),
+    ('first_weights', case_first_weights),
+    ('resets', case_resets),
+    ('chain4', case_chain4),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the test vectors of tests/cases/.')
+    parser.add_argument('--lanes', type=int, default=8)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'))
+    parser.add_argument('cases', nargs='*', help='case names (default: all)')
+    args = parser.parse_args()
+
+    names = [name for name, _ in CASES]
+    selected = args.cases or names
+    for name in selected:
+        if name not in names:
+            parser.error('unknown case %s' % name)
+
+    for name, function in CASES:
+        if name not in selected:
+            continue
+        print('case %s ...' % name, flush=True)
+        writer = CaseWriter(name, args.lanes, args.seed, os.path.join(args.out, name))
+        function(writer, args.seed, args.lanes)
+        sizes = ', '.join('%s %d' % item for item in sorted(writer.sizes.items()))
+        print('case %s done: %s' % (name, sizes), flush=True)
+
+
+if __name__ == '__main__':
+    main()
