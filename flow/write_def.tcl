@@ -1,0 +1,4 @@
+# Export a layout as DEF
+
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
