@@ -1,0 +1,1 @@
+tests/unit/fakeram_256x128_unit_tb.sv

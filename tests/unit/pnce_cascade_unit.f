@@ -1,0 +1,2 @@
+rtl/pnce_cascade.v
+tests/unit/pnce_cascade_unit_tb.sv
