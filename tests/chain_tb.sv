@@ -1,0 +1,441 @@
+// Four-carrier cascade testbench
+`timescale 1ns/1ps
+
+module chain_tb;
+
+  localparam int CARRIERS = 4;
+  localparam int MAX_SKEW = 100;
+  localparam int BEAT_INTERVAL = 4;
+  localparam int STALL_LIMIT = 40000;
+  localparam real RESET_NS = 40.0;
+
+  real period_ns = 0.678;
+  string folder = "tests/cases/chain4";
+  int  seed = 1;
+  int  reset_instance = -1;
+  int  reset_symbol = -1;
+  int  stage = 0;
+  int  start_cycle = 0;
+  int  finished = 0;
+  bit  broken = 0;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic presetn = 1;
+  logic rst_n [CARRIERS];
+
+  // Neighbour links
+  // Sum link k enters carrier k from the west, and total link k leaves carrier k to the west.
+  wire        sum_valid  [CARRIERS + 1];
+  wire [3:0]  sum_tag    [CARRIERS + 1];
+  wire [39:0] sum_num    [CARRIERS + 1];
+  wire [23:0] sum_den    [CARRIERS + 1];
+  wire        sum_anchor [CARRIERS + 1];
+  wire        total_valid  [CARRIERS + 1];
+  wire [3:0]  total_tag    [CARRIERS + 1];
+  wire [39:0] total_num    [CARRIERS + 1];
+  wire [23:0] total_den    [CARRIERS + 1];
+  wire [15:0] total_phase  [CARRIERS + 1];
+  wire        total_anchor [CARRIERS + 1];
+
+  assign sum_valid[0] = 1'b0;
+  assign sum_tag[0] = 4'h0;
+  assign sum_num[0] = 40'h0;
+  assign sum_den[0] = 24'h0;
+  assign sum_anchor[0] = 1'b0;
+  assign total_valid[CARRIERS] = 1'b0;
+  assign total_tag[CARRIERS] = 4'h0;
+  assign total_num[CARRIERS] = 40'h0;
+  assign total_den[CARRIERS] = 24'h0;
+  assign total_phase[CARRIERS] = 16'h0;
+  assign total_anchor[CARRIERS] = 1'b0;
+
+  // Per-carrier results for the latency figure
+  int tlast_cycles [CARRIERS][$];
+  int first_cycles [CARRIERS][$];
+  int first_inputs [CARRIERS][$];
+  int skew [CARRIERS];
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int value;
+    value = 1;
+    void'($value$plusargs("seed=%d", value));
+    #(real'((value * 7919) % 10000) / 1000.0);
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Watchdog
+  initial begin
+    #400000.0;
+    $display("ERROR watchdog: chain still going");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  for (genvar i = 0; i < CARRIERS; i++) begin : carrier
+    wire [255:0] s_axis_tdata;
+    wire         s_axis_tvalid;
+    wire         s_axis_tready;
+    wire         s_axis_tlast;
+    wire [10:0]  s_axis_tuser;
+    wire [255:0] m_axis_tdata;
+    wire         m_axis_tvalid;
+    wire         m_axis_tready;
+    wire         m_axis_tlast;
+    wire [3:0]   m_axis_tuser;
+    wire [31:0]  m_axis_tkeep;
+    wire         apb_psel;
+    wire         apb_penable;
+    wire         apb_pwrite;
+    wire [11:0]  apb_paddr;
+    wire [31:0]  apb_pwdata;
+    wire [31:0]  apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    wire [15:0]  scan_out;
+    wire         unused_sum_valid;
+    wire [3:0]   unused_sum_tag;
+    wire [39:0]  unused_sum_num;
+    wire [23:0]  unused_sum_den;
+    wire         unused_sum_anchor;
+    wire         unused_total_valid;
+    wire [3:0]   unused_total_tag;
+    wire [39:0]  unused_total_num;
+    wire [23:0]  unused_total_den;
+    wire [15:0]  unused_total_phase;
+    wire         unused_total_anchor;
+
+    pnce dut (
+      .clk                 (clk),
+      .rst_n               (rst_n[i]),
+      .pclk                (pclk),
+      .presetn             (presetn),
+      .s_axis_tdata        (s_axis_tdata),
+      .s_axis_tvalid       (s_axis_tvalid),
+      .s_axis_tready       (s_axis_tready),
+      .s_axis_tlast        (s_axis_tlast),
+      .s_axis_tuser        (s_axis_tuser),
+      .m_axis_tdata        (m_axis_tdata),
+      .m_axis_tvalid       (m_axis_tvalid),
+      .m_axis_tready       (m_axis_tready),
+      .m_axis_tlast        (m_axis_tlast),
+      .m_axis_tuser        (m_axis_tuser),
+      .m_axis_tkeep        (m_axis_tkeep),
+      .casc_w_sum_valid    (sum_valid[i]),
+      .casc_w_sum_tag      (sum_tag[i]),
+      .casc_w_sum_num      (sum_num[i]),
+      .casc_w_sum_den      (sum_den[i]),
+      .casc_w_sum_anchor   (sum_anchor[i]),
+      .casc_w_total_valid  (total_valid[i]),
+      .casc_w_total_tag    (total_tag[i]),
+      .casc_w_total_num    (total_num[i]),
+      .casc_w_total_den    (total_den[i]),
+      .casc_w_total_phase  (total_phase[i]),
+      .casc_w_total_anchor (total_anchor[i]),
+      .casc_e_sum_valid    (sum_valid[i + 1]),
+      .casc_e_sum_tag      (sum_tag[i + 1]),
+      .casc_e_sum_num      (sum_num[i + 1]),
+      .casc_e_sum_den      (sum_den[i + 1]),
+      .casc_e_sum_anchor   (sum_anchor[i + 1]),
+      .casc_e_total_valid  (total_valid[i + 1]),
+      .casc_e_total_tag    (total_tag[i + 1]),
+      .casc_e_total_num    (total_num[i + 1]),
+      .casc_e_total_den    (total_den[i + 1]),
+      .casc_e_total_phase  (total_phase[i + 1]),
+      .casc_e_total_anchor (total_anchor[i + 1]),
+      .apb_psel            (apb_psel),
+      .apb_penable         (apb_penable),
+      .apb_pwrite          (apb_pwrite),
+      .apb_paddr           (apb_paddr),
+      .apb_pwdata          (apb_pwdata),
+      .apb_prdata          (apb_prdata),
+      .apb_pready          (apb_pready),
+      .apb_pslverr         (apb_pslverr),
+      .scan_en             (1'b0),
+      .test_mode           (1'b0),
+      .scan_in             (16'h0000),
+      .scan_out            (scan_out)
+    );
+
+    pnce_agent #(.NEIGHBOURS(0)) agent (
+      .clk                 (clk),
+      .pclk                (pclk),
+      .rst_n               (rst_n[i]),
+      .presetn             (presetn),
+      .s_axis_tdata        (s_axis_tdata),
+      .s_axis_tvalid       (s_axis_tvalid),
+      .s_axis_tready       (s_axis_tready),
+      .s_axis_tlast        (s_axis_tlast),
+      .s_axis_tuser        (s_axis_tuser),
+      .m_axis_tdata        (m_axis_tdata),
+      .m_axis_tvalid       (m_axis_tvalid),
+      .m_axis_tready       (m_axis_tready),
+      .m_axis_tlast        (m_axis_tlast),
+      .m_axis_tuser        (m_axis_tuser),
+      .m_axis_tkeep        (m_axis_tkeep),
+      .casc_w_sum_valid    (unused_sum_valid),
+      .casc_w_sum_tag      (unused_sum_tag),
+      .casc_w_sum_num      (unused_sum_num),
+      .casc_w_sum_den      (unused_sum_den),
+      .casc_w_sum_anchor   (unused_sum_anchor),
+      .casc_w_total_valid  (total_valid[i]),
+      .casc_w_total_tag    (total_tag[i]),
+      .casc_w_total_num    (total_num[i]),
+      .casc_w_total_den    (total_den[i]),
+      .casc_w_total_phase  (total_phase[i]),
+      .casc_w_total_anchor (total_anchor[i]),
+      .casc_e_sum_valid    (sum_valid[i + 1]),
+      .casc_e_sum_tag      (sum_tag[i + 1]),
+      .casc_e_sum_num      (sum_num[i + 1]),
+      .casc_e_sum_den      (sum_den[i + 1]),
+      .casc_e_sum_anchor   (sum_anchor[i + 1]),
+      .casc_e_total_valid  (unused_total_valid),
+      .casc_e_total_tag    (unused_total_tag),
+      .casc_e_total_num    (unused_total_num),
+      .casc_e_total_den    (unused_total_den),
+      .casc_e_total_phase  (unused_total_phase),
+      .casc_e_total_anchor (unused_total_anchor),
+      .apb_psel            (apb_psel),
+      .apb_penable         (apb_penable),
+      .apb_pwrite          (apb_pwrite),
+      .apb_paddr           (apb_paddr),
+      .apb_pwdata          (apb_pwdata),
+      .apb_prdata          (apb_prdata),
+      .apb_pready          (apb_pready),
+      .apb_pslverr         (apb_pslverr)
+    );
+
+    // Configure, stream and check one carrier
+    initial begin
+      int idle;
+      int previous;
+      int size;
+      int target;
+      agent.name = $sformatf("carrier %0d", i);
+      wait (stage >= 1);
+      agent.seed(seed * 4 + i);
+      agent.case_restart();
+      agent.load_case(folder, $sformatf("%0d", i));
+      if (i == reset_instance)
+        agent.read_output({folder, $sformatf("/out%0d_reset.hex", i)}, 1);
+      agent.apply_config(0);
+      agent.sink_check = 1;
+      agent.cascade_check = 1;
+      finished++;
+      wait (stage >= 2);
+
+      // Offer one beat every four cycles, shifted by the skew
+      // The radio delivers a symbol in about 13,000 cycles, so back-to-back input would let DMRS pacing split the carriers.
+      agent.pace_interval = BEAT_INTERVAL;
+      agent.pace_start = start_cycle + skew[i];
+      agent.source_start(agent.in_data.size());
+
+      // Reset this carrier in mid-slot
+      if (i == reset_instance) begin
+        target = agent.symbol_first[reset_symbol] + 1584;
+        while (agent.source_index < target && !broken)
+          @(posedge clk);
+        @(posedge clk);
+        #(period_ns * real'(agent.random_range(2, 98)) / 100.0);
+        $display("carrier %0d: rst_n at beat 1584 of symbol %0d", i, reset_symbol);
+        rst_n[i] = 0;
+        agent.compute_reset(1);
+        #(RESET_NS);
+        rst_n[i] = 1;
+      end
+
+      // Wait for the last beat in and the last weight out
+      idle = 0;
+      while (!broken && agent.source_index < agent.in_data.size()) begin
+        previous = agent.accepted_beats;
+        @(posedge clk);
+        idle = (agent.accepted_beats == previous) ? idle + 1 : 0;
+        if (idle > STALL_LIMIT) begin
+          agent.fail($sformatf("input stalled at beat %0d", agent.source_index));
+          broken = 1;
+        end
+      end
+      size = agent.sink_after_reset ? agent.reset_data.size() : agent.expect_data.size();
+      idle = 0;
+      while (!broken && agent.sink_index < size) begin
+        previous = agent.sink_index;
+        @(posedge clk);
+        idle = (agent.sink_index == previous) ? idle + 1 : 0;
+        if (idle > STALL_LIMIT) begin
+          agent.fail($sformatf("weights stopped after %0d of %0d beats", agent.sink_index, size));
+          broken = 1;
+        end
+      end
+      repeat (400) @(posedge clk);
+      agent.check_status(int'(expected_value(i, "reg_symbols", agent.count_last(agent.sink_after_reset))),
+                         expected_value(i, "reg_errors", 0), 0);
+
+      // Hand over the timing records
+      foreach (agent.tlast_cycle[k])
+        tlast_cycles[i].push_back(agent.tlast_cycle[k]);
+      foreach (agent.out_first_cycle[k]) begin
+        first_cycles[i].push_back(agent.out_first_cycle[k]);
+        first_inputs[i].push_back(agent.out_input_index[k]);
+      end
+      finished++;
+    end
+  end
+
+  function automatic longint expected_value(int index, string key, longint fallback);
+    string name;
+    name = $sformatf("%0d.%s", index, key);
+    if (carrier[0].agent.expect_value.exists(name))
+      return carrier[0].agent.expect_value[name];
+    return fallback;
+  endfunction
+
+  // Totals leaving the west end, against the model
+  int          totals_seen = 0;
+  int          total_lines = 0;
+  logic [39:0] expected_num [$];
+  logic [23:0] expected_den [$];
+  logic        expected_anchor [$];
+  logic [15:0] expected_phase [$];
+
+  task automatic read_totals();
+    int descriptor;
+    int count;
+    string line;
+    int index;
+    logic [39:0] num;
+    logic [23:0] den;
+    logic [3:0] anchor;
+    logic [15:0] phase;
+    descriptor = $fopen({folder, "/totals.hex"}, "r");
+    if (descriptor == 0) begin
+      carrier[0].agent.fail("cannot open totals.hex");
+      return;
+    end
+    while ($fgets(line, descriptor) > 0) begin
+      if (carrier[0].agent.skip_line(line))
+        continue;
+      count = $sscanf(line, "%h %h %h %h %h", index, num, den, anchor, phase);
+      if (count != 5)
+        continue;
+      expected_num.push_back(num);
+      expected_den.push_back(den);
+      expected_anchor.push_back(anchor[0]);
+      expected_phase.push_back(phase);
+    end
+    $fclose(descriptor);
+    total_lines = expected_num.size();
+  endtask
+
+  always @(posedge clk)
+    if (stage >= 2 && total_valid[0] === 1'b1) begin
+      if (totals_seen >= total_lines)
+        carrier[0].agent.fail("more totals than symbols");
+      else if (total_num[0] !== expected_num[totals_seen] || total_den[0] !== expected_den[totals_seen] ||
+               total_anchor[0] !== expected_anchor[totals_seen] || total_phase[0] !== expected_phase[totals_seen])
+        carrier[0].agent.fail($sformatf("chain total %0d: num %h den %h anchor %b phase %h, expected %h %h %b %h",
+                                        totals_seen, total_num[0], total_den[0], total_anchor[0], total_phase[0],
+                                        expected_num[totals_seen], expected_den[totals_seen],
+                                        expected_anchor[totals_seen], expected_phase[totals_seen]));
+      totals_seen++;
+    end
+
+  // Worst first-weight latency, from the latest carrier's last beat
+  function automatic int chain_latency();
+    int worst;
+    int latest;
+    int first;
+    int symbol;
+    int complete;
+    worst = 0;
+    for (int k = 0; k < tlast_cycles[0].size(); k++) begin
+      latest = 0;
+      first = 0;
+      complete = 1;
+      for (int c = 0; c < CARRIERS; c++) begin
+        symbol = -1;
+        foreach (first_inputs[c][j])
+          if (first_inputs[c][j] == k)
+            symbol = j;
+        if (symbol < 0 || k >= tlast_cycles[c].size()) begin
+          complete = 0;
+        end else begin
+          if (tlast_cycles[c][k] > latest)
+            latest = tlast_cycles[c][k];
+          if (first_cycles[c][symbol] > first)
+            first = first_cycles[c][symbol];
+        end
+      end
+      if (complete) begin
+        $display("symbol %0d: first weight %0d cycles after the latest last beat", k, first - latest);
+        if (first - latest > worst)
+          worst = first - latest;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Sequence
+  initial begin
+    int total;
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", folder))
+      folder = {folder, "/chain4"};
+    for (int c = 0; c < CARRIERS; c++)
+      rst_n[c] = 1;
+    carrier[0].agent.seed(seed);
+    for (int c = 0; c < CARRIERS; c++)
+      skew[c] = carrier[0].agent.random_range(0, MAX_SKEW);
+    $display("chain, seed %0d, skew %0d %0d %0d %0d cycles", seed, skew[0], skew[1], skew[2], skew[3]);
+
+    // Read where the reset goes
+    carrier[0].agent.read_expect({folder, "/expect.txt"});
+    if (carrier[0].agent.expect_value.exists("reset_instance"))
+      reset_instance = int'(carrier[0].agent.expect_value["reset_instance"]);
+    if (carrier[0].agent.expect_value.exists("reset_symbol"))
+      reset_symbol = int'(carrier[0].agent.expect_value["reset_symbol"]);
+    if (reset_instance < 0 || reset_instance >= CARRIERS || reset_symbol < 1) begin
+      $display("ERROR chain4/expect.txt names no reset_instance and reset_symbol");
+      broken = 1;
+    end
+
+    read_totals();
+
+    // Reset every carrier together
+    #0.5;
+    presetn = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      rst_n[c] = 0;
+    #100.0;
+    presetn = 1;
+    for (int c = 0; c < CARRIERS; c++)
+      rst_n[c] = 1;
+    repeat (4) @(posedge clk);
+
+    stage = 1;
+    wait (finished == CARRIERS || broken);
+    finished = 0;
+    start_cycle = carrier[0].agent.cycle + 10;
+    stage = 2;
+    wait (finished == CARRIERS || broken);
+
+    repeat (2) @(posedge clk);
+    if (!broken && totals_seen != total_lines)
+      carrier[0].agent.fail($sformatf("%0d chain totals seen, %0d expected", totals_seen, total_lines));
+    if (!broken)
+      $display("FIGURE latency_cycles %0d", chain_latency());
+    total = carrier[0].agent.errors + carrier[1].agent.errors + carrier[2].agent.errors + carrier[3].agent.errors;
+    $display("%0d errors", total);
+    if (total == 0 && !broken)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
