@@ -13,6 +13,7 @@
     "rtl/pnce_divider.v",
     "rtl/pnce_lane.v",
     "rtl/pnce_multiplier.v",
+    "rtl/pnce_prefix_adder.v",
     "rtl/pnce_refgen.v",
     "rtl/pnce_reset_sync.v",
     "rtl/pnce_slice.v",

@@ -90,7 +90,32 @@ module pnce #(
         .rst_out_n(presetn_sync_n)
     );
 
-    wire rst = ~rst_sync_n;
+    // Reset distribution
+    // Every unit takes its synchronous reset from a register of its own on the ungated clock, two cycles
+    // behind the synchroniser, whose output then drives only rst_root and the port handshakes below.
+    reg             rst_root;
+    reg             rst_axis_in;
+    reg             rst_refgen;
+    reg       [7:0] rst_slice;
+    reg             rst_solver;
+    reg             rst_cascade;
+    reg [LANES-1:0] rst_lane;
+    reg             rst_axis_out;
+    reg             rst_ctrl;
+    reg             rst_apb_n;
+
+    always @(posedge clk) begin
+        rst_root <= ~rst_sync_n;
+        rst_axis_in <= rst_root;
+        rst_refgen <= rst_root;
+        rst_slice <= {8{rst_root}};
+        rst_solver <= rst_root;
+        rst_cascade <= rst_root;
+        rst_lane <= {LANES{rst_root}};
+        rst_axis_out <= rst_root;
+        rst_ctrl <= rst_root;
+        rst_apb_n <= ~rst_root;
+    end
 
     // Root clock gates
     wire gate_input_en;
@@ -156,7 +181,7 @@ module pnce #(
         .apb_pready       (apb_pready),
         .apb_pslverr      (apb_pslverr),
         .clk              (clk),
-        .rst_sync_n       (rst_sync_n),
+        .rst_sync_n       (rst_apb_n),
         .cfg_enable       (cfg_enable),
         .cfg_position     (cfg_position),
         .cfg_dmrs_mask    (cfg_dmrs_mask),
@@ -205,12 +230,14 @@ module pnce #(
     wire         beat_ptrs;
     wire [255:0] beat_data;
 
+    wire in_tready;
+
     pnce_axis_in u_axis_in (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (rst_axis_in),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
-        .s_axis_tready   (s_axis_tready),
+        .s_axis_tready   (in_tready),
         .s_axis_tlast    (s_axis_tlast),
         .s_axis_tuser    (s_axis_tuser),
         .cfg_enable      (cfg_enable),
@@ -245,7 +272,7 @@ module pnce #(
 
     pnce_refgen u_refgen (
         .clk      (clk_input),
-        .rst      (rst),
+        .rst      (rst_refgen),
         .start    (ref_start),
         .slot     (ref_slot),
         .symbol   (ref_symbol),
@@ -291,7 +318,7 @@ module pnce #(
             pnce_slice #(.SUBARRAY(s)) u_slice (
                 .clk              (clk),
                 .gclk             (clk_input),
-                .rst              (rst),
+                .rst              (rst_slice[s]),
                 .beat_valid       (beat_valid),
                 .beat_second      (beat_second),
                 .beat_start       (beat_start),
@@ -549,7 +576,7 @@ module pnce #(
 
     pnce_solver u_solver (
         .clk             (clk_solver),
-        .rst             (rst),
+        .rst             (rst_solver),
         .sym_valid       (sym_valid),
         .sym_ready       (sym_ready),
         .sym_tag         (sym_tag),
@@ -593,7 +620,7 @@ module pnce #(
 
     pnce_cascade u_cascade (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (rst_cascade),
         .cfg_position       (cfg_position),
         .casc_w_sum_valid   (casc_w_sum_valid),
         .casc_w_sum_tag     (casc_w_sum_tag),
@@ -680,7 +707,7 @@ module pnce #(
 
             pnce_lane #(.LANES(LANES), .INDEX(j)) u_lane (
                 .clk         (clk_lanes),
-                .rst         (rst),
+                .rst         (rst_lane[j]),
                 .lane_start  (lane_start),
                 .lane_zero   (lane_zero),
                 .lane_advance(lane_advance),
@@ -704,9 +731,12 @@ module pnce #(
     wire  [7:0] out_word;
     wire [15:0] out_beats_left;
 
+    wire        out_tvalid;
+
     pnce_axis_out #(.LANES(LANES)) u_axis_out (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (rst_axis_out),
+        .test_enable   (scan_en),
         .ph_valid      (ph_valid),
         .ph_ready      (ph_ready),
         .ph_tag        (ph_tag),
@@ -718,7 +748,7 @@ module pnce #(
         .lane_ready    (lane_ready),
         .lane_weight   (lane_weight),
         .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tvalid (out_tvalid),
         .m_axis_tready (m_axis_tready),
         .m_axis_tlast  (m_axis_tlast),
         .m_axis_tuser  (m_axis_tuser),
@@ -732,7 +762,7 @@ module pnce #(
     // Control
     pnce_ctrl u_ctrl (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_ctrl),
         .cfg_dmrs_mask    (cfg_dmrs_mask),
         .cfg_ptrs_mask    (cfg_ptrs_mask),
         .cfg_ptrs_offset  (cfg_ptrs_offset),
@@ -786,6 +816,10 @@ module pnce #(
         .stat_symbols     (stat_symbols),
         .stat_errors      (stat_errors)
     );
+
+    // Refuse transfers at once while the compute reset is asserted
+    assign s_axis_tready = in_tready & rst_sync_n;
+    assign m_axis_tvalid = out_tvalid & rst_sync_n;
 
     assign scan_out = 16'd0;
 

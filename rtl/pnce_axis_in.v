@@ -56,7 +56,7 @@ module pnce_axis_in (
     localparam OVER_INDEX = 12'd3168;
     localparam LAST_ADVANCE = 12'd3163;
     localparam IDLE_CYCLES = 4'd15;
-    localparam DMRS_SPACING = 2'd2;
+    localparam DMRS_SPACING = 2'd1;
 
     reg         tready_reg;
     reg         capture_reg;
@@ -81,7 +81,8 @@ module pnce_axis_in (
     reg   [1:0] pace_count;
 
     // Accept a beat
-    wire accept = s_axis_tvalid & s_axis_tready;
+    // A beat offered during reset is not taken, because every state register resets and s_axis_tready is low.
+    wire accept = s_axis_tvalid & tready_reg;
     wire accept_first = accept & ~symbol_open;
 
     assign s_axis_tready = tready_reg & ~rst;
@@ -94,23 +95,31 @@ module pnce_axis_in (
     wire [11:0] index_plus = (next_index == OVER_INDEX) ? OVER_INDEX : next_index + 12'd1;
     wire        limit_now = (next_index == OVER_INDEX) | (next_index < in_beat_limit);
     wire        limit_plus = (index_plus == OVER_INDEX) | (index_plus < in_beat_limit);
-    wire        limit_ok = accept ? limit_plus : limit_now;
 
-    // Space DMRS beats three cycles apart, the rate of the smoother's one multiplier
-    wire [1:0] pace_after = accept ? (snap_dmrs ? DMRS_SPACING : 2'd0) : pace_count - {1'b0, pace_count != 2'd0};
+    // Space DMRS beats two cycles apart, the rate of the smoother
+    wire [1:0] pace_accept = snap_dmrs ? DMRS_SPACING : 2'd0;
+    wire [1:0] pace_idle = pace_count - {1'b0, pace_count != 2'd0};
+    wire [1:0] pace_after = accept ? pace_accept : pace_idle;
 
-    wire open_after = accept ? ~s_axis_tlast : symbol_open;
-    wire hold_after = accept_first | (hold_first & ~release_hold);
+    wire hold_accept = ~symbol_open | (hold_first & ~release_hold);
+    wire hold_idle = hold_first & ~release_hold;
+    wire hold_after = accept ? hold_accept : hold_idle;
     wire full_after = accept | (held_full & hold_first);
 
     // Keep the input gate open while the input side has work
+    wire busy = held_full | symbol_open | in_busy | (idle_count != 4'd0);
     wire active = (s_axis_tvalid & cfg_enable) | held_full | symbol_open | in_busy;
     wire gate_next = rst | active | (idle_count != 4'd0);
 
-    // Ready for the next cycle
-    wire first_ok = in_open_ok & ~in_sym_end & ~full_after;
-    wire stream_ok = ~hold_after & limit_ok & (pace_after == 2'd0);
-    wire ready_next = cfg_enable & gate_next & (open_after ? stream_ok : first_ok);
+    // Ready for the next cycle, worked out for both outcomes of this cycle so that s_axis_tvalid and
+    // s_axis_tlast only select
+    // A beat with tlast leaves full_after high, so the next first beat waits at least one cycle.
+    wire stream_accept = ~hold_accept & limit_plus & (pace_accept == 2'd0);
+    wire ready_accept = cfg_enable & ~s_axis_tlast & stream_accept;
+    wire first_idle = in_open_ok & ~in_sym_end & ~(held_full & hold_first);
+    wire stream_idle = ~hold_idle & limit_now & (pace_idle == 2'd0);
+    wire ready_idle = cfg_enable & (busy | s_axis_tvalid) & (symbol_open ? stream_idle : first_idle);
+    wire ready_next = accept ? ready_accept : ready_idle;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -145,7 +154,7 @@ module pnce_axis_in (
             held_full <= full_after;
             hold_first <= hold_after;
             start_pulse <= accept_first;
-            if (accept_first) begin
+            if (capture_reg & ~symbol_open) begin
                 hold_count <= 2'd0;
             end else if (hold_count != 2'd3) begin
                 hold_count <= hold_count + 2'd1;
@@ -172,13 +181,15 @@ module pnce_axis_in (
         end
     end
 
+    // The beat's tags load with the data as well. A cycle without a beat leaves them unread, because a held
+    // beat keeps tready low and a released beat is read in the cycle after it was taken.
     always @(posedge clk) begin
-        if (accept) begin
+        if (capture_reg) begin
             held_user <= s_axis_tuser;
             held_last <= s_axis_tlast;
-            held_first <= accept_first;
-            held_index <= accept_first ? 12'd0 : next_index;
-            held_keep <= ~(accept_first ? resync : symbol_resync) & (accept_first | (next_index != OVER_INDEX));
+            held_first <= ~symbol_open;
+            held_index <= symbol_open ? next_index : 12'd0;
+            held_keep <= symbol_open ? ~symbol_resync & (next_index != OVER_INDEX) : ~resync;
         end
     end
 

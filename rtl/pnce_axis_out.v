@@ -6,6 +6,7 @@ module pnce_axis_out #(
 ) (
     input  wire                clk,
     input  wire                rst,
+    input  wire                test_enable,
 
     // Phasor set from the solver
     input  wire                ph_valid,
@@ -42,6 +43,9 @@ module pnce_axis_out #(
     localparam [1:0] LAST_PASS = LAST_PASS_WIDE[1:0];
     localparam [15:0] SYMBOL_BEATS = SYMBOL_BEATS_WIDE[15:0];
     localparam CREDITS = 3'd6;
+    localparam DEPTH = 6;
+    localparam DATA_WIDTH = LANES * 32;
+    localparam WIDTH = DATA_WIDTH + LANES + 5;
 
     localparam IDLE = 2'd0;
     localparam WAKE = 2'd1;
@@ -56,10 +60,10 @@ module pnce_axis_out #(
     reg  [1:0] pass;
     reg [10:0] beat;
     reg  [2:0] credits;
-    reg        out_valid;
+    reg  [4:0] meta_valid;
+    wire       fill;
 
-    wire pop = m_axis_tvalid & m_axis_tready;
-    wire issue = (state == RUN) & ~start_reg & ((credits != 3'd0) | pop) & (&lane_ready);
+    wire issue = (state == RUN) & ~start_reg & (credits != 3'd0) & (&lane_ready);
     wire pass_last = pass == LAST_PASS;
     wire beat_last = beat == LAST_BEAT;
     wire accept = (state == WAKE) & (wake_count == 2'd0);
@@ -133,20 +137,19 @@ module pnce_axis_out #(
     end
 
     // Lanes with a subarray in this pass
-    wire [7:0] pass_keep;
+    wire [LANES-1:0] pass_keep;
 
     genvar j;
     generate
-        for (j = 0; j < 8; j = j + 1) begin : g_keep
-            assign pass_keep[j] = (j < LANES) && ((pass * LANES + j) < 8);
+        for (j = 0; j < LANES; j = j + 1) begin : g_keep
+            assign pass_keep[j] = (pass * LANES + j) < 8;
         end
     endgenerate
 
     // Issue to the lanes through a register, then follow their pipeline
-    reg  [4:0] meta_valid;
-    reg  [4:0] meta_last;
-    reg [39:0] meta_keep;
-    reg [19:0] meta_user;
+    reg          [4:0] meta_last;
+    reg  [5*LANES-1:0] meta_keep;
+    reg         [19:0] meta_user;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -158,147 +161,188 @@ module pnce_axis_out #(
 
     always @(posedge clk) begin
         meta_last <= {meta_last[3:0], beat_last & pass_last};
-        meta_keep <= {meta_keep[31:0], pass_keep};
+        meta_keep <= {meta_keep[4*LANES-1:0], pass_keep};
         meta_user <= {meta_user[15:0], tag_reg};
     end
 
-    wire [255:0] beat_data;
+    wire             in_valid = meta_valid[4];
+    wire [WIDTH-1:0] in_entry = {meta_last[4], meta_user[19:16], meta_keep[5*LANES-1:4*LANES], lane_weight};
 
+    // Queue beats in a shift register, so that its head is a fixed register
+    reg [DEPTH*WIDTH-1:0] fifo_data;
+    reg             [2:0] fifo_count;
+
+    wire       fifo_empty = fifo_count == 3'd0;
+    wire       fifo_pop = fill & ~fifo_empty;
+    wire       fifo_push = in_valid & ~(fill & fifo_empty);
+    wire [2:0] write_slot = fifo_count - {2'd0, fifo_pop};
+
+    genvar e;
     generate
-        if (LANES < 8) begin : g_pad
-            assign beat_data = {{(256 - LANES * 32){1'b0}}, lane_weight};
-        end else begin : g_full
-            assign beat_data = lane_weight;
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            wire load = fifo_push & (write_slot == e);
+
+            if (e < DEPTH - 1) begin : g_shift
+                wire shift = fifo_pop & (fifo_count > e + 1);
+
+                always @(posedge clk) begin
+                    if (load) begin
+                        fifo_data[e*WIDTH +: WIDTH] <= in_entry;
+                    end else if (shift) begin
+                        fifo_data[e*WIDTH +: WIDTH] <= fifo_data[(e+1)*WIDTH +: WIDTH];
+                    end
+                end
+            end else begin : g_last
+                always @(posedge clk) begin
+                    if (load) begin
+                        fifo_data[e*WIDTH +: WIDTH] <= in_entry;
+                    end
+                end
+            end
         end
     endgenerate
-
-    wire         in_valid = meta_valid[4];
-    wire [268:0] in_entry = {meta_last[4], meta_user[19:16], meta_keep[39:32], beat_data};
-
-    // Buffer beats behind the output register
-    reg [268:0] fifo_0;
-    reg [268:0] fifo_1;
-    reg [268:0] fifo_2;
-    reg [268:0] fifo_3;
-    reg [268:0] fifo_4;
-    reg   [2:0] fifo_count;
-    reg   [2:0] fifo_read;
-    reg   [2:0] fifo_write;
-    reg [268:0] fifo_head;
-
-    wire out_load = ~out_valid | m_axis_tready;
-    wire fifo_empty = fifo_count == 3'd0;
-    wire fifo_pop = out_load & ~fifo_empty;
-    wire fifo_push = in_valid & ~(out_load & fifo_empty);
-
-    always @(*) begin
-        case (fifo_read)
-            3'd0:    fifo_head = fifo_0;
-            3'd1:    fifo_head = fifo_1;
-            3'd2:    fifo_head = fifo_2;
-            3'd3:    fifo_head = fifo_3;
-            default: fifo_head = fifo_4;
-        endcase
-    end
-
-    always @(posedge clk) begin
-        if (fifo_push & (fifo_write == 3'd0)) begin
-            fifo_0 <= in_entry;
-        end
-        if (fifo_push & (fifo_write == 3'd1)) begin
-            fifo_1 <= in_entry;
-        end
-        if (fifo_push & (fifo_write == 3'd2)) begin
-            fifo_2 <= in_entry;
-        end
-        if (fifo_push & (fifo_write == 3'd3)) begin
-            fifo_3 <= in_entry;
-        end
-        if (fifo_push & (fifo_write == 3'd4)) begin
-            fifo_4 <= in_entry;
-        end
-    end
 
     always @(posedge clk) begin
         if (rst) begin
             fifo_count <= 3'd0;
-            fifo_read <= 3'd0;
-            fifo_write <= 3'd0;
         end else begin
-            if (fifo_push) begin
-                fifo_write <= (fifo_write == 3'd4) ? 3'd0 : fifo_write + 3'd1;
-            end
-            if (fifo_pop) begin
-                fifo_read <= (fifo_read == 3'd4) ? 3'd0 : fifo_read + 3'd1;
-            end
             fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
         end
     end
 
-    // Register the stream at the pins
-    wire [268:0] out_next = fifo_empty ? in_entry : fifo_head;
-    wire         out_fill = out_load & (in_valid | ~fifo_empty);
+    // Output pair ahead of the output register. The pair fills from registered state alone, and the
+    // output register has its own clock gate, so m_axis_tready reaches only that gate and a few flags.
+    reg             show_b;
+    reg             valid_a;
+    reg             valid_b;
+    reg [WIDTH-1:0] entry_a;
+    reg [WIDTH-1:0] entry_b;
+    reg             out_valid;
 
-    reg [255:0] out_data;
-    reg         out_last;
-    reg   [3:0] out_user;
-    reg  [31:0] out_keep;
+    wire shown_valid = show_b ? valid_b : valid_a;
+    wire out_load = ~out_valid | m_axis_tready;
+    wire take = out_load & shown_valid;
 
-    always @(posedge clk) begin
-        if (out_fill) begin
-            out_data <= out_next[255:0];
-        end
-    end
+    // Fill the shown entry when it is empty, else the other one
+    assign fill = (in_valid | ~fifo_empty) & ~(valid_a & valid_b);
+
+    wire             fill_a = fill & (show_b ? valid_b : ~valid_a);
+    wire             fill_b = fill & (show_b ? ~valid_b : valid_a);
+    wire [WIDTH-1:0] fill_entry = fifo_empty ? in_entry : fifo_data[WIDTH-1:0];
 
     always @(posedge clk) begin
         if (rst) begin
+            show_b <= 1'b0;
+            valid_a <= 1'b0;
+            valid_b <= 1'b0;
             out_valid <= 1'b0;
-            out_last <= 1'b0;
-            out_user <= 4'd0;
-            out_keep <= 32'd0;
-        end else if (out_load) begin
-            out_valid <= in_valid | ~fifo_empty;
-            if (out_fill) begin
-                out_last <= out_next[268];
-                out_user <= out_next[267:264];
-                out_keep <= {{4{out_next[263]}}, {4{out_next[262]}}, {4{out_next[261]}}, {4{out_next[260]}},
-                             {4{out_next[259]}}, {4{out_next[258]}}, {4{out_next[257]}}, {4{out_next[256]}}};
+        end else begin
+            show_b <= show_b ^ take;
+            valid_a <= fill_a | (valid_a & ~(take & ~show_b));
+            valid_b <= fill_b | (valid_b & ~(take & show_b));
+            if (out_load) begin
+                out_valid <= shown_valid;
             end
         end
     end
 
-    // The reset synchroniser asserts at once, so no beat leaves while reset is active
-    assign m_axis_tvalid = out_valid & ~rst;
-    assign m_axis_tdata = out_data;
+    always @(posedge clk) begin
+        if (fill_a) begin
+            entry_a <= fill_entry;
+        end
+        if (fill_b) begin
+            entry_b <= fill_entry;
+        end
+    end
+
+    // Clock the output register only when it loads, and always in reset so that its sideband clears
+    wire out_clk;
+
+    pnce_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (out_load | rst),
+        .test_enable(test_enable),
+        .gclk       (out_clk)
+    );
+
+    wire [WIDTH-1:0] shown = show_b ? entry_b : entry_a;
+
+    reg [DATA_WIDTH-1:0] out_data;
+    reg                  out_last;
+    reg            [3:0] out_user;
+    reg      [LANES-1:0] out_keep;
+
+    always @(posedge out_clk) begin
+        out_data <= shown[DATA_WIDTH-1:0];
+    end
+
+    always @(posedge out_clk) begin
+        if (rst) begin
+            out_last <= 1'b0;
+            out_user <= 4'd0;
+            out_keep <= {LANES{1'b0}};
+        end else begin
+            out_last <= shown[WIDTH-1];
+            out_user <= shown[WIDTH-2:WIDTH-5];
+            out_keep <= shown[DATA_WIDTH +: LANES];
+        end
+    end
+
+    // Drive the stream straight from the output register
+    wire [7:0] lane_keep;
+
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_lane_keep
+            if (j < LANES) begin : g_used
+                assign lane_keep[j] = out_keep[j];
+            end else begin : g_unused
+                assign lane_keep[j] = 1'b0;
+            end
+        end
+        if (LANES < 8) begin : g_pad
+            assign m_axis_tdata = {{(256 - DATA_WIDTH){1'b0}}, out_data};
+        end else begin : g_full
+            assign m_axis_tdata = out_data;
+        end
+    endgenerate
+
+    assign m_axis_tvalid = out_valid;
     assign m_axis_tlast = out_last;
     assign m_axis_tuser = out_user;
-    assign m_axis_tkeep = out_keep;
+    assign m_axis_tkeep = {{4{lane_keep[7]}}, {4{lane_keep[6]}}, {4{lane_keep[5]}}, {4{lane_keep[4]}},
+                           {4{lane_keep[3]}}, {4{lane_keep[2]}}, {4{lane_keep[1]}}, {4{lane_keep[0]}}};
 
-    // Hand out one credit per free place behind the lanes
+    // Return a credit for every beat that reaches the output pair
     always @(posedge clk) begin
         if (rst) begin
             credits <= CREDITS;
         end else begin
-            credits <= credits - {2'd0, issue} + {2'd0, pop};
+            credits <= credits - {2'd0, issue} + {2'd0, fill};
         end
     end
 
-    // Report progress to the throttle
+    // Report progress to the throttle. A beat counts as left a cycle after its transfer, from a register,
+    // so that m_axis_tready stays off the counter.
+    reg        sent;
     reg [15:0] beats_left;
 
     always @(posedge clk) begin
         if (rst) begin
+            sent <= 1'b0;
             beats_left <= 16'd0;
-        end else if (accept) begin
-            beats_left <= beats_left + SYMBOL_BEATS - {15'd0, pop};
         end else begin
-            beats_left <= beats_left - {15'd0, pop};
+            sent <= out_valid & m_axis_tready;
+            if (accept) begin
+                beats_left <= beats_left + SYMBOL_BEATS - {15'd0, sent};
+            end else begin
+                beats_left <= beats_left - {15'd0, sent};
+            end
         end
     end
 
     wire pending = (state == WAKE) | ((state == IDLE) & ph_valid & ph_emit & ~ph_ready_reg);
 
-    assign out_busy = pending | (state == RUN) | (|meta_valid) | out_valid | ~fifo_empty;
+    assign out_busy = pending | (state == RUN) | (|meta_valid) | valid_a | valid_b | out_valid | ~fifo_empty;
     assign out_last_pass = (state == RUN) ? pass_last : (pending ? (PASSES == 1) : 1'b1);
     assign out_word = (state == RUN) ? beat[10:3] : (pending ? 8'd0 : 8'd198);
     assign out_beats_left = beats_left;

@@ -84,8 +84,10 @@ module pnce_cascade (
 
     wire west_arrival = casc_w_sum_valid & takes_west;
 
+    // Load the data on any valid pulse, so that the pin only drives the enables. Only west_valid depends
+    // on the position.
     always @(posedge clk) begin
-        if (west_arrival) begin
+        if (casc_w_sum_valid) begin
             west_tag <= casc_w_sum_tag;
             west_num <= casc_w_sum_num;
             west_den <= casc_w_sum_den;
@@ -113,18 +115,24 @@ module pnce_cascade (
         end
     end
 
+    // Copies of up_alone drive the select of the east output register, to keep its fan-out off the add path
+    reg [3:0] alone_select;
+
     always @(posedge clk) begin
         if (rst) begin
             up_wait <= 1'b0;
             up_alone <= 1'b0;
+            alone_select <= 4'd0;
         end else if (loc_valid) begin
             up_wait <= takes_west;
             up_alone <= ~takes_west;
+            alone_select <= {4{~takes_west}};
         end else begin
             if (send_joined | west_expired) begin
                 up_wait <= 1'b0;
             end
             up_alone <= west_expired;
+            alone_select <= {4{west_expired}};
         end
     end
 
@@ -146,8 +154,26 @@ module pnce_cascade (
     reg [23:0] east_den;
     reg        east_anchor;
 
-    wire [39:0] joined_num = west_num + own_num;
-    wire [23:0] joined_den = west_den + own_den;
+    wire [39:0] joined_num;
+    wire [23:0] joined_den;
+
+    pnce_prefix_adder #(
+        .WIDTH (40)
+    ) u_add_num (
+        .a        (west_num),
+        .b        (own_num),
+        .carry_in (1'b0),
+        .sum      (joined_num)
+    );
+
+    pnce_prefix_adder #(
+        .WIDTH (24)
+    ) u_add_den (
+        .a        (west_den),
+        .b        (own_den),
+        .carry_in (1'b0),
+        .sum      (joined_den)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -161,15 +187,10 @@ module pnce_cascade (
 
     always @(posedge clk) begin
         east_tag <= own_tag;
-        if (up_alone) begin
-            east_num <= own_num;
-            east_den <= own_den;
-            east_anchor <= own_anchor;
-        end else begin
-            east_num <= joined_num;
-            east_den <= joined_den;
-            east_anchor <= west_anchor | own_anchor;
-        end
+        east_num[19:0] <= alone_select[0] ? own_num[19:0] : joined_num[19:0];
+        east_num[39:20] <= alone_select[1] ? own_num[39:20] : joined_num[39:20];
+        east_den <= alone_select[2] ? own_den : joined_den;
+        east_anchor <= alone_select[3] ? own_anchor : (west_anchor | own_anchor);
     end
 
     assign casc_e_sum_valid = east_valid;

@@ -81,7 +81,7 @@ module pnce_cordic (
     reg [3:0]  norm_index;
     reg [44:0] norm_x;
     reg [44:0] norm_y;
-    reg [4:0]  norm_shift;
+    reg [19:0] norm_shift;
     reg [15:0] norm_phase;
 
     always @(posedge clk) begin
@@ -98,15 +98,22 @@ module pnce_cordic (
         norm_index <= abs_index;
         norm_x <= abs_x;
         norm_y <= abs_y;
-        norm_shift <= scale_amount;
+        norm_shift <= {4{scale_amount}};
         norm_phase <= abs_phase;
     end
 
-    // Extend far enough that every shift code stays inside the vector
+    // Extend far enough that every shift code stays inside the vector. Each half of each operand has
+    // its own copy of the shift code, which would otherwise drive close to a hundred selects.
     wire [54:0] extended_x = {{10{norm_x[44]}}, norm_x};
     wire [54:0] extended_y = {{10{norm_y[44]}}, norm_y};
-    wire [23:0] scaled_x = extended_x[{1'b0, norm_shift} +: 24];
-    wire [23:0] scaled_y = extended_y[{1'b0, norm_shift} +: 24];
+    wire [42:0] extended_x_upper = extended_x[54:12];
+    wire [42:0] extended_y_upper = extended_y[54:12];
+    wire [11:0] scaled_x_lower = extended_x[{1'b0, norm_shift[4:0]} +: 12];
+    wire [11:0] scaled_x_upper = extended_x_upper[{1'b0, norm_shift[9:5]} +: 12];
+    wire [11:0] scaled_y_lower = extended_y[{1'b0, norm_shift[14:10]} +: 12];
+    wire [11:0] scaled_y_upper = extended_y_upper[{1'b0, norm_shift[19:15]} +: 12];
+    wire [23:0] scaled_x = {scaled_x_upper, scaled_x_lower};
+    wire [23:0] scaled_y = {scaled_y_upper, scaled_y_lower};
 
     reg        shift_valid;
     reg        shift_rotate;
@@ -165,7 +172,7 @@ module pnce_cordic (
 
     wire [STAGES:0]      chain_valid;
     wire [STAGES:0]      chain_rotate;
-    wire [STAGES-1:0]    chain_turn;
+    wire [5*STAGES-1:0]  chain_turn;
     wire [STAGES:0]      chain_zero;
     wire [4*STAGES+3:0]  chain_index;
     wire [25*STAGES+24:0] chain_x;
@@ -174,7 +181,7 @@ module pnce_cordic (
 
     reg        prep_valid;
     reg        prep_rotate;
-    reg        prep_turn;
+    reg [4:0]  prep_turn;
     reg        prep_zero;
     reg [3:0]  prep_index;
     reg [24:0] prep_x;
@@ -191,7 +198,7 @@ module pnce_cordic (
 
     always @(posedge clk) begin
         prep_rotate <= shift_rotate;
-        prep_turn <= shift_rotate ? ~start_z[16] : start_y[24];
+        prep_turn <= {5{shift_rotate ? ~start_z[16] : start_y[24]}};
         prep_zero <= shift_zero;
         prep_index <= shift_index;
         prep_x <= start_x;
@@ -201,7 +208,7 @@ module pnce_cordic (
 
     assign chain_valid[0] = prep_valid;
     assign chain_rotate[0] = prep_rotate;
-    assign chain_turn[0] = prep_turn;
+    assign chain_turn[4:0] = prep_turn;
     assign chain_zero[0] = prep_zero;
     assign chain_index[3:0] = prep_index;
     assign chain_x[24:0] = prep_x;
@@ -220,11 +227,16 @@ module pnce_cordic (
 
             // Turn counterclockwise while the residual angle is positive or y is below the axis.
             // The direction of each stage is registered by the stage before, to keep the mode select
-            // and its fan-out off the adders.
-            wire counterclockwise = chain_turn[i];
-            wire [24:0] next_x = counterclockwise ? x - y_step : x + y_step;
-            wire [24:0] next_y = counterclockwise ? y + x_step : y - x_step;
-            wire [16:0] next_z = counterclockwise ? z - angle : z + angle;
+            // off the adders. Five copies of it (x low and high, y low and high, z) split its fan-out.
+            wire [4:0]  counterclockwise = chain_turn[5*i +: 5];
+            wire        subtract_x = counterclockwise[0];
+            wire        subtract_y = ~counterclockwise[2];
+            wire        subtract_z = counterclockwise[4];
+            wire [24:0] invert_x = {{12{counterclockwise[1]}}, {13{counterclockwise[0]}}};
+            wire [24:0] invert_y = ~{{12{counterclockwise[3]}}, {13{counterclockwise[2]}}};
+            wire [24:0] next_x = x + (y_step ^ invert_x) + {24'd0, subtract_x};
+            wire [24:0] next_y = y + (x_step ^ invert_y) + {24'd0, subtract_y};
+            wire [16:0] next_z = z + (angle ^ {17{subtract_z}}) + {16'd0, subtract_z};
 
             reg        stage_valid;
             reg        stage_rotate;
@@ -260,13 +272,13 @@ module pnce_cordic (
             assign chain_z[17*(i+1) +: 17] = stage_z;
 
             if (i < STAGES - 1) begin : g_turn
-                reg stage_turn;
+                reg [4:0] stage_turn;
 
                 always @(posedge clk) begin
-                    stage_turn <= chain_rotate[i] ? ~next_z[16] : next_y[24];
+                    stage_turn <= {5{chain_rotate[i] ? ~next_z[16] : next_y[24]}};
                 end
 
-                assign chain_turn[i+1] = stage_turn;
+                assign chain_turn[5*(i+1) +: 5] = stage_turn;
             end
         end
     endgenerate

@@ -59,6 +59,7 @@ module pnce_lane #(
     reg  [1:0] read_pointer;
     reg        zero_mode;
     reg [10:0] beat;
+    reg        beat_last;
 
     wire request_want = request_active & (reserved != 2'd3);
     wire grant = |(lrd_gnt & request_onehot) & request_want;
@@ -74,7 +75,6 @@ module pnce_lane #(
     wire consume_active = |(pass_active & consume_onehot);
     wire take = lane_advance & consume_active & ~zero_mode;
     wire pop = take & (beat[1:0] == 2'd3);
-    wire beat_last = beat == LAST_BEAT;
 
     // Promise the weight after this one, so the advance can come from a register. At a word's last
     // weight that takes the next word as well, unless the lane's last pass ends here.
@@ -159,17 +159,20 @@ module pnce_lane #(
         end
     end
 
-    // Track the weight position
+    // Track the weight position. The last weight of a pass is flagged a cycle ahead to keep the compare off lane_ready.
     always @(posedge clk) begin
         if (rst) begin
             zero_mode <= 1'b0;
             consume_pass <= 2'd0;
             beat <= 11'd0;
+            beat_last <= 1'b0;
         end else if (lane_start) begin
             zero_mode <= lane_zero;
             consume_pass <= 2'd0;
             beat <= 11'd0;
+            beat_last <= 1'b0;
         end else if (lane_advance) begin
+            beat_last <= beat == LAST_BEAT - 11'd1;
             if (beat_last) begin
                 beat <= 11'd0;
                 consume_pass <= consume_pass + 2'd1;

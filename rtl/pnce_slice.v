@@ -85,15 +85,28 @@ module pnce_slice #(
     wire       dmrs_odd = take_beat & snap_dmrs & (beat_subcarrier[1:0] == 2'd2);
     wire       read_estimate = take_beat & beat_ptrs & snap_ptrs & snap_est_valid;
 
-    // Keep raw samples and their reference bits
-    // The next even subcarrier arrives while the smoother still reads the current pair, so it waits in a
-    // register of its own, which also holds a PTRS subcarrier.
+    // Descramble one field by its reference bits, z = y * conj(r), packed as {zI, zQ}
+    function [35:0] descramble;
+        input [31:0] field;
+        input        i_negative;
+        input        q_negative;
+        reg   [17:0] field_i;
+        reg   [17:0] field_q;
+        begin
+            field_i = {{2{field[31]}}, field[31:16]};
+            field_q = {{2{field[15]}}, field[15:0]};
+            descramble[35:18] = (i_negative ? -field_i : field_i) + (q_negative ? -field_q : field_q);
+            descramble[17:0] = (i_negative ? -field_q : field_q) - (q_negative ? -field_i : field_i);
+        end
+    endfunction
+
+    // Keep the raw sample of an even DMRS or a PTRS subcarrier
+    // The next even subcarrier arrives while the smoother still reads the current pair, so the pair is
+    // descrambled into registers of its own when the odd subcarrier comes.
     reg [63:0] next_sample;
     reg  [1:0] next_ref;
-    reg [63:0] even_sample;
-    reg  [1:0] even_ref;
-    reg [63:0] odd_sample;
-    reg  [1:0] odd_ref;
+    reg [71:0] even_z;
+    reg [71:0] odd_z;
 
     always @(posedge gclk) begin
         if (dmrs_even | read_estimate) begin
@@ -101,30 +114,30 @@ module pnce_slice #(
             next_ref <= {ref_i_bit, ref_q_bit};
         end
         if (dmrs_odd) begin
-            even_sample <= next_sample;
-            even_ref <= next_ref;
-            odd_sample <= beat_data;
-            odd_ref <= {ref_i_bit, ref_q_bit};
+            even_z <= {descramble(next_sample[63:32], next_ref[1], next_ref[0]),
+                       descramble(next_sample[31:0], next_ref[1], next_ref[0])};
+            odd_z <= {descramble(beat_data[63:32], ref_i_bit, ref_q_bit),
+                      descramble(beat_data[31:0], ref_i_bit, ref_q_bit)};
         end
     end
 
-    // Sequence one smoother job per group, three taps per value
+    // Sequence one smoother job per group, three taps per value, both ports at once
     // The job of group 0 only primes the history.
     reg       job_active;
     reg       job_prime;
-    reg [2:0] job_value;
+    reg [1:0] job_value;
     reg [1:0] job_tap;
     reg [8:0] job_group;
     reg       tail_pending;
 
-    wire job_end = job_active & (job_value == 3'd7) & (job_tap == 2'd2);
+    wire job_end = job_active & (job_value == 2'd3) & (job_tap == 2'd2);
     wire job_tail = job_end & tail_pending & (job_group == TAIL_GROUP);
 
     always @(posedge gclk) begin
         if (rst | beat_start) begin
             job_active <= 1'b0;
             job_prime <= 1'b0;
-            job_value <= 3'd0;
+            job_value <= 2'd0;
             job_tap <= 2'd0;
             job_group <= 9'd0;
             tail_pending <= 1'b0;
@@ -132,11 +145,11 @@ module pnce_slice #(
             if (dmrs_odd) begin
                 job_active <= 1'b1;
                 job_prime <= beat_group == FIRST_GROUP;
-                job_value <= 3'd0;
+                job_value <= 2'd0;
                 job_tap <= 2'd0;
                 job_group <= beat_group - 9'd1;
             end else if (job_tail) begin
-                job_value <= 3'd0;
+                job_value <= 2'd0;
                 job_tap <= 2'd0;
                 job_group <= LAST_GROUP;
             end else if (job_end) begin
@@ -144,7 +157,7 @@ module pnce_slice #(
             end else if (job_active) begin
                 if (job_tap == 2'd2) begin
                     job_tap <= 2'd0;
-                    job_value <= job_value + 3'd1;
+                    job_value <= job_value + 2'd1;
                 end else begin
                     job_tap <= job_tap + 2'd1;
                 end
@@ -157,36 +170,36 @@ module pnce_slice #(
         end
     end
 
-    // Form the OCC estimate of the current value, h = (z(4m) +/- z(4m+2) + 2) >>> 2, from the raw samples
-    wire        value_port = job_value[2];
+    // Form the OCC estimate of each port, h = (z(4m) +/- z(4m+2) + 2) >>> 2, one tap ahead of its use
+    // Layer 1 subtracts the odd subcarrier.
     wire        value_layer = job_value[1];
     wire        value_i = job_value[0];
-    wire [31:0] even_field = value_port ? even_sample[63:32] : even_sample[31:0];
-    wire [31:0] odd_field = value_port ? odd_sample[63:32] : odd_sample[31:0];
+    wire [35:0] even_z0 = even_z[35:0];
+    wire [35:0] even_z1 = even_z[71:36];
+    wire [35:0] odd_z0 = odd_z[35:0];
+    wire [35:0] odd_z1 = odd_z[71:36];
 
-    wire signed [18:0] even_first = {{3{even_field[31]}}, even_field[31:16]};
-    wire signed [18:0] even_second = {{3{even_field[15]}}, even_field[15:0]};
-    wire signed [18:0] odd_first = {{3{odd_field[31]}}, odd_field[31:16]};
-    wire signed [18:0] odd_second = {{3{odd_field[15]}}, odd_field[15:0]};
+    wire [18:0] even_part0 = value_i ? {even_z0[35], even_z0[35:18]} : {even_z0[17], even_z0[17:0]};
+    wire [18:0] even_part1 = value_i ? {even_z1[35], even_z1[35:18]} : {even_z1[17], even_z1[17:0]};
+    wire [18:0] odd_part0 = value_i ? {odd_z0[35], odd_z0[35:18]} : {odd_z0[17], odd_z0[17:0]};
+    wire [18:0] odd_part1 = value_i ? {odd_z1[35], odd_z1[35:18]} : {odd_z1[17], odd_z1[17:0]};
 
-    // I takes rI*yI + rQ*yQ and Q takes rI*yQ - rQ*yI. Layer 1 subtracts the odd subcarrier.
-    wire signed [18:0] even_a = value_i ? even_first : even_second;
-    wire signed [18:0] even_b = value_i ? even_second : even_first;
-    wire signed [18:0] odd_a = value_i ? odd_first : odd_second;
-    wire signed [18:0] odd_b = value_i ? odd_second : odd_first;
-    wire               even_a_negative = even_ref[1];
-    wire               even_b_negative = value_i ? even_ref[0] : ~even_ref[0];
-    wire               odd_a_negative = odd_ref[1] ^ value_layer;
-    wire               odd_b_negative = (value_i ? odd_ref[0] : ~odd_ref[0]) ^ value_layer;
-
-    // The low bits of the sum only carry into the rounding
+    // The low bits of the sums only carry into the rounding
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [18:0] estimate_sum = (even_a_negative ? -even_a : even_a) + (even_b_negative ? -even_b : even_b) +
-                                      (odd_a_negative ? -odd_a : odd_a) + (odd_b_negative ? -odd_b : odd_b) + 19'sd2;
+    wire [18:0] estimate_sum0 = even_part0 + (value_layer ? -odd_part0 : odd_part0) + 19'd2;
+    wire [18:0] estimate_sum1 = even_part1 + (value_layer ? -odd_part1 : odd_part1) + 19'd2;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        [15:0] estimate_new = clamp({{3{estimate_sum[18]}}, estimate_sum[18:2]});
+
+    reg [15:0] estimate0;
+    reg [15:0] estimate1;
+
+    always @(posedge gclk) begin
+        estimate0 <= clamp({{3{estimate_sum0[18]}}, estimate_sum0[18:2]});
+        estimate1 <= clamp({{3{estimate_sum1[18]}}, estimate_sum1[18:2]});
+    end
 
     // Keep the two older groups, updated value by value after the job has read them
+    // Port 2s holds values 0 to 3 and port 2s+1 values 4 to 7.
     reg [127:0] history1;
     reg [127:0] history2;
 
@@ -197,28 +210,36 @@ module pnce_slice #(
     always @(posedge gclk) begin
         if (history_step) begin
             history2[job_value*16 +: 16] <= history1[job_value*16 +: 16];
-            history1[job_value*16 +: 16] <= estimate_new;
+            history1[job_value*16 +: 16] <= estimate0;
+            history2[64 + job_value*16 +: 16] <= history1[64 + job_value*16 +: 16];
+            history1[64 + job_value*16 +: 16] <= estimate1;
         end
     end
 
     // Repeat the edge groups at the band edges
-    wire [15:0] older = history2[job_value*16 +: 16];
-    wire [15:0] old = history1[job_value*16 +: 16];
-    reg  [15:0] tap_estimate;
+    wire [15:0] older0 = history2[job_value*16 +: 16];
+    wire [15:0] old0 = history1[job_value*16 +: 16];
+    wire [15:0] older1 = history2[64 + job_value*16 +: 16];
+    wire [15:0] old1 = history1[64 + job_value*16 +: 16];
+    reg  [15:0] tap_estimate0;
+    reg  [15:0] tap_estimate1;
     reg  [15:0] tap_coef;
 
     always @(*) begin
         case (job_tap)
             2'd0: begin
-                tap_estimate = edge_low ? old : older;
+                tap_estimate0 = edge_low ? old0 : older0;
+                tap_estimate1 = edge_low ? old1 : older1;
                 tap_coef = snap_coef0;
             end
             2'd1: begin
-                tap_estimate = old;
+                tap_estimate0 = old0;
+                tap_estimate1 = old1;
                 tap_coef = snap_coef1;
             end
             default: begin
-                tap_estimate = edge_high ? old : estimate_new;
+                tap_estimate0 = edge_high ? old0 : estimate0;
+                tap_estimate1 = edge_high ? old1 : estimate1;
                 tap_coef = snap_coef2;
             end
         endcase
@@ -228,8 +249,8 @@ module pnce_slice #(
     reg        read_issued;
     reg        read_arrived;
     reg        read_half;
-    reg [31:0] estimate0;
-    reg [31:0] estimate1;
+    reg [31:0] stored0;
+    reg [31:0] stored1;
     reg        corr_active;
     reg        corr_port;
     reg  [2:0] corr_step;
@@ -250,8 +271,8 @@ module pnce_slice #(
             read_half <= beat_subcarrier[2];
         end
         if (read_arrived) begin
-            estimate0 <= read_half ? sram0_rdata[95:64] : sram0_rdata[31:0];
-            estimate1 <= read_half ? sram1_rdata[95:64] : sram1_rdata[31:0];
+            stored0 <= read_half ? sram0_rdata[95:64] : sram0_rdata[31:0];
+            stored1 <= read_half ? sram1_rdata[95:64] : sram1_rdata[31:0];
         end
     end
 
@@ -281,7 +302,7 @@ module pnce_slice #(
     // Pick the correlator products. With z = y * conj(r), cI gets rI*yI*hI + rQ*yQ*hI + rI*yQ*hQ - rQ*yI*hQ and
     // cQ gets -rQ*yI*hI + rI*yQ*hI - rQ*yQ*hQ - rI*yI*hQ, so each y*h product goes to both with its own sign.
     wire [31:0] corr_sample = corr_port ? next_sample[63:32] : next_sample[31:0];
-    wire [31:0] corr_estimate = corr_port ? estimate1 : estimate0;
+    wire [31:0] corr_estimate = corr_port ? stored1 : stored0;
     wire        ref_i_negative = next_ref[1];
     wire        ref_q_negative = next_ref[0];
 
@@ -336,24 +357,24 @@ module pnce_slice #(
     end
 
     // Load the multiplier operands
-    reg signed [15:0] operand_a;
+    // The second multiplier-accumulator serves only the smoother, so it shares the coefficient.
     reg signed [15:0] operand_b;
 
     always @(posedge gclk) begin
         if (job_active) begin
-            operand_a <= tap_estimate;
             operand_b <= tap_coef;
         end else begin
-            operand_a <= corr_a;
             operand_b <= corr_b;
         end
     end
+
+    wire [31:0] operand_next = {tap_estimate1, job_active ? tap_estimate0 : corr_a};
 
     reg       m0_valid;
     reg       m0_smooth;
     reg       m0_first;
     reg       m0_last;
-    reg [2:0] m0_value;
+    reg [1:0] m0_value;
     reg       m0_odd;
     reg       m0_power;
     reg       m0_negate_i;
@@ -378,25 +399,11 @@ module pnce_slice #(
         m0_negate_q <= corr_negate_q;
     end
 
-    // Multiply in two halves of the second operand
-    wire signed  [8:0] b_low = {1'b0, operand_b[7:0]};
-    wire signed  [7:0] b_high = operand_b[15:8];
-    wire signed [24:0] low = operand_a * b_low;
-    wire signed [23:0] high = operand_a * b_high;
-
-    reg signed [24:0] partial_low;
-    reg signed [23:0] partial_high;
-
-    always @(posedge gclk) begin
-        partial_low <= low;
-        partial_high <= high;
-    end
-
     reg       m1_valid;
     reg       m1_smooth;
     reg       m1_first;
     reg       m1_last;
-    reg [2:0] m1_value;
+    reg [1:0] m1_value;
     reg       m1_odd;
     reg       m1_power;
     reg       m1_negate_i;
@@ -421,20 +428,55 @@ module pnce_slice #(
         m1_negate_q <= m0_negate_q;
     end
 
-    // Add the product into the running sum, which starts at the rounding constant for the smoother
-    wire signed [33:0] product = {{9{partial_low[24]}}, partial_low} + {{2{partial_high[23]}}, partial_high, 8'd0};
+    // Multiply in two halves of the second operand, then add the product into the running sum, which
+    // starts at the rounding constant for the smoother
     wire signed [33:0] sum_start = m1_smooth ? 34'sd8192 : 34'sd0;
+    // The low bits of the second sum only carry into the rounding
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [67:0] mac_sums;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    reg signed [33:0] mac;
+    genvar unit;
+    generate
+        for (unit = 0; unit < 2; unit = unit + 1) begin : g_mac
+            reg signed [15:0] operand_a;
 
-    always @(posedge gclk) begin
-        mac <= (m1_first ? sum_start : mac) + product;
-    end
+            always @(posedge gclk) begin
+                operand_a <= operand_next[unit*16 +: 16];
+            end
+
+            wire signed  [8:0] b_low = {1'b0, operand_b[7:0]};
+            wire signed  [7:0] b_high = operand_b[15:8];
+            wire signed [24:0] low = operand_a * b_low;
+            wire signed [23:0] high = operand_a * b_high;
+
+            reg signed [24:0] partial_low;
+            reg signed [23:0] partial_high;
+
+            always @(posedge gclk) begin
+                partial_low <= low;
+                partial_high <= high;
+            end
+
+            wire signed [33:0] product = {{9{partial_low[24]}}, partial_low} +
+                                         {{2{partial_high[23]}}, partial_high, 8'd0};
+
+            reg signed [33:0] mac;
+
+            always @(posedge gclk) begin
+                mac <= (m1_first ? sum_start : mac) + product;
+            end
+
+            assign mac_sums[unit*34 +: 34] = mac;
+        end
+    endgenerate
+
+    wire [33:0] mac = mac_sums[33:0];
 
     reg       m2_valid;
     reg       m2_smooth;
     reg       m2_last;
-    reg [2:0] m2_value;
+    reg [1:0] m2_value;
     reg       m2_odd;
     reg       m2_power;
     reg       m2_negate_i;
@@ -458,37 +500,29 @@ module pnce_slice #(
         m2_negate_q <= m1_negate_q;
     end
 
-    // Pack smoothed estimates into SRAM words
-    // The even group of port 2s+1 waits aside while the word of port 2s goes out first.
-    wire [15:0] smoothed = clamp(mac[33:14]);
+    // Pack smoothed estimates into one SRAM word per port
+    wire [15:0] smoothed0 = clamp(mac_sums[33:14]);
+    wire [15:0] smoothed1 = clamp(mac_sums[67:48]);
     wire        result_valid = m2_valid & m2_smooth & m2_last;
-    wire        result_port = m2_value[2];
-    wire  [1:0] result_slot = m2_value[1:0];
-    wire        word0_complete = result_valid & m2_odd & (m2_value == 3'd3);
-    wire        word1_complete = result_valid & m2_odd & (m2_value == 3'd7);
+    wire  [2:0] result_slot = {m2_odd, m2_value};
+    wire        word_complete = result_valid & m2_odd & (m2_value == 2'd3);
 
-    reg [127:0] word;
-    reg  [63:0] aside;
-    reg         restore;
+    reg [127:0] word0;
+    reg [127:0] word1;
 
     always @(posedge gclk) begin
-        if (result_valid & ~m2_odd & result_port) begin
-            aside[result_slot*16 +: 16] <= smoothed;
-        end
-        if (result_valid & ~m2_odd & ~result_port) begin
-            word[result_slot*16 +: 16] <= smoothed;
-        end else if (restore) begin
-            word[63:0] <= aside;
-        end
-        if (result_valid & m2_odd) begin
-            word[64 + result_slot*16 +: 16] <= smoothed;
+        if (result_valid) begin
+            word0[result_slot*16 +: 16] <= smoothed0;
+            word1[result_slot*16 +: 16] <= smoothed1;
         end
     end
 
     // Register the input side's SRAM accesses
+    // The word of port 2s+1 goes out one cycle after that of port 2s, so a lane can always read one SRAM.
     reg       access0;
     reg       access1;
     reg       access_write;
+    reg       write_second;
     reg [7:0] access_address;
     reg [7:0] write_address;
 
@@ -497,19 +531,19 @@ module pnce_slice #(
             access0 <= 1'b0;
             access1 <= 1'b0;
             access_write <= 1'b0;
-            restore <= 1'b0;
+            write_second <= 1'b0;
         end else begin
-            access0 <= word0_complete | read_estimate;
-            access1 <= word1_complete | read_estimate;
-            access_write <= word0_complete | word1_complete;
-            restore <= word0_complete;
+            access0 <= word_complete | read_estimate;
+            access1 <= write_second | read_estimate;
+            access_write <= word_complete | write_second;
+            write_second <= word_complete;
         end
     end
 
     always @(posedge gclk) begin
         if (read_estimate) begin
             access_address <= beat_subcarrier[10:3];
-        end else if (word0_complete | word1_complete) begin
+        end else if (word_complete) begin
             access_address <= write_address;
         end
     end
@@ -517,7 +551,7 @@ module pnce_slice #(
     always @(posedge gclk) begin
         if (rst | beat_start) begin
             write_address <= 8'd0;
-        end else if (word1_complete) begin
+        end else if (write_second) begin
             write_address <= write_address + 8'd1;
         end
     end
@@ -575,7 +609,7 @@ module pnce_slice #(
     reg done_reg;
 
     wire pipeline_busy = job_active | tail_pending | read_issued | read_arrived | corr_active |
-                         m0_valid | m1_valid | m2_valid | access0 | access1 | restore | (|acc_fold);
+                         m0_valid | m1_valid | m2_valid | access0 | access1 | write_second | (|acc_fold);
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -616,13 +650,13 @@ module pnce_slice #(
     assign sram0_ce = access0 | (lrd_gnt & ~lrd_sel);
     assign sram0_we = access0 & access_write;
     assign sram0_addr = access0 ? access_address : lrd_addr;
-    assign sram0_wdata = word;
+    assign sram0_wdata = word0;
     assign sram0_gate_enable = sram0_ce;
 
     assign sram1_ce = access1 | (lrd_gnt & lrd_sel);
     assign sram1_we = access1 & access_write;
     assign sram1_addr = access1 ? access_address : lrd_addr;
-    assign sram1_wdata = word;
+    assign sram1_wdata = word1;
     assign sram1_gate_enable = sram1_ce;
 
     assign done = done_reg;

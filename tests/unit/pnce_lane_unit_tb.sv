@@ -75,6 +75,7 @@ module pnce_lane_unit_tb;
     pnce_axis_out #(.LANES(LANES)) u_axis_out (
         .clk           (clk),
         .rst           (rst),
+        .test_enable   (1'b0),
         .ph_valid      (ph_valid),
         .ph_ready      (ph_ready),
         .ph_tag        (ph_tag),

@@ -262,12 +262,11 @@ module pnce_slice_unit_tb;
                 beat_data <= beat[63:0];
                 index = index + 1;
                 if (header[0]) begin
-                    // DMRS beats come at most every third cycle
+                    // DMRS beats come at most every second cycle
                     @(posedge clk);
                     beat_valid <= 1'b0;
                     beat_start <= 1'b0;
                     beat_end <= 1'b0;
-                    @(posedge clk);
                 end
             end
             @(posedge clk);

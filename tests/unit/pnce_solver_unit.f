@@ -1,3 +1,4 @@
+rtl/pnce_prefix_adder.v
 rtl/pnce_cordic.v
 rtl/pnce_divider.v
 rtl/pnce_multiplier.v

@@ -20,7 +20,8 @@ for lanes in ${LANES_LIST:-8 7 6 5 4 3 2}; do
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
         -GLANES="$lanes" \
         --top-module pnce_lane_unit_tb --Mdir "$objdir" -o sim \
-        "$root/tests/unit/pnce_lane_unit_tb.sv" "$root/rtl/pnce_lane.v" "$root/rtl/pnce_axis_out.v" \
+        "$root/tests/unit/pnce_lane_unit_tb.sv" "$root/rtl/pnce_lane.v" "$root/rtl/pnce_axis_out.v" "$root/rtl/pnce_clock_gate.v" \
+        -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
         > "$work/lanes$lanes/build.log" 2>&1
 
     # Run clean, then with refusals and backpressure
