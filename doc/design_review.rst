@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it, and only faults that could be shown with a
 failing case were reported. The plan was then changed as stated below, and each
 fix is covered by the bench run or flow run named with it. The runs are
-described in the *Pangolin-PNCE specification* (Verification).
+described in the *Pangolin-PNCE specification* (Verification), and the last
+column gives their result on the RTL as built, with two lanes. Every one of
+the twelve bench runs and the chain test passes.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +29,10 @@ described in the *Pangolin-PNCE specification* (Verification).
        after a cycle with ``ce_in`` low. Every simulation uses it, and the
        sign-off configuration names it. Weights are zero while ``est_valid``
        is 0.
-     - ``+test=two_slots`` from an unknown start state in the four-state
-       simulator. It checks the zero weights before the first DMRS symbol,
-       then two slots bit-exactly against the model.
+     - ``+test=two_slots``, from random register and SRAM start values. It
+       checks the zero weights before the first DMRS symbol, then two slots
+       bit-exactly against the model. Pass. The bench runs in a two-state
+       simulator, so unknown values are covered by the random start only.
    * - DR2
      - Carrier A has DMRS in symbols 2 and 11, carriers B to D only in
        symbol 2, and the phase drifts 0.005 turn per symbol. In symbol 12, A
@@ -43,9 +46,11 @@ described in the *Pangolin-PNCE specification* (Verification).
        theta + delta_s - ref, and the total carries ``theta_prev``. An
        instance without a valid estimate, ``ref`` or ``theta_prev``
        contributes N = D = 0.
-     - Chain test with a different DMRS position per carrier, a known phase
-       ramp checked against the ramp and the model, and one instance reset
-       in mid-slot. ``+test=chain_ends``.
+     - Chain test with a different DMRS position per carrier, a phase ramp
+       common to the carriers and the east end reset in mid-slot, every
+       weight and total checked against the model. Pass. The bench does not
+       compare the phase with the ramp itself, which the vectors only list.
+       ``+test=chain_ends``, pass.
    * - DR3
      - The input slice sat behind the input clock gate with
        ``s_axis_tready`` at 1 when the gate closed. The first beat after the
@@ -59,9 +64,11 @@ described in the *Pangolin-PNCE specification* (Verification).
        ungated, ``s_axis_tready`` is low while the gate is closed, and the
        gate opens through a register. Each SRAM has its own gate, fed from
        the ungated branch.
-     - ``+test=idle_gaps`` on the RTL and the netlists, with the first beat
-       in the first possible cycle and ``s_axis_tvalid`` rising in the cycle
-       the gate closes
+     - ``+test=idle_gaps`` with gaps of 0 to 31 cycles before each symbol,
+       which sweep the cycle in which the gate closes, one gap of 300 cycles
+       and a gap inside each symbol, every beat count and weight checked.
+       Pass on the RTL. The netlist runs come with sign-off, which has not
+       been run.
    * - DR4
      - If eight lanes synthesize to 93,000 cells, nearest 80,000 picks three
        lanes. A symbol then needs 4,752 lane cycles but arrives every 3,168,
@@ -73,8 +80,16 @@ described in the *Pangolin-PNCE specification* (Verification).
      - A symbol's last beat is not accepted while more than 128 output beats
        of earlier symbols remain or the solver holds an earlier symbol. Each
        SRAM's DMRS writes wait behind the pass that reads that SRAM last.
-     - ``+test=workload`` and ``+test=backpressure`` at 2, 3, 4 and 8 lanes,
-       with ``latency_cycles`` printed for every symbol
+       The write wait is about 5,000 cycles at two lanes, so DMRS beats are
+       taken one every two cycles, and a DMRS symbol still ends within the
+       symbol period.
+     - ``+test=workload`` and ``+test=backpressure`` at the built two lanes
+       only, with the latency printed for every symbol. Pass, 7,223 cycles
+       per symbol and a worst latency of 223 cycles. Other lane counts are
+       covered by the unit bench of the lanes and the output buffer, 2 to 8
+       lanes, which passes. The throttle itself is not run at other counts.
+       The chain test, paced like the radio, passes with a latency of 220
+       cycles.
    * - DR5
      - No ASAP7 scan flop has an asynchronous reset. If ``rst_n`` falls
        100 ps after an edge while a beat is offered, the registered
@@ -83,12 +98,15 @@ described in the *Pangolin-PNCE specification* (Verification).
        under ``presetn``. In an idle window the closed root gates give their
        branches no edge to reset on.
      - medium
-     - The synchronizer output drops ``s_axis_tready`` and ``apb_pready`` at
-       once and opens the root gates. The minimum reset length of 40 ns
+     - The compute synchronizer's output drops ``s_axis_tready`` and
+       ``m_axis_tvalid`` at once, and the APB one drops ``apb_pready``. Each
+       unit resets from its own register two cycles behind the synchronizer
+       and opens its root gate from it. The minimum reset length of 40 ns
        covers the gate enables and the reset distribution.
      - ``+test=reset_compute``, ``+test=reset_apb`` and
-       ``+test=reset_both``, each reset at every phase of a beat and of an
-       APB access and in an idle window, counting the transfers
+       ``+test=reset_both``, each sweeping a 40 ns reset through the ``clk``
+       period over beat, idle and exchange situations, counting the
+       transfers. Pass.
    * - DR6
      - With the scan flop's SS clock-to-output (100 ps) and setup (40 ps), an
        eight-stage 40-bit prefix adder (190 ps in SLVT, 300 ps in RVT), the
@@ -97,12 +115,14 @@ described in the *Pangolin-PNCE specification* (Verification).
        had said 420 ps and routed the west-to-east run on M7, which runs north
        to south.
      - medium
-     - The budget is about 530 ps with a low-Vt adder and the wire on M4 and
-       M6. Both edge registers hang on one matched ungated branch within
-       20 ps.
-     - SS timing with 5% OCV after the clock tree, from the ``casc_w_sum``
-       register to the ``casc_e_sum`` register, with the slack and both clock
-       arrivals recorded in ``runs/``
+     - The budget is about 530 ps with a low-Vt Kogge-Stone adder and the
+       wire on M4 and M6. Both edge registers are on the ungated branch
+       within 20 ps of each other. The clock tree is built without a
+       separate branch for them, and the clock report checks the 20 ps.
+     - The path report at SS with 5% OCV, from the ``casc_w_sum`` register
+       to the ``casc_e_sum`` register with its slack and both clock
+       arrivals, comes after the clock tree and is recorded in ``runs/``.
+       Sign-off has not yet timed it.
 
 The plan was reviewed again after these changes, and four more cases were
 found:
@@ -121,7 +141,8 @@ found:
      - Bounded waits. ``WEST_WAIT`` (160 cycles) and ``TOTAL_WAIT``
        (320 cycles) from the local sum, then the instance's own sum alone or
        the missing-total rule, each counted in ``ERRORS``.
-     - Chain test with one instance reset in mid-slot, ``+test=tag_errors``
+     - Chain test with the east end reset in mid-slot, pass.
+       ``+test=tag_errors``, pass.
    * - A DMRS symbol on one carrier, with no PTRS on the other carriers in
        that symbol, gives D_t = 0. theta is then the previous symbol's phase,
        and recording it as ``ref`` puts the drift since the last measurement
@@ -130,14 +151,14 @@ found:
      - The anchor bit. With D_t = 0 and anchor_t = 1 the DMRS symbol clears
        ``ref_valid``, and the instance takes up ``ref`` at the next measured
        symbol.
-     - Chain test with a different DMRS position per carrier
+     - Chain test with a different DMRS position per carrier, pass
    * - ``rst_n`` in mid-symbol. After the release the input counts beats from
        the middle of a symbol, so every later sample lands on the wrong
        subcarrier and port.
      - high
      - Resync. After ``rst_n`` the input discards beats through the next
        tlast, and a transfer with start = 1 ends it at once.
-     - ``+test=reset_compute``
+     - ``+test=reset_compute``, pass
    * - ``presetn`` alone. The APB side's toggles restart while the ``clk``
        side's keep their state, so whether the next write is seen, or a
        false transfer appears, depends on whether the earlier transfer count
@@ -147,8 +168,8 @@ found:
        transfer, and the APB side resends its whole configuration with
        ``apb_pready`` low.
      - ``+test=reset_apb`` and ``+test=reset_both``, with the reset in each
-       cycle of a transfer between clocks
+       ``clk`` cycle of a transfer between clocks. Pass.
 
 The other runs, ``+test=channels``, ``+test=corner_values`` and
 ``+test=apb_change``, check the arithmetic and the configuration rules and
-cover no review case.
+cover no review case. They pass as well.

@@ -8,8 +8,9 @@ configures it through an APB3 target on ``pclk``, which is asynchronous to
 ``clk``. The arithmetic behind every value below is given in the *Pangolin-PNCE
 specification*.
 
-The module has one parameter, ``LANES`` (2 to 8, default 8), which sets the
-number of rotation lanes and therefore the number of passes per symbol.
+The module has one parameter, ``LANES`` (2 to 8), which sets the number of
+rotation lanes and therefore the number of passes per symbol. The block is
+built with the default, ``LANES`` = 2.
 
 
 Ports
@@ -318,10 +319,14 @@ and it emits no weights. A DMRS symbol that ends with a framing error clears
 ``est_valid``, because it may have overwritten some estimates. Other discarded
 symbols leave ``est_valid`` unchanged.
 
-``s_axis_tready`` falls while a reset is asserted, while ``CTRL.ENABLE`` is 0,
-while the input clock gate wakes up, and under the input throttle. The
-specification (Input throttle) gives each condition. The exact stall cycles
-are free, and ``STALLS`` counts them.
+``s_axis_tready`` falls while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is
+0, while the input clock gate wakes up, in every second cycle of a DMRS
+symbol, before a first beat while the solver still holds the previous symbol,
+and under the input throttle. The specification (Input pacing and throttle)
+gives each condition. The exact stall cycles are free, and ``STALLS`` counts
+them. At two lanes a DMRS symbol can stall for about 5,000 cycles near its
+start, so a source that delivers at the radio's rate must be able to hold
+about 1,200 beats.
 
 
 Weight stream
@@ -345,6 +350,9 @@ order). Each weight is {I[15:0], Q[15:0]}.
      - the symbol number (``s_axis_tuser[3:0]`` of its first beat)
    * - ``m_axis_tlast``
      - high on the last beat of the last pass only
+
+At two lanes a symbol has four passes, 6,336 beats, and ``m_axis_tkeep`` is
+0x000000FF on every beat.
 
 A good symbol for which ``est_valid`` is 0 (before the first DMRS symbol after
 ``rst_n``, for example) emits all its beats with the usual ``tkeep``,
@@ -402,16 +410,36 @@ two::
    den    = D_west + D              (24 bits)
    anchor = anchor_west | anchor_own
 
-On a time-out it uses its own sum alone and counts a west time-out. A west end
-or a middle instance sends the result east as a pulse with tag t. The add takes
+The wait covers the 160 cycles that follow the cycle in which the local sum
+is ready. If no west sum of tag t has been used by then, the instance sends
+its own sum alone in the next cycle and counts a west time-out. A west end or
+a middle instance sends the result east as a pulse with tag t. The add takes
 exactly one cycle from the west input register to the east output register.
 
-The west input register holds the latest west sum. A newer arrival replaces
-it, and the replaced sum is dropped and counted as a dropped tag. While the
-local sum of tag t waits, a held sum of tag t is used at once, and a held sum
-of another tag is dropped and counted. A west sum that arrives after its symbol
-has timed out is therefore dropped and counted when the next local sum is
-ready, or when a newer sum replaces it. A west end or a single instance
+The west input register takes every west sum on arrival, whatever its tag,
+and holds it until it is used or dropped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Outcome
+   * - A west sum arrives while no local sum waits
+     - held
+   * - A west sum arrives while a held one was never used
+     - the new one is held, the old one is dropped and counted
+   * - A local sum of tag t becomes ready, or waits, with a held sum of tag t
+     - the held sum is added and sent at once
+   * - A local sum of tag t becomes ready, or waits, with a held sum of
+       another tag
+     - the held sum is dropped and counted, and the wait goes on
+   * - A west sum arrives after its symbol timed out
+     - held, then dropped and counted when the next local sum is ready
+
+Because a newer sum replaces an older one, a sum of the right tag followed by
+one of another tag before the local sum is ready is lost. Both are counted as
+dropped, and the symbol then times out. A west end or a single instance
 ignores every west sum and counts nothing.
 
 An east end or a single instance keeps the result as the chain's total, with
@@ -525,8 +553,8 @@ unmapped address, or a read of an unmapped address, completes with
 kept in ``clk`` and are cleared by ``rst_n`` only.
 
 ``apb_pready`` is high in the first access cycle for every access except a
-write to a RW register. It is also low while either reset is asserted and while
-the crossing realigns after a reset.
+write to a RW register. It is also low while ``presetn`` is asserted, and
+while the crossing realigns and resends after either reset (Resets).
 A write to a RW register updates the register and then sends the whole
 configuration, all RW fields and a start bit, to ``clk`` by a toggle handshake
 with held data. ``apb_pready`` stays low until the acknowledge returns, so
@@ -567,11 +595,15 @@ outcome of that exchange undefined.
 Resets
 ------
 
-Each reset is asserted asynchronously and must last at least 40 ns. The reset
-synchronizer's output drops ``s_axis_tready`` (for ``rst_n``) or
-``apb_pready`` (for ``presetn``) combinationally, so no transfer is accepted
-while the logic behind the port is in reset. Registered outputs return to their
-reset values at the first rising edge of their clock after the reset asserts.
+Each reset is asserted asynchronously and must last at least 40 ns. At
+power-up, assert both together. The reset synchronizer's output drops
+``s_axis_tready`` and ``m_axis_tvalid`` (for ``rst_n``) or ``apb_pready``
+(for ``presetn``) combinationally, so no transfer is accepted or offered while
+the logic behind the port is in reset. The compute side's registers, the
+cascade valids among them, return to their reset values at the third rising
+edge of ``clk`` after ``rst_n`` asserts, and leave reset after the fourth edge
+that follows its release. The APB side's registers reset at the first rising
+edge of ``pclk`` after ``presetn`` asserts.
 
 .. list-table::
    :header-rows: 1
@@ -589,22 +621,24 @@ reset values at the first rising edge of their clock after the reset asserts.
        Then ``ENABLE`` is 0 and ``s_axis_tready`` stays low. The symbol in
        progress continues intact when you set ``ENABLE`` again.
    * - ``m_axis``
-     - A beat that is valid at the first edge after ``rst_n`` asserts
-       transfers normally if ``m_axis_tready`` is high. After that edge
-       ``m_axis_tvalid`` is low until the first good symbol after the reset,
-       and the weights not yet emitted are lost.
+     - ``m_axis_tvalid`` drops at once and stays low until the first good
+       symbol after the reset. The weights not yet transferred are lost.
      - Unaffected. Symbols already taken emit their weights.
    * - cascade
-     - Pulses that arrive while ``rst_n`` is asserted are ignored and are not
-       forwarded. No pulse leaves after the first edge. After the release no
-       symbol waits for a west sum or a total.
+     - A pulse that arrives in the first two cycles after ``rst_n`` asserts
+       can still be held or forwarded, and a pulse can leave until the third
+       edge. From that edge until the cascade leaves reset, no pulse leaves
+       and arriving pulses are ignored. After the release no symbol waits for
+       a west sum or a total.
      - Unaffected, but ``POSITION`` returns to 0 (middle) in ``clk``, so at
        a chain end the outcome of an exchange in flight is undefined, as for
        any change of ``POSITION`` in flight.
    * - APB
-     - ``apb_pready`` is low while ``rst_n`` is asserted and during the
-       realignment and resend. An access in that time waits and then
-       completes. The registers keep their values.
+     - The reset reaches the APB side's synchronizer two ``clk`` cycles
+       after ``rst_n`` asserts. ``apb_pready`` falls within three ``pclk``
+       edges of that and stays low until the resend is acknowledged,
+       so an access can still complete in those first edges. A later access
+       waits and then completes. The registers keep their values.
      - ``apb_pready`` is low while ``presetn`` is asserted, and an access in
        progress is abandoned. After the release the registers hold their
        reset values, and the first access waits until the reset values have
@@ -614,16 +648,18 @@ When both resets are asserted together, each side behaves as in its own
 column, and the input stays in resync until the write that sets ``ENABLE``
 sends start = 1. The source must then resume at a symbol boundary.
 
-A beat that transferred in the cycle ``rst_n`` asserts is discarded with the
-rest of its symbol, because the input is in resync afterwards. The source
+A beat that transferred at the last edge before ``rst_n`` asserted is
+discarded with the rest of its symbol, because the input is in resync
+afterwards. The source
 counts a beat as taken exactly when it saw ``s_axis_tvalid`` and
 ``s_axis_tready`` high at a rising edge, so the beats it counts equal the beats
 the block took, and none is taken twice.
 
 A write that is waiting for its acknowledge when ``rst_n`` asserts completes
 after the resend, and ``clk`` then holds the whole APB configuration including
-the written value. A write caught by ``presetn`` is lost with the other
-register values, and you must repeat it.
+the written value. The resend carries start = 0, so the start bit of such a
+write is lost and does not end resync. A write caught by ``presetn`` is lost
+with the other register values, and you must repeat it.
 
 
 Test ports
@@ -674,8 +710,10 @@ Where two requests meet on one resource, the outcome is as follows.
        stall long enough to delay this instance's exchange beyond
        ``WEST_WAIT`` or ``TOTAL_WAIT`` makes its neighbors time out, so the
        sink must take weights at the carrier's rate.
-   * - A beat and the assertion of ``rst_n``
-     - As in Resets. A beat taken in that cycle is discarded with its symbol.
+   * - A beat or a weight beat and the assertion of ``rst_n``
+     - As in Resets. Neither stream transfers once ``rst_n`` is asserted. A
+       beat taken at the edge before is discarded with its symbol, and a
+       weight beat taken then counts as delivered.
    * - An APB access and the assertion of ``presetn``
      - An access that completed at that edge stands, but a write is then
        lost to the reset. Any later access waits.

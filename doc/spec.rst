@@ -17,8 +17,9 @@ The block is hardened in ASAP7 as one flat hard macro clocked at 1.475 GHz
 interface* document. All arithmetic is fixed point and bit-exact to the
 reference model in ``model/``.
 
-RTL freeze has not been declared yet. Until it is, the outline and the lane
-count below are plan values, and every area and timing figure is an estimate.
+The RTL is built with two rotation lanes (``LANES`` = 2). RTL freeze has not
+been declared, so the outline below follows the latest synthesis, and every
+area and timing figure is an estimate.
 
 
 Data flow
@@ -33,56 +34,45 @@ to the rotation lanes, which read the SRAMs again and stream the weights out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 46 20
+   :widths: 22 18 60
 
    * - Unit
      - Module
      - Work
-     - Placed in
    * - Input slice
      - ``pnce_axis_in``
      - Register slice on ``s_axis_*``, beat parity, symbol and slot tags,
-       framing, resync, wake-up of the input clock gate
-     - north, above each channel
+       framing, resync, DMRS beat pacing, wake-up of the input clock gate
    * - Reference generator
      - ``pnce_refgen``
      - Gold sequence from slot, symbol and scrambling ID, with the 1,600-step
        advance done by a constant jump
-     - spine
    * - Subarray slice (x8)
      - ``pnce_slice``
      - Descrambling, DMRS estimate of both layers, smoother, SRAM writes and
-       reads, PTRS correlation and power
-     - channel
+       reads, PTRS correlation and power, on two multiplier-accumulators
    * - SRAM wrapper (x16)
      - ``pnce_sram``
      - One ``fakeram_256x128`` per port, with its own clock gate
-     - beside its channel
    * - Solver
      - ``pnce_solver``
      - Per-symbol weighted least squares, common phase, residuals, phasors
-     - spine
    * - Cascade
      - ``pnce_cascade``
      - Edge registers and the one-cycle add
-     - corridor
    * - Rotation lanes (x ``LANES``)
      - ``pnce_lane``
      - Rotation of the stored estimates by the subarray's phasor
-     - channel, next to its SRAM pair
    * - Output buffer
      - ``pnce_axis_out``
      - Lane words into ``m_axis_*`` beats
-     - south, below the channels
    * - Control
      - ``pnce_ctrl``
      - Configuration snapshot, symbol sequencing, throttle, root clock
        enables, status counters
-     - spine
    * - APB registers
      - ``pnce_apb``
      - APB3 target on ``pclk`` and the crossings to ``clk``
-     - spine, north end
 
 Every macro and special cell is behind a wrapper: ``pnce_sram``,
 ``pnce_clock_gate`` (ASAP7 ICG with test enable), ``pnce_sync`` (two-flop
@@ -271,6 +261,17 @@ estimate of port p, layer 0, group k >> 2::
 The sums are exact, with cI and cQ in 42 bits and P in 40 bits unsigned. In a
 DMRS or plain symbol, in a discarded symbol, or with ``est_valid`` = 0, every
 c_s and P_s is 0.
+
+This correlation has a known limitation. The stored estimate h belongs to the
+whole group, that is to the middle of subcarriers 4m and 4m+2, while the PTRS
+sample sits at subcarrier k. With a delay spread of tau samples (FFT size
+2048) the channel's phase slope therefore biases the measured phase by about
+-tau * ((k mod 4) - 1) / 2048 of a turn. S is a multiple of 4, so k mod 4
+equals ``PTRS_OFFSET`` mod 4 for every PTRS subcarrier, and the bias is the
+same in every symbol. It is zero for a linear-phase channel only when
+``PTRS_OFFSET`` is 1 modulo 4. With an even offset, the usual NR placement, the
+phases carry a constant bias of about tau / 2048 of a turn, which the block
+does not correct. Use an offset of 1 modulo 4 where the allocation allows it.
 
 
 Solver
@@ -530,27 +531,54 @@ stream is in symbol order. The beat format is in the *pnce interface* document
 (Weight stream).
 
 
-Input throttle
---------------
+Input pacing and throttle
+-------------------------
+
+The input takes one beat per cycle in PTRS and plain symbols, and one beat
+every two cycles in a DMRS symbol. Each slice has two multiplier-accumulators,
+one per port, which the smoother and the correlator share. The smoother needs
+12 products per port for each group, and a group arrives every 8 beats, so a
+DMRS symbol is paced to 16 cycles per group. The correlator uses the first
+multiplier-accumulator only, and its 12 products per PTRS subcarrier fit
+easily at one beat per cycle.
+
+The input side handles one symbol at a time. After a symbol's last beat the
+slices drain, the symbol's correlations go to the solver, and the next
+symbol's first beat is accepted only once the solver is free again. The
+solver is free when the lanes have taken its phasors.
 
 ``s_axis_tready`` is low while any of the following holds:
 
-* ``rst_n`` is asserted. The synchronizer's output drops ``s_axis_tready``
-  combinationally, so no beat is taken by logic in reset.
+* ``rst_n`` is asserted. ``s_axis_tready`` is gated with the reset
+  synchronizer's output at the port, so it drops at once and no beat is taken
+  by logic in reset.
 * ``CTRL.ENABLE`` is 0 in ``clk``.
 * The input clock gate is closed.
+* The cycle after a DMRS beat, by the pacing above.
+* A first beat is offered while the solver still holds the previous symbol.
 * A DMRS write waits for a lane read (the write-behind-read rule above).
 * The symbol's last beat is offered while more than 128 output beats of
   earlier symbols remain to be emitted, or while the solver still holds an
   earlier symbol.
 
-The last rule keeps the latency within R3 at fewer than eight lanes. When the last beat is taken, at most
-128 older beats stand before the symbol's own weights, and 128 plus the 234
-cycles of the latency budget is below 400. At eight lanes with the output
-always ready it never acts, because a symbol's 3,168 beats outlast the 1,818
-cycles to its last weight. The exact stall timing is free, and the ``STALLS``
-register counts every stall cycle.
+The last rule keeps the latency within R3 below eight lanes. When the last
+beat is taken, at most 128 older beats stand before the symbol's own weights,
+and 128 plus the 234 cycles of the latency budget is below 400. The exact
+stall timing is free, and the ``STALLS`` register counts every stall cycle.
 
+At two lanes the write-behind-read rule is the longest stall. A DMRS symbol
+that follows a symbol with weights writes word 0 of every SRAM within its
+first few dozen beats, but the SRAMs of subarrays 6 and 7 are read in the
+last of the four passes. That pass starts about 4,750 cycles after the
+previous symbol's first weight, so the first write waits about 5,000 cycles
+after the previous symbol's last beat. The writes then follow the last pass,
+which reads a word every 8 cycles while the paced input writes one every 32,
+and the symbol's 3,168 beats take 6,336 cycles at two cycles each. Even
+with the input back to back, the DMRS symbol therefore ends about 11,300
+cycles after the previous one, within the symbol period of about 13,150
+cycles (8.92 us at 120 kHz). At the radio's rate of one beat every 4.15
+cycles the source must hold about 1,200 beats during the wait, and the paced
+input then catches up at one beat every two cycles.
 
 Clocks, gating and wake-up
 --------------------------
@@ -577,6 +605,13 @@ come from the input side and reads from the lanes. The input register slice
 and the wake-up logic, control, the cascade edges, the APB crossings and the
 output buffer stay on the ungated branch. Every gate is an ASAP7 ICG whose test
 enable is ``scan_en``.
+
+The output buffer has one more gate of its own, beside its output register,
+which it opens while that register is empty or ``m_axis_tready`` is high.
+The weight ports must come straight from flops, and a flop that drives a port
+must follow ``m_axis_tready`` in the same edge. The gate lets
+``m_axis_tready`` reach one gate enable and five flops instead of about 1,600
+selects.
 
 A gate is open while its unit has work, and while a reset is asserted, so that
 every branch sees the clock edges that its synchronous reset needs. The
@@ -606,12 +641,30 @@ Every other register resets synchronously through its D input, because no
 ASAP7 scan flop has an asynchronous reset. The datapath registers have no
 reset.
 
+The compute synchronizer's output drives only one root register and the two
+stream handshakes. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with it
+at the ports, so both drop at once when ``rst_n`` asserts. The root register
+feeds one reset register per unit on the ungated clock (input slice,
+reference generator, each slice, solver, cascade, each lane, output buffer,
+control and the ``clk`` side of the APB block). Every unit therefore enters
+reset at the third rising edge of ``clk`` after ``rst_n`` asserts and leaves
+it together with the others, after the fourth edge that follows the release.
+Control and the input slice open the root gates from their own reset
+registers, so every gated branch has clock edges from the gate's opening to
+the release.
+``apb_pready`` drops at once from the ``presetn`` synchronizer.
+
 Both resets have the same minimum length of 40 ns, that is four ``pclk``
 periods or 59 ``clk`` cycles. The longest thing a reset must clear is the other
 domain learning of it. The APB side sees a compute reset through a two-flop
-synchronizer, which needs up to three ``pclk`` edges, and 40 ns gives four. The
-59 ``clk`` cycles cover the root gates opening through their enable registers
-and the reset reaching every branch.
+synchronizer, which takes up to three ``pclk`` edges, and the reset reaches
+that synchronizer two ``clk`` cycles after ``rst_n`` asserts. 40 ns gives four
+``pclk`` edges. On the compute side the reset takes effect at the third edge
+and the gated branches see their first edge about one cycle later, so the 59
+cycles leave a wide margin for the reset distribution and the gate enables.
+At power-up, assert both resets together for at least 40 ns. The
+configuration crossing's request toggle returns to 0 only while both resets
+are seen together.
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +677,17 @@ and the reset reaching every branch.
        ``tp_valid`` are 0, the output stream restarts empty, the status
        counters are cleared and the configuration in ``clk`` takes its reset
        values. The APB side sees the reset, realigns both crossings and
-       resends its whole configuration with start = 0, with ``apb_pready``
-       low meanwhile. The input is then in resync.
+       resends its whole configuration with start = 0. ``apb_pready`` falls
+       within three ``pclk`` edges of the reset reaching the APB side and
+       stays low until the resend is acknowledged, so an access can still
+       complete in those first edges. The input is then in resync.
    * - ``presetn`` alone
      - The APB registers return to their reset values, the crossings realign,
        and the reset values are sent to ``clk``. ``CTRL.ENABLE`` = 0 therefore
-       stops the input shortly after ``presetn`` asserts. The compute side keeps its state. A symbol in
-       progress pauses and continues intact when you set ``ENABLE`` again, and
-       symbols already taken complete.
+       stops the input a few ``clk`` cycles after ``presetn`` asserts. The
+       compute side keeps its state. A symbol in progress pauses and continues
+       intact when you set ``ENABLE`` again, and symbols already taken
+       complete.
    * - both
      - Both sides return to reset. The input is in resync until the write that
        sets ``ENABLE`` ends it.
@@ -661,11 +717,9 @@ mode both pins are 0.
 Sizing parameter
 ----------------
 
-``LANES`` (2 to 8, default 8) sets the number of rotation lanes and moves the
-cell count most. The plan and the floorplan below are for eight lanes. After
-the first synthesis ``LANES`` is set to the count whose cell total comes
-nearest 80,000. Fewer lanes need more passes, and the throttle then keeps the
-latency within R3.
+``LANES`` (2 to 8) sets the number of rotation lanes and moves the cell count
+most. It was set to the count whose cell total came nearest 80,000 in a
+synthesis of the first complete slices (SS, 678 ps, RVT, LVT and SLVT):
 
 .. list-table::
    :header-rows: 1
@@ -674,36 +728,49 @@ latency within R3.
    * - ``LANES``
      - Passes
      - Output cycles per symbol
-     - Steady state, input back to back
+     - Cells
    * - 8
      - 1
      - 1,584
-     - about 3,200, bound by the input
-   * - 4 to 7
+     - 111,490
+   * - 4
      - 2
      - 3,168
-     - about 3,200, bound by the input
+     - 88,398
    * - 3
      - 3
      - 4,752
-     - about 4,752
+     - 83,560
    * - 2
      - 4
      - 6,336
-     - about 6,336
+     - 77,484
 
-The input side takes one symbol at a time and stalls for about 30 cycles
-after each symbol's end, while the slices drain and the symbol is handed to the
-solver. The DMRS write waits add some cycles to a DMRS symbol that follows a
-symbol with weights. A symbol lasts about 13,150 cycles (8.92 us at 120 kHz), so
-every lane count keeps up with the carrier.
+One lane is about 5,700 cells. ``LANES`` is therefore 2, which is also the
+default of the RTL. The slices were later widened for the two-cycle DMRS
+pacing (a second multiplier-accumulator per slice, about 1,440 cells each),
+and synthesis now gives about 94,000 cells at two lanes. That is still the
+count nearest 80,000, and it is within the 110,000 cells that sign-off takes
+in one level.
+
+At two lanes a symbol's 12,672 weights leave in four passes of 1,584 beats,
+6,336 output beats per symbol, against a symbol period of about 13,150
+cycles. With the input back to back the output bounds the rate. The next
+symbol's last beat waits until at most 128 older beats remain, and its first
+weight follows about 200 cycles after that, so a symbol without DMRS takes
+about 6,540 cycles and a DMRS symbol about 11,300 (Input pacing and
+throttle). The workload measures 7,223 cycles per symbol over the slot.
+Every lane count keeps up with the carrier, but only two lanes were built and
+run at the top level.
 
 
 Floorplan
 ---------
 
-Utilization counts standard cells and macros over the core area. The main sizes
-follow from the plan's area:
+Utilization counts standard cells and macros over the core area. The outline
+is derived from the synthesized area at 62% utilization and 1.6:1, with the
+core height a multiple of 2.16 um so that both SRAM rows stand flush on rows
+and M4 tracks. At two lanes it comes out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -711,23 +778,26 @@ follow from the plan's area:
 
    * - Item
      - Value
-   * - Standard cells, about 80,000 with scan flops
-     - about 10,500 um2
+   * - Standard cells, about 94,000
+     - 13,293 um2
+   * - Growth of the 17,873 flops into scan flops
+     - 1,303 um2
    * - SRAMs, 16 x 16.72 x 84.0 um
-     - 22,470 um2
-   * - Core at 62% utilization
-     - about 53,200 um2
+     - 22,472 um2
+   * - Core at 62% utilization, taps included
+     - 60,340 um2
    * - Core at 1.6:1, wider than tall
-     - about 292 x 182 um
+     - 310.392 x 194.400 um
    * - Two SRAM rows, 84 um each
-     - 168 um, leaving a corridor of about 14 um
-   * - Free width in each row, 292 - 8 x 16.72
-     - about 158 um
+     - 168 um, leaving a corridor of 26.4 um
+   * - Free width in each row, 310.4 - 8 x 16.72
+     - 176.6 um
    * - Four channels and the spine
-     - channels about 32 um, spine about 30 um
+     - about 35.3 um each
 
-The outline is fixed at RTL freeze from the measured area, and it then joins
-the locked limits.
+The plan assumed 80,000 cells and a core of about 292 x 182 um with a 14 um
+corridor. The outline is fixed at RTL freeze from the measured area, and it
+then joins the locked limits.
 
 ::
 
@@ -736,23 +806,33 @@ the locked limits.
    | p0 |ch0| p1 | p2 |ch1| p3 |       | p4 |ch2| p5 | p6 |ch3| p7 |   subarrays 0 to 3
    | MY |   | R0 | MY |   | R0 | spine | MY |   | R0 | MY |   | R0 |
    +----+---+----+----+---+----+-------+----+---+----+----+---+----+
-   | corridor: cascade, adder, root clock gates, phasor broadcasts |
+   | corridor: cascade edges, root clock gates, phasor broadcasts |
    +----+---+----+----+---+----+-------+----+---+----+----+---+----+
    | p8 |ch0| p9 |p10 |ch1|p11 | spine |p12 |ch2|p13 |p14 |ch3|p15 |   subarrays 4 to 7
    +----+---+----+----+---+----+-------+----+---+----+----+---+----+
-   south pins: weight lanes k and k+4 below channel k
+   south pins: weight lanes k and k+4 below channel k (lanes 0 and 1 carry weights)
 
 The sixteen SRAMs stand in two rows of eight, flush with the north and south
 core edges. Each subarray's pair faces its pins (on the macro's left edge, M4)
-into the channel between them, so the left SRAM of a pair is mirrored (MY) and the
-right one is not (R0). Neighboring pairs stand back to back. Channel k holds
-the slices and lanes of subarrays k and k+4, whose samples arrive on bits
+into the channel between them, so the left SRAM of a pair is mirrored (MY) and
+the right one is not (R0). Neighboring pairs stand back to back. Channel k is
+meant for the slices of subarrays k and k+4, whose samples arrive on bits
 64k+63 to 64k of both beats, right above it. The spine between the second and
-third pair holds the solver, the reference generator, control and APB. The
-corridor carries the cascade, the clock root gates and the phasor broadcasts.
-The channels, spine and corridor offer about 30,700 um2 to the standard cells,
-so the cells fill about a third of it, which leaves room for the 256-bit buses
-and their buffers.
+third pair is meant for the solver, the reference generator, control and APB.
+The three root clock gates are placed side by side in the corridor below the
+spine, and each SRAM's gate beside its macro.
+
+The standard cells are placed without fences, so the channels and the spine
+guide the placement rather than bound it. At two lanes each lane reads four
+subarrays in two channels (lane 0 reads subarrays 0, 2, 4 and 6 in channels 0
+and 2, lane 1 the odd ones in channels 1 and 3), so a lane no longer belongs to
+one channel. The weight pins keep the eight-lane arrangement, so the interface
+is the same at every lane count. Only the pins of lanes 0 and 1, below
+channels 0 and 1, carry weights, and the others are tied to 0. In the two-lane
+layout the lanes and the output buffer are placed in the south half between
+channel 1 and the spine, near those pins. The channels, spine and corridor
+offer about 37,900 um2 to the standard cells, which fill about two fifths of
+it and leave room for the 256-bit buses and their buffers.
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +861,10 @@ and their buffers.
 
 ``casc_e_sum_X[i]`` sits at the same offset and layer as ``casc_w_sum_X[i]``,
 and ``casc_w_total_X[i]`` as ``casc_e_total_X[i]``, so instances abut. The
-cascade pins are placed at the height of the corridor, next to their edge
-registers, where the SRAMs leave M4 free. The corridor's 14 um give about 290
-M4 and 220 M6 tracks for the 156 pins of each side. Signals and clocks route on
+cascade pins are placed at the height of the corridor, where the SRAMs leave
+M4 free. At a pitch of 0.192 um the corridor's 26.4 um take 133 of the 156
+pins of each side on M4, and the other 23 go on M6 around its middle. Signals
+and clocks route on
 M1 to M7 and cross the SRAMs on M5 to M7, above the macros' M1 to M4
 obstruction.
 
@@ -858,8 +939,14 @@ the east output register at the east pins:
      - about 530
 
 In RVT cells throughout, the same path is about 700 ps, so the adder must be
-low-Vt. Both edge registers hang on one matched ungated branch, within 20 ps of
-each other, and must still meet the insertion and skew bounds at both edges.
+low-Vt. The adder is a Kogge-Stone prefix tree (``pnce_prefix_adder``) whose
+level nets carry the ``keep`` attribute, because synthesis otherwise folds a
+hand-written adder back into its own carry network. Only the position select
+follows it, and that select is driven by four register copies to keep its
+fan-out off the add path. Both edge registers sit on the ungated branch and
+must stay within 20 ps of each other while meeting the insertion and skew
+bounds at both edges. The clock tree is built without a separate branch for
+them, and the clock report checks their arrivals after the tree.
 
 R3 counts from the symbol's last beat at the latest instance of the chain:
 
@@ -886,9 +973,27 @@ R3 counts from the symbol's last beat at the latest instance of the chain:
    * - Total, against 400
      - 234
 
-At eight lanes a symbol's 12,672 weights leave in 1,584 cycles, so the last
-weight follows the last beat by about 1,818 cycles, against a symbol period of
-about 13,150. These figures assume that the output is always ready.
+As built, the solver takes 106 cycles from the hand-over to its local sum and
+60 cycles from the total to its phasors, and each cascade hop takes two
+cycles in each direction. The testbench measures the first-weight latency
+with the output always ready:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Worst latency
+     - Limit
+   * - Workload, one instance with modeled neighbors
+     - 223 cycles
+     - 400
+   * - Chain test, four instances
+     - 220 cycles
+     - 400
+
+In the workload the first weight of a symbol without DMRS follows its last
+beat by 197 or 198 cycles, and that of a DMRS symbol by 223.
 
 
 Verification
@@ -897,47 +1002,78 @@ Verification
 The reference model writes the test vectors in ``tests/cases/``. The
 self-checking testbench is written from this specification and compares every
 output beat, with its ``tkeep``, ``tuser`` and ``tlast``, bit-exactly. It also
-checks the stream, APB and cascade protocol rules as assertions. Each run is
-selected by a plusarg:
+checks the cascade sums and totals and the stream, APB and cascade protocol
+rules as assertions. ``tests/run_bench.sh`` builds and runs every run below,
+by default with every register and SRAM word starting from a random value,
+and ends with a count of passed and failed runs. The vectors are generated
+for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 56 18
 
    * - Run
      - What it exercises
+     - Result
    * - ``+test=workload``
      - One slot back to back with the weights always accepted and the
        neighbors modeled. It prints ``FIGURE symbol_cycles`` and
        ``FIGURE latency_cycles`` for the goals of 13,150 and 400 cycles, then
        idles for a measured window that gives the power ratio.
+     - pass, 7,223 cycles per symbol, latency 223
    * - ``+test=channels``
      - Random channels, a non-trivial smoother, dense PTRS and symbols
        without PTRS
+     - pass
    * - ``+test=corner_values``
      - Saturating samples, a phase wrap at half a turn, zero PTRS power,
        ``LAMBDA`` = 0 and a large ``WEIGHT_SHIFT``
+     - pass
    * - ``+test=chain_ends``
      - The west end, the east end and a single instance
+     - pass
    * - ``+test=tag_errors``
-     - Wrong tags, missing west sums and missing totals
+     - Wrong tags, missing west sums, missing totals and framing errors
+     - pass, ``ERRORS`` 0x03020202
    * - ``+test=apb_change``
      - Register writes between symbols
+     - pass
    * - ``+test=two_slots``
-     - Two slots whose DMRS estimates differ, from an unknown start state
-   * - ``+test=backpressure``
+     - A PTRS and a plain symbol before the first DMRS symbol (zero weights),
+       then two slots whose DMRS estimates differ
+     - pass
+   * - ``+test=backpressure +seed=3``
      - Random gaps in ``s_axis_tvalid`` and ``m_axis_tready``
-   * - ``+test=idle_gaps``
-     - Idle gaps of random length before a DMRS symbol
-   * - ``+test=reset_compute``
+     - pass
+   * - ``+test=idle_gaps +seed=5``
+     - Gaps of 0 to 31 cycles before each symbol, one of 300 cycles that
+       closes every gate, and one of 0 to 39 cycles inside each symbol
+     - pass
+   * - ``+test=reset_compute +seed=7``
      - ``rst_n`` alone in mid-traffic, at the minimum length
-   * - ``+test=reset_apb``
+     - pass
+   * - ``+test=reset_apb +seed=11``
      - ``presetn`` alone in mid-traffic, at the minimum length
-   * - ``+test=reset_both``
+     - pass
+   * - ``+test=reset_both +seed=13``
      - Both resets together, at the minimum length
-   * - Chain test
-     - Four instances with different DMRS positions, skewed symbols and a
-       reset of one instance, with the R3 latency over the chain
+     - pass
+   * - Chain test, ``+seed=1``
+     - Four instances with different DMRS positions, sources paced at one
+       beat every 4 cycles like the radio, skewed symbols and a reset of the
+       east end in mid-slot, with the R3 latency over the chain
+     - pass, latency 220
+
+Each reset run first sweeps a 40 ns reset, its phase stepped through the
+``clk`` period, over twelve beat, idle and exchange situations and over every
+``clk`` cycle of a ``CTRL`` write's crossing (118 cycles), and checks after
+each that the port takes beats again and the registers read back right.
+
+The top-level runs use the built ``LANES`` = 2 only. The unit bench of the
+lanes and the output buffer (``tests/unit/run_lane_unit.sh``) covers 2 to 8
+lanes against the model, with and without refused reads and backpressure,
+and passes all 21 runs. The input throttle and the write-behind-read rule at
+other lane counts are not run at the top level.
 
 The design review cases that each run covers are listed in the *pnce design
 review* document.
