@@ -1,7 +1,7 @@
 # pnce build
 
 DESIGN := pnce
-BUILD := $(CURDIR)/build/$(DESIGN)
+BUILD ?= $(CURDIR)/build/$(DESIGN)
 THREADS := 4
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -38,8 +38,6 @@ SYNTH_ENV := DESIGN_NAME=$(DESIGN) VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_F
     SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH)/stages \
     SYNTH_REPORTS=$(SYNTH)/reports OUTLINE_MK=$(OUTLINE_MK) UNIT_REPORT=$(SYNTH)/reports/units.txt
 
-.PHONY: synth floorplan place check_floorplan clean_layout
-
 synth: $(OUTLINE_MK)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
@@ -56,14 +54,32 @@ $(OUTLINE_MK): $(SYNTH_NETLIST) flow/outline.tcl
 LAYOUT := $(BUILD)/layout
 RESULTS := $(LAYOUT)/results/asap7/$(DESIGN)/base
 REPORTS := $(LAYOUT)/reports/asap7/$(DESIGN)/base
-LAYOUT_FILES := flow/config.mk $(wildcard flow/*.tcl) $(SDC_FILE)
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT) \
     FLOW_VARIANT=base NUM_CORES=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_MK=$(OUTLINE_MK) \
     DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
+VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS)
+
+# Scripts of each stage: a change reruns the flow from that stage on
+FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+    flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
+PLACE_FILES := flow/scan_stitch.tcl
+CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl
+GRT_FILES := flow/global_route.tcl
+ROUTE_FILES := flow/fill.tcl
+
+# Write a stage's database as DEF, and time it at both corners
+define stage_reports
+	LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(LAYOUT_TOOL) flow/write_def.tcl
+	LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_SDC=$(RESULTS)/$(1).sdc BLOCK_SDC=$(SDC_FILE) PARASITICS=$(2) CLOCKS=$(3) \
+	    FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) flow/report_timing.tcl 2>&1 | tee $(REPORTS)/$(1)_timing.log
+endef
+
+.PHONY: synth floorplan place cts grt route gds eco flow-ci layout-picture check_floorplan clock_report clean_layout
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(OUTLINE_MK) $(LAYOUT_FILES)
+$(RESULTS)/2_floorplan.odb: $(OUTLINE_MK) $(FLOORPLAN_FILES)
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -72,13 +88,71 @@ $(RESULTS)/2_floorplan.odb: $(OUTLINE_MK) $(LAYOUT_FILES)
 
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb
-	$(ORFS) place
-	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl
-	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/report_place.tcl 2>&1 | tee $(REPORTS)/place_timing.log
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$@ IMAGE=$(REPORTS)/3_place.png \
-	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
+	$(ORFS) do-place
+	$(call stage_reports,3_place,placement,ideal)
+
+# Clock tree and the timing repair after it
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_FILES)
+	$(ORFS) do-cts
+	$(call stage_reports,4_cts,placement,propagated)
+	-LAYOUT_DEF=$@ PARASITICS=placement FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) scripts/clock_report.tcl 2>&1 \
+	    | tee $(REPORTS)/4_cts_clock.log
+
+# Global routing, judged before detailed routing starts
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.def $(GRT_FILES)
+	$(ORFS) do-5_1_grt
+	$(call stage_reports,5_1_grt,global_routing,propagated)
+
+# Fill and detailed routing
+route: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.odb $(ROUTE_FILES)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_reports,5_route,extraction,propagated)
+
+# Final database, its DEF for sign-off, and the merged GDS
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	-LAYOUT_DEF=$(RESULTS)/6_final.def PARASITICS=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/6_final_clock.log
+
+# Repair of the last violations on the routed database
+ECO := $(LAYOUT)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(LAYOUT)/reports/asap7/$(DESIGN)/eco
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+eco: $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
+	$(ORFS_ECO) do-6_report do-gds
+	-LAYOUT_DEF=$(ECO)/6_final.def PARASITICS=$(ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/clock_report.tcl 2>&1 | tee $(ECO_REPORTS)/6_final_clock.log
+
+# Clock insertion, skew and the cascade path of the latest layout
+clock_report:
+	LAYOUT_DEF=$(RESULTS)/6_final.def PARASITICS=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/clock_report.tcl
+
+# The flow as far as CI takes it: the placement held to the floorplan, and
+# detailed routing left without a router violation
+flow-ci: check_floorplan $(RESULTS)/5_route.def
+	test -f $(REPORTS)/5_route_drc.rpt
+	@if [ -s $(REPORTS)/5_route_drc.rpt ]; then echo "router violations left, see $(REPORTS)/5_route_drc.rpt"; exit 1; fi
+	@echo "flow-ci: routed without a router violation"
+
+# Small pictures of the placed and the routed layout
+layout-picture: $(RESULTS)/3_place.def $(RESULTS)/6_final.gds
+	DEF=$(RESULTS)/3_place.def IMAGE=$(CURDIR)/runs/pnce_placed.png $(VIEWER) flow/picture.tcl
+	DEF=$(RESULTS)/6_final.def IMAGE=$(CURDIR)/runs/pnce_routed.png $(VIEWER) flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets
 check_floorplan: $(RESULTS)/3_place.def

@@ -41,11 +41,16 @@ if {$mode eq "func"} {
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports {casc_e_sum_* casc_w_total_*}]
+if {$mode ne "shift"} {
+    # The abutted neighbour loads the cascade less than a routed net
+    set_load 4 [get_ports {casc_e_sum_* casc_w_total_*}]
+}
+
+set clk_io [at_mean_arrival clk]
+set pclk_io [at_mean_arrival pclk]
 
 # Samples on clk
 
-set clk_io [at_mean_arrival clk]
 set_input_delay {*}$clk_io -max 300 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
 set_input_delay {*}$clk_io -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
 set_output_delay {*}$clk_io -max 300 [get_ports s_axis_tready]
@@ -67,7 +72,6 @@ set_output_delay {*}$clk_io -min 0 [get_ports {casc_e_sum_* casc_w_total_*}]
 
 # APB on pclk
 
-set pclk_io [at_mean_arrival pclk]
 set_input_delay {*}$pclk_io -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$pclk_io -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay {*}$pclk_io -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
@@ -88,6 +92,17 @@ set_input_delay {*}$clk_io -max $test_budget [concat $clk_scan_in [get_ports sca
 set_input_delay {*}$clk_io -min 0 [concat $clk_scan_in [get_ports scan_en]]
 set_output_delay {*}$clk_io -max $test_budget $clk_scan_out
 set_output_delay {*}$clk_io -min 0 $clk_scan_out
+if {$mode eq "layout"} {
+    # scan_en only switches in shift, where clk runs at 10 ns, so layout gives
+    # its paths 14 functional periods (9.5 ns) and keeps the hold check at the
+    # launch edge. The SI paths keep their single-cycle checks.
+    set_multicycle_path -setup 14 -from [get_ports scan_en]
+    set_multicycle_path -hold 13 -from [get_ports scan_en]
+
+    # Same for the pclk registers, whose period in shift is 10 ns too. This
+    # bound replaces the crossing bound from clk for scan_en alone.
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks pclk]
+}
 set_input_delay {*}$pclk_io -max $test_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$pclk_io -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$pclk_io -max $test_budget [get_ports {scan_out[15]}]

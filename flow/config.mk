@@ -10,6 +10,10 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/constraints/pnce.sdc
 
+# The flow unsets SDC_FILE after the first steps, and the hooks read the
+# constraints again once the clock tree stands
+export BLOCK_SDC = $(SDC_FILE)
+
 # Libraries: the first threshold voltage gives the taps, ties, fill and
 # clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -25,6 +29,7 @@ include $(OUTLINE_MK)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/clock_gates.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
@@ -34,6 +39,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree: LVT buffers of drive 12 and up, skew bounded so that the tree
+# builder does not trade it for slack. The SRAM clock pins stay on their
+# gates: the tree builder takes each gate into the register tree and balances
+# the SRAM behind it, whereas taken off and hung back the SRAMs came 100 ps late.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl

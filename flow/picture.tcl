@@ -7,4 +7,4 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -width 512 $::env(IMAGE)

@@ -3,11 +3,25 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 10% SRAM derate,
-with ideal clocks before the clock tree. Area is the standard-cell area of the
-layout, without taps and SRAMs.
+with ideal clocks before the clock tree. From the clock tree on, the runs
+before the two-lane run to GDS read the constraints that the clock-tree step
+wrote, and later runs read them again at each stage. Hold is the worst hold slack of the
+fast corner (FF) unless the cell names another corner. Overflow is the
+placer's density overflow at placement and the global router's overflow
+(tracks over the adjusted capacity) at global route. Area is the
+standard-cell area of the layout, without taps, fillers, decaps and SRAMs.
 
-=================================  ==========  ========  ===========  ========  ========  =====  ==========
-Run                                Stage       WNS (ps)  TNS (ns)     Hold      Overflow  DRC    Area (um2)
-=================================  ==========  ========  ===========  ========  ========  =====  ==========
-`first placement <place_1.rst>`_   placement   -140.8    -208.0       +28.5 ps  0.099     n/a    17,808
-=================================  ==========  ========  ===========  ========  ========  =====  ==========
+=========================================  ==============  ========  ===========  ========  ==========  =====  ==========
+Run                                        Stage           WNS (ps)  TNS (ns)     Hold      Overflow    DRC    Area (um2)
+=========================================  ==============  ========  ===========  ========  ==========  =====  ==========
+`first placement <place_1.rst>`_           placement       -140.8    -208.0       +28.5 ps  0.099       n/a    17,808
+`SRAM clock pins <cts_sram_clocks.rst>`_   clock tree      -171.1    -329.2       +0.9 ps   n/a         n/a    n/a
+`first global route <route_1.rst>`_        global route    -15.2     -1.525       +10.1 ps  560 tracks  n/a    n/a
+`first global route <route_1.rst>`_        global route    -8.1      -0.178       +10.0 ps  177 tracks  n/a    n/a
+`first global route <route_1.rst>`_        detailed route  -3.4      -0.013       +6.4 ps   n/a         0      14,150
+`two lanes to GDS <gds_1.rst>`_            placement       -64.8     -2.515       -5.7 ps   0.099       n/a    15,045
+`two lanes to GDS <gds_1.rst>`_            clock tree      +13.8     0.000        +10.0 ps  n/a         n/a    16,069
+`two lanes to GDS <gds_1.rst>`_            global route    -1.3      -0.001       +11.1 ps  243 tracks  n/a    n/a
+`two lanes to GDS <gds_1.rst>`_            detailed route  +7.0      0.000        +9.3 ps   n/a         0      16,383
+`two lanes to GDS <gds_1.rst>`_            ECO             +7.0      0.000        +12.6 ps  n/a         0      16,409
+=========================================  ==============  ========  ===========  ========  ==========  =====  ==========

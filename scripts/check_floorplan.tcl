@@ -293,11 +293,11 @@ dict for {inst seen} $scan_flops {
     for {set depth 0} {$net ne "NULL" && $net ne $scan_en && $depth < 32} {incr depth} {
         set driver [driver_iterm $net]
         set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net NULL
             break
         }
-        set inverted [expr {$inverted ^ [string match INV* $master]}]
+        set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
         set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$net ne $scan_en || $inverted} {

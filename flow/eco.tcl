@@ -1,0 +1,46 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BASE_RESULTS)/6_final.odb
+source $platform/setRC.tcl
+set rules $platform/rcx_patterns.rules
+
+# Extract the wires, then read the constraints with the built tree
+extract_parasitics -ext_model_file $rules -for_timing
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Time the routed design
+proc summary {stage} {
+    foreach corner {slow fast} {
+        foreach {side check} {max setup min hold} {
+            set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $side -sort_by_slack] 0] slack]
+            set failing [llength [find_timing_paths -scenes $corner -path_delay $side -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]]
+            puts [format "ECO %-6s %-5s %-6s worst %7.1f ps, %5d failing endpoints" $stage $corner $check $worst $failing]
+        }
+    }
+}
+summary before
+
+# Repair setup, then hold with the flow's margin, on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+
+# Route the nets that the repair touched, and fill again
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+extract_parasitics -ext_model_file $rules -for_timing
+summary after
+
+# Save as the filled database of the ECO variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
