@@ -282,9 +282,9 @@ module pnce_axis_out #(
             out_user <= 4'd0;
             out_keep <= {LANES{1'b0}};
         end else begin
-            out_last <= shown[WIDTH-1];
+            out_last <= shown_valid & shown[WIDTH-1];
             out_user <= shown[WIDTH-2:WIDTH-5];
-            out_keep <= shown[DATA_WIDTH +: LANES];
+            out_keep <= {LANES{shown_valid}} & shown[DATA_WIDTH +: LANES];
         end
     end
 

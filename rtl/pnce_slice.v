@@ -207,20 +207,26 @@ module pnce_slice #(
     wire edge_high = job_group == LAST_GROUP;
     wire history_step = job_active & (job_tap == 2'd2) & ~edge_high;
 
-    always @(posedge gclk) begin
-        if (history_step) begin
-            history2[job_value*16 +: 16] <= history1[job_value*16 +: 16];
-            history1[job_value*16 +: 16] <= estimate0;
-            history2[64 + job_value*16 +: 16] <= history1[64 + job_value*16 +: 16];
-            history1[64 + job_value*16 +: 16] <= estimate1;
+    // Update each value with a fixed select, so no part-select is written at a variable offset
+    genvar value;
+    generate
+        for (value = 0; value < 4; value = value + 1) begin : g_history
+            always @(posedge gclk) begin
+                if (history_step && job_value == value) begin
+                    history2[16*value +: 16] <= history1[16*value +: 16];
+                    history1[16*value +: 16] <= estimate0;
+                    history2[64 + 16*value +: 16] <= history1[64 + 16*value +: 16];
+                    history1[64 + 16*value +: 16] <= estimate1;
+                end
+            end
         end
-    end
+    endgenerate
 
     // Repeat the edge groups at the band edges
-    wire [15:0] older0 = history2[job_value*16 +: 16];
-    wire [15:0] old0 = history1[job_value*16 +: 16];
-    wire [15:0] older1 = history2[64 + job_value*16 +: 16];
-    wire [15:0] old1 = history1[64 + job_value*16 +: 16];
+    wire [15:0] older0 = history2[{1'b0, job_value, 4'd0} +: 16];
+    wire [15:0] old0 = history1[{1'b0, job_value, 4'd0} +: 16];
+    wire [15:0] older1 = history2[{1'b1, job_value, 4'd0} +: 16];
+    wire [15:0] old1 = history1[{1'b1, job_value, 4'd0} +: 16];
     reg  [15:0] tap_estimate0;
     reg  [15:0] tap_estimate1;
     reg  [15:0] tap_coef;
@@ -510,12 +516,17 @@ module pnce_slice #(
     reg [127:0] word0;
     reg [127:0] word1;
 
-    always @(posedge gclk) begin
-        if (result_valid) begin
-            word0[result_slot*16 +: 16] <= smoothed0;
-            word1[result_slot*16 +: 16] <= smoothed1;
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_word
+            always @(posedge gclk) begin
+                if (result_valid && result_slot == slot) begin
+                    word0[16*slot +: 16] <= smoothed0;
+                    word1[16*slot +: 16] <= smoothed1;
+                end
+            end
         end
-    end
+    endgenerate
 
     // Register the input side's SRAM accesses
     // The word of port 2s+1 goes out one cycle after that of port 2s, so a lane can always read one SRAM.

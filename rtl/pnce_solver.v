@@ -251,14 +251,22 @@ module pnce_solver (
     wire angle_result = cordic_valid & ~cordic_rotate;
 
     always @(posedge clk) begin
-        if (angle_result) begin
-            if (cordic_index[3]) begin
-                arg_sum <= cordic_angle;
-            end else begin
-                arg_all[16*cordic_index[2:0] +: 16] <= cordic_angle;
-            end
+        if (angle_result && cordic_index[3]) begin
+            arg_sum <= cordic_angle;
         end
     end
+
+    // Write each subarray's entry with a fixed select, so no part-select is written at a variable offset
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_arg
+            always @(posedge clk) begin
+                if (angle_result && cordic_index == entry) begin
+                    arg_all[16*entry +: 16] <= cordic_angle;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (accept) begin
@@ -416,14 +424,18 @@ module pnce_solver (
     wire [15:0] even_clamped = (|even_quotient[17:16]) ? 16'hFFFF : even_quotient[15:0];
     wire [15:0] odd_clamped = (|odd_quotient[17:16]) ? 16'hFFFF : odd_quotient[15:0];
 
-    always @(posedge clk) begin
-        if (even_gain) begin
-            gain_all[16*even_index +: 16] <= even_zero ? 16'd0 : even_clamped;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_gain
+            always @(posedge clk) begin
+                if (even_gain && even_index == entry) begin
+                    gain_all[16*entry +: 16] <= even_zero ? 16'd0 : even_clamped;
+                end
+                if (odd_gain && odd_index == entry) begin
+                    gain_all[16*entry +: 16] <= odd_zero ? 16'd0 : odd_clamped;
+                end
+            end
         end
-        if (odd_gain) begin
-            gain_all[16*odd_index +: 16] <= odd_zero ? 16'd0 : odd_clamped;
-        end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (accept) begin
@@ -725,12 +737,16 @@ module pnce_solver (
     wire phasor_result = cordic_valid & cordic_rotate;
     wire phasors_done = phasor_result & (phasor_count == 3'd7);
 
-    always @(posedge clk) begin
-        if (phasor_result) begin
-            cos_all[16*cordic_index[2:0] +: 16] <= cordic_cos;
-            sin_all[16*cordic_index[2:0] +: 16] <= cordic_sin;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_phasor
+            always @(posedge clk) begin
+                if (phasor_result && cordic_index[2:0] == entry) begin
+                    cos_all[16*entry +: 16] <= cordic_cos;
+                    sin_all[16*entry +: 16] <= cordic_sin;
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (state == STATE_COMMIT) begin
