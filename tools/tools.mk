@@ -6,3 +6,12 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Placement and routing: the flow's OpenROAD steps run in laypnr
 export OPENROAD_EXE := $(shell command -v laypnr)
 export PNR_TOOL := laypnr
+
+# Equivalence of the last layout netlist to the RTL
+include tools/equiv.mk
+
+# Simulation in four states: $(call simulate,TOP,FILES) compiles and runs at once
+simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top $(1) $(2)
+
+# Gate-level netlists run without the cells' delays and timing checks
+simulate_gates = $(call simulate,$(1),$(2)) -nospecify
