@@ -161,3 +161,92 @@ check_floorplan: $(RESULTS)/3_place.def
 
 clean_layout:
 	rm -rf $(LAYOUT)
+
+# Own checks of the targets that sign-off does not measure, on the final layout
+CHECKS := $(BUILD)/checks
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_DEF ?= $(RESULTS)/6_final.def
+STITCH_LOG ?= $(LAYOUT)/logs/asap7/$(DESIGN)/base/3_3_place_gp.log
+XCHECK_RTL ?= $(RTL_FILES)
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CLOCK_GATE_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
+PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
+OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report
+
+.PHONY: own-checks scan-sim xcheck slvt-share outline
+
+# Run every check, even after a failure, and count the results
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "own-checks: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Shift a pattern through every scan chain of the final netlist. The LVT and
+# SLVT cells are mapped onto the RVT models, the only ones that the kit has.
+scan-sim:
+	mkdir -p $(CHECKS)/scan
+	tclsh scripts/scan_chains.tcl $(STITCH_LOG) $(CHECKS)/scan/chains.txt
+	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(FINAL_NETLIST) > $(CHECKS)/scan/netlist.v
+	$(call simulate_gates,scan_tb,$(CHECKS)/scan/netlist.v tb/fakeram_256x128.v $(CELL_MODELS) tests/scan_tb.sv) \
+	    +chains=$(CHECKS)/scan/chains.txt 2>&1 | tee $(CHECKS)/scan/scan_sim.log
+	grep -q $(PASS_LINE) $(CHECKS)/scan/scan_sim.log
+
+# Check that the RTL's control outputs are known after reset
+xcheck:
+	mkdir -p $(CHECKS)/xcheck
+	$(call simulate,xcheck_tb,$(XCHECK_RTL) tb/fakeram_256x128.v $(CLOCK_GATE_MODEL) tests/xcheck_tb.sv) 2>&1 \
+	    | tee $(CHECKS)/xcheck/xcheck.log
+	grep -q $(PASS_LINE) $(CHECKS)/xcheck/xcheck.log
+
+# SLVT cells in the final netlist
+slvt-share:
+	tclsh scripts/vt_share.tcl $(FINAL_NETLIST)
+
+# Utilization and outline of the final layout
+outline:
+	LAYOUT_DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) scripts/check_outline.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING'
+
+# Continuous integration and sign-off
+SIGNOFF_CONFIG := signoff/pnce.toml
+
+.PHONY: model-test unit-tests bench slack-gate ci signoff
+
+model-test:
+	python3 model/test_model.py
+
+unit-tests:
+	bash tests/unit/run_unit.sh
+	bash tests/unit/run_lane_unit.sh
+
+bench:
+	bash tests/run_bench.sh
+
+# Hold the routed layout's slack at both corners to the open items
+slack-gate: $(RESULTS)/5_route.def
+	python3 scripts/check_slack.py $(REPORTS)/5_route_timing.log signoff/pending
+
+# Function and mutants, the flow through detailed routing, the constraints on
+# the placed layout, equivalence of the routed netlist, and the slack gate
+ci: model-test unit-tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	bash tests/run_bench.sh chain
+	$(MAKE) flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	$(MAKE) equiv
+	$(MAKE) slack-gate
+
+# Every level from a clean build to GDS, the whole sign-off, then the own checks
+signoff:
+	$(MAKE) flow-ci gds eco
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks FINAL_NETLIST=$(ECO)/6_final.v FINAL_DEF=$(ECO)/6_final.def
