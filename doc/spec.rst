@@ -637,6 +637,9 @@ Resets
 asserted asynchronously and released through its own ``pnce_reset_sync`` (two
 flops, asynchronous assert, synchronous release). In ``test_mode`` the
 synchronizer passes the raw pin through, so the pins control reset during scan.
+Each reset then takes effect and is released with its pin, so the APB side
+leaves reset at the first ``pclk`` edge after ``presetn`` rises, two edges
+earlier than in functional operation.
 Every other register resets synchronously through its D input, because no
 ASAP7 scan flop has an asynchronous reset. The datapath registers have no
 reset.

@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -115,6 +116,18 @@ class Carrier:
                 r_i, r_q = reference[k >> 1]
                 samples[0][k] = (-32768 if r_i < 0 else 32767, -32768 if r_q < 0 else 32767)
                 samples[1][k] = (-32768, -32768)
+
+            # Alternate opposite corners group by group, so that the smoother drives every component to full
+            # scale and any rotation saturates both I and Q in both directions
+            for first, corner in ((129, (16383, 16383)), (145, (16383, -16383))):
+                for m in range(first, first + 15):
+                    sign = 1 if m % 2 == 0 else -1
+                    a, b = sign * corner[0], sign * corner[1]
+                    for k in (4 * m, 4 * m + 2):
+                        r_i, r_q = reference[k >> 1]
+                        for port in range(PORTS):
+                            if port >> 1 != self.dead:
+                                samples[port][k] = (a * r_i - b * r_q, a * r_q + b * r_i)
 
         user = ((slot & 0x7F) << 4) | ((symbol if tag is None else tag) & 0xF)
         beats = []
@@ -246,7 +259,7 @@ FLAG_WRONG_WEST = 4
 
 class SymbolPlan:
     def __init__(self, slot, symbol, writes=(), west=WEST_OK, total=WEST_OK, length=BEATS_PER_SYMBOL,
-                 gain=1.0, extremes=False, carrier=None, reset_before=None):
+                 gain=1.0, extremes=False, carrier=None, reset_before=None, west_carry=None):
         self.slot = slot
         self.symbol = symbol
         self.writes = list(writes)
@@ -257,6 +270,7 @@ class SymbolPlan:
         self.extremes = extremes
         self.carrier = carrier
         self.reset_before = reset_before
+        self.west_carry = west_carry
 
 
 def run_single(writer, rng, plans, radio, carriers, neighbourhood=None, lanes=8):
@@ -292,6 +306,9 @@ def run_single(writer, rng, plans, radio, carriers, neighbourhood=None, lanes=8)
         if neighbourhood is not None:
             neighbour_locals = neighbourhood.locals(symbol.tag, index)
             order, positions = arrange(position, len(neighbourhood.members))
+            if plan.west_carry is not None:
+                west = order[order.index('dut') - 1]
+                neighbour_locals[west] = carry_west(neighbour_locals[west], local.num, plan.west_carry, rng)
         else:
             neighbour_locals = []
             order, positions = ['dut'], [POSITION_SINGLE]
@@ -348,6 +365,24 @@ def run_single(writer, rng, plans, radio, carriers, neighbourhood=None, lanes=8)
     summary += counter_lines(dut) + expect_lines + ramp_lines(radio, len(plans))
     writer.write('expect.txt', summary)
     return dut
+
+
+def carry_west(west, own, bit, rng):
+    """Give the west neighbour a sum whose add to the device's own num carries from one bit to the top."""
+
+    # Keep the own num's set bit and complement the rest, so that bit generates a carry that every higher bit
+    # propagates. Without that bit the west num is only large.
+    mask = (1 << 40) - 1
+    own &= mask
+    if (own >> bit) & 1:
+        num = (~own & mask & ~(1 << bit)) | (1 << bit)
+    else:
+        num = rng.randrange(1 << 32, 1 << 36)
+    changed = copy.copy(west)
+    changed.num = num - (1 << 40) if num >> 39 else num
+    changed.den = rng.randrange(1 << 12, 1 << 14)
+    changed.anchor = 1
+    return changed
 
 
 def ramp_lines(radio, count):
@@ -520,6 +555,11 @@ def case_tag_errors(writer, seed, lanes):
         SymbolPlan(12, 7, length=BEATS_PER_SYMBOL - 168),
         SymbolPlan(12, 8, length=BEATS_PER_SYMBOL + 32),
         SymbolPlan(12, 9),
+        SymbolPlan(12, 10, writes=[(REG_DMRS_MASK, 0x0504), (REG_PTRS_MASK, 0x3FF8), (REG_LAMBDA, 0xFFFF),
+                                     (REG_WEIGHT_SHIFT, 0)]),
+        SymbolPlan(12, 11, west_carry=29),
+        SymbolPlan(12, 12, west_carry=29),
+        SymbolPlan(12, 13, west_carry=25),
     ]
     plans[0].writes = base_writes(rng, POSITION_MIDDLE, 0x0104, 0x1FF8)
     run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)

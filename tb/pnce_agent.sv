@@ -480,6 +480,7 @@ module pnce_agent #(
 
   // APB master
   logic apb_abort = 0;
+  int   apb_waits = 0;
 
   initial begin
     apb_psel = 0;
@@ -522,6 +523,7 @@ module pnce_agent #(
         break;
       end
     end
+    apb_waits = waits;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     apb_psel <= 0;

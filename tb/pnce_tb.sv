@@ -19,6 +19,7 @@ module pnce_tb;
   logic pclk = 0;
   logic rst_n = 1;
   logic presetn = 1;
+  logic test_mode = 0;
 
   wire [255:0] s_axis_tdata;
   wire         s_axis_tvalid;
@@ -110,7 +111,7 @@ module pnce_tb;
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (16'h0000),
     .scan_out            (scan_out)
   );
@@ -708,9 +709,43 @@ module pnce_tb;
     $display("%0d beats after the reset", agent.accepted_beats - resumed);
   endtask
 
+  // Release presetn just after a pclk edge and read ID at once
+  task automatic access_after_presetn(bit bypass, output int waits);
+    logic [31:0] value;
+    bit aborted;
+    test_mode = bypass;
+    @(posedge pclk);
+    #1.0;
+    presetn = 0;
+    #(RESET_NS);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1;
+    agent.shadow_reset();
+    agent.apb_read(12'h000, value, aborted);
+    waits = agent.apb_waits;
+    if (aborted || value !== 32'h504E_4345)
+      agent.fail($sformatf("ID read after presetn with test_mode %0d: %08h", bypass, value));
+    test_mode = 0;
+  endtask
+
+  // In test mode the pin bypasses the synchronizer's two pclk edges, so the first access completes that much sooner.
+  task automatic check_test_mode();
+    int functional;
+    int bypassed;
+    access_after_presetn(0, functional);
+    access_after_presetn(1, bypassed);
+    $display("ID read after presetn: %0d wait states in functional mode, %0d in test mode", functional, bypassed);
+    if (bypassed + 2 > functional)
+      agent.fail($sformatf("test_mode does not bypass the presetn synchronizer (%0d and %0d wait states)",
+                           functional, bypassed));
+  endtask
+
   task automatic run_reset(bit compute, bit apb);
     watchdog_ns = 150000.0;
     power_on(RESET_NS);
+    if (apb)
+      check_test_mode();
     agent.case_restart();
     agent.load_case({cases, "/resets"});
     agent.apply_config(0);
