@@ -103,9 +103,12 @@ proc port_buffer {bterm} {
         }
     }
 
-    # Put a new buffer at the pin, inside the core
+    # Put a new buffer at the pin, inside the core. Its names carry no
+    # brackets, because a bit index in the middle of a name breaks the
+    # matching of parasitics to the netlist.
+    set base [string map {[ _ ] {}} [$bterm getName]]
     set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
-    set buffer [odb::dbInst_create $block $master "[$bterm getName]_buffer"]
+    set buffer [odb::dbInst_create $block $master "${base}_buffer"]
     set pin [lindex [$bterm getBPins] 0]
     set box [$pin getBBox]
     set core [$block getCoreArea]
@@ -113,7 +116,7 @@ proc port_buffer {bterm} {
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block "[$bterm getName]_inner"]
+    set inner [odb::dbNet_create $block "${base}_inner"]
     if {$input} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner

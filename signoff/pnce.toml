@@ -65,3 +65,59 @@ name = "apb_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 modes = ["shift"]
+
+# handshake toggles between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack", "u_apb.cfg_req", "u_apb.stat_ack", "u_apb.stat_req"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-flop synchroniser"
+
+# each side learns of the other's reset through a synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n", "u_prst_sync.stable_n", "presetn"]
+reason = "the reset state of one domain is taken into the other through a two-flop synchroniser, so that each side realigns its toggles after the other's reset"
+
+# reset pins into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta_n", "u_rst_sync.stable_n"]
+reason = "asynchronous assertion and synchronous release of the compute reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.meta_n", "u_prst_sync.stable_n"]
+reason = "asynchronous assertion and synchronous release of the APB reset"
+
+# held data behind the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_*"]
+to = ["u_apb.cfg_*"]
+reason = "configuration registers are held on pclk while the request toggle crosses, and clk loads them only after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.stat_hold"]
+to = ["u_apb.status_errors", "u_apb.status_stalls", "u_apb.status_symbols"]
+reason = "status words are held on clk while the request toggle crosses, and pclk loads them only after its synchronised request"
+
+# reset distribution root
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["rst_root"]
+reason = "the root register of the reset distribution samples the synchroniser output, which asserts asynchronously; a late or metastable first sample only delays reset by a cycle, which the 40 ns minimum reset length covers, and release is synchronous"
+
+# unused lanes and ignored inputs
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata*", "m_axis_tkeep*", "scan_out*"]
+reason = "at two lanes, lanes 2 to 7 of the weight stream carry no subarray and their data and keep bits are tied low, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr*", "apb_pwdata*", "scan_in*"]
+reason = "the byte-offset address bits and the unused high bits of the narrow registers are ignored, as the register map specifies"
