@@ -24,4 +24,5 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `two lanes to GDS <gds_1.rst>`_            global route    -1.3      -0.001       +11.1 ps  243 tracks  n/a    n/a
 `two lanes to GDS <gds_1.rst>`_            detailed route  +7.0      0.000        +9.3 ps   n/a         0      16,383
 `two lanes to GDS <gds_1.rst>`_            ECO             +7.0      0.000        +12.6 ps  n/a         0      16,409
+`first full sign-off <signoff_1.rst>`_     sign-off        +2.9      0.000        +4.7 ps   n/a         0      16,546
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

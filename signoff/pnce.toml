@@ -1,10 +1,13 @@
 include = ["signoff/pnce.limits.toml", "signoff/pnce.sources.toml"]
 design = "design.json"
 
+[vars]
+build = "build/pnce"
+
 [files]
-synth = "build/pnce/synth/pnce.v"
-def = "build/pnce/layout/results/asap7/pnce/eco/6_final.def"
-gds = "build/pnce/layout/results/asap7/pnce/eco/6_final.gds"
+synth = "$build/synth/pnce.v"
+def = "$build/layout/results/asap7/pnce/eco/6_final.def"
+gds = "$build/layout/results/asap7/pnce/eco/6_final.gds"
 
 [power]
 from_ns = "load_start_ns"
@@ -114,10 +117,10 @@ reason = "the root register of the reset distribution samples the synchroniser o
 # unused lanes and ignored inputs
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata*", "m_axis_tkeep*", "scan_out*"]
+names = ["m_axis_tdata*", "m_axis_tkeep*"]
 reason = "at two lanes, lanes 2 to 7 of the weight stream carry no subarray and their data and keep bits are tied low, as the interface specifies"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr*", "apb_pwdata*", "scan_in*"]
+names = ["apb_paddr*", "apb_pwdata*"]
 reason = "the byte-offset address bits and the unused high bits of the narrow registers are ignored, as the register map specifies"
