@@ -141,8 +141,10 @@ found:
      - Bounded waits. ``WEST_WAIT`` (160 cycles) and ``TOTAL_WAIT``
        (320 cycles) from the local sum, then the instance's own sum alone or
        the missing-total rule, each counted in ``ERRORS``.
-     - Chain test with the east end reset in mid-slot, pass.
-       ``+test=tag_errors``, pass.
+     - ``+test=tag_errors`` (missing west sums and totals), pass. The chain
+       test resets the east end in the middle of a symbol, pass. A reset
+       between an instance's last beat and its sum is not yet a chain
+       scenario, and is listed as open.
    * - A DMRS symbol on one carrier, with no PTRS on the other carriers in
        that symbol, gives D_t = 0. theta is then the previous symbol's phase,
        and recording it as ``ref`` puts the drift since the last measurement

@@ -25,4 +25,5 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `two lanes to GDS <gds_1.rst>`_            detailed route  +7.0      0.000        +9.3 ps   n/a         0      16,383
 `two lanes to GDS <gds_1.rst>`_            ECO             +7.0      0.000        +12.6 ps  n/a         0      16,409
 `first full sign-off <signoff_1.rst>`_     sign-off        +2.9      0.000        +4.7 ps   n/a         0      16,546
+`sign-off of the fixes <signoff_2.rst>`_   sign-off        +2.9      0.000        +12.5 ps  n/a         0      16,546
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

@@ -76,11 +76,6 @@ from = ["u_apb.cfg_ack", "u_apb.cfg_req", "u_apb.stat_ack", "u_apb.stat_req"]
 reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-flop synchroniser"
 
 # each side learns of the other's reset through a synchroniser
-[[crossing]]
-scheme = "reset"
-from = ["rst_apb_n", "u_prst_sync.stable_n", "presetn"]
-reason = "the reset state of one domain is taken into the other through a two-flop synchroniser, so that each side realigns its toggles after the other's reset"
-
 # reset pins into their synchronisers
 [[crossing]]
 scheme = "reset"
@@ -93,6 +88,24 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_prst_sync.meta_n", "u_prst_sync.stable_n"]
 reason = "asynchronous assertion and synchronous release of the APB reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n", "u_prst_sync.stable_n"]
+reason = "the reset state of one domain is taken into the other through a two-flop synchroniser, so that each side realigns its toggles after the other's reset"
+
+# the APB reset's assertion into the compute side's synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_apb.u_sync_apb_up.meta"]
+reason = "the APB side's reset state, asserted asynchronously by presetn through its synchroniser's clear, is taken into clk through a two-flop synchroniser"
+
+# APB registers reset through their synchroniser
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+reason = "the APB registers reset synchronously from the presetn synchroniser, whose output asserts asynchronously; a late first sample only delays reset by one pclk cycle, which the 40 ns minimum reset length covers, and release is synchronous"
 
 # held data behind the handshakes
 [[crossing]]

@@ -741,9 +741,45 @@ module pnce_tb;
                            functional, bypassed));
   endtask
 
+  // Release rst_n just before a pclk edge and write a RW register at once
+  task automatic write_after_rst_n(bit bypass, output int waits);
+    logic [11:0] address;
+    bit aborted;
+    address = 12'h028;
+    test_mode = bypass;
+    @(posedge pclk);
+    #1.0;
+    rst_n = 0;
+    #(RESET_NS);
+    @(posedge pclk);
+    #(10.0 - 2.5 * period_ns);
+    rst_n = 1;
+    agent.apb_write(address, agent.register_reset(address), aborted);
+    waits = agent.apb_waits;
+    if (aborted)
+      agent.fail($sformatf("write after rst_n with test_mode %0d aborted", bypass));
+    test_mode = 0;
+  endtask
+
+  // The write waits until the APB side sees the compute side out of reset, two clk edges after the
+  // synchronizer. Releasing 2.5 clk periods before a pclk edge puts that between the second and fourth clk edge,
+  // so it makes the pclk edge in test mode and misses it in functional mode.
+  task automatic check_compute_test_mode();
+    int functional;
+    int bypassed;
+    write_after_rst_n(0, functional);
+    write_after_rst_n(1, bypassed);
+    $display("write after rst_n: %0d wait states in functional mode, %0d in test mode", functional, bypassed);
+    if (bypassed + 1 > functional)
+      agent.fail($sformatf("test_mode does not bypass the rst_n synchronizer (%0d and %0d wait states)",
+                           functional, bypassed));
+  endtask
+
   task automatic run_reset(bit compute, bit apb);
     watchdog_ns = 150000.0;
     power_on(RESET_NS);
+    if (compute && !apb)
+      check_compute_test_mode();
     if (apb)
       check_test_mode();
     agent.case_restart();

@@ -35,7 +35,8 @@ that includes them is an estimate.
 | Cascade edge registers | within 20 ps | 18.0 ps SS, 10.6 ps FF | `make clock_report` |
 | Cascade add, SS (DR6) | >= 0 | +75.8 ps | `make clock_report` |
 | SLVT share | <= 28% | 13.1% | `make slvt-share` |
-| Static IR drop per rail | <= 3% | 1.5% (flow estimate); sign-off did not run | `runs/gds_1.rst` |
+| Static IR drop per rail | <= 3% | 0.74% (estimate, SRAMs at 2.5 mW) | sign-off, `runs/signoff_2.rst` |
+| Full-load power, workload | | 88.9 mW, 44.1 mW of it in the SRAMs | sign-off, `runs/signoff_2.rst` |
 | Idle standard-cell power | <= 15% of full load | not measured yet | open |
 | Utilization | 62% | 62.6% placed, 64.7% final | `make check_floorplan`, `make outline` |
 | Outline | 1.6:1, wider than tall | 1.584:1 (315.2 x 198.7 um die) | `make outline` |
@@ -56,10 +57,15 @@ share and outline.
 
 Open, each with its figure in `signoff/pending`:
 
-- sign-off's power and static drop did not run on that layout, because its
-  parasitics did not match the netlist on the scan port nets; the port
-  buffers are renamed since, and the drop is so far only the flow's estimate;
-- the mutation check caught 25 of 30 drawn mutants against a bar of 26;
+- the first full run failed on parasitics, power and drop (scan port buffer
+  names), on unlisted crossings and on unlisted constant ports; after the
+  fixes of commit 36a4728 these checks pass on a rebuilt layout
+  (`runs/signoff_2.rst`), but no whole run has confirmed them yet;
+- the mutation check caught 25 of 30 drawn mutants against a bar of 26 in
+  that run; a test for the compute reset's test-mode bypass was added after
+  it;
+- a chain scenario with one instance reset between its last beat and its
+  sum is not in the chain test yet;
 - utilization is 65.0% in the final layout against 62%, because hold repair
   adds about 12,000 buffers to the 62.6% of the placed design;
 - the idle-power ratio has no measurement yet;
