@@ -61,9 +61,11 @@ Open, each with its figure in `signoff/pending`:
   names), on unlisted crossings and on unlisted constant ports; after the
   fixes of commit 36a4728 these checks pass on a rebuilt layout
   (`runs/signoff_2.rst`), but no whole run has confirmed them yet;
-- the mutation check caught 25 of 30 drawn mutants against a bar of 26 in
-  that run; a test for the compute reset's test-mode bypass was added after
-  it;
+- the mutation check caught 25 of 30 drawn mutants in that run, one short
+  of the bar; with the test of the compute reset's test-mode bypass added
+  since, a mutants-only run passes the bar, and four mutants of all logic
+  and two of control logic still survive (solver state decodes, a bit of the
+  throttle limit, two reset values that no port shows in a short run);
 - a chain scenario with one instance reset between its last beat and its
   sum is not in the chain test yet;
 - utilization is 65.0% in the final layout against 62%, because hold repair
