@@ -15,3 +15,6 @@ simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale
 
 # Gate-level netlists run without the cells' delays and timing checks
 simulate_gates = $(call simulate,$(1),$(2)) -nospecify
+
+# The same, writing the toggle counts of scope $(4) from tick $(5) on into the SAIF file $(3)
+simulate_activity = $(call simulate_gates,$(1),$(2)) --activity $(3) --activity-scope $(4) --activity-from $(5)
