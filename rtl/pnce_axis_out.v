@@ -159,7 +159,17 @@ module pnce_axis_out #(
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the metadata only while a beat is on its way, so that the output side draws no clock power in idle
+    wire meta_clk;
+
+    pnce_clock_gate u_meta_gate (
+        .clk        (clk),
+        .enable     (issue | (|meta_valid[3:0])),
+        .test_enable(test_enable),
+        .gclk       (meta_clk)
+    );
+
+    always @(posedge meta_clk) begin
         meta_last <= {meta_last[3:0], beat_last & pass_last};
         meta_keep <= {meta_keep[4*LANES-1:0], pass_keep};
         meta_user <= {meta_user[15:0], tag_reg};
@@ -177,6 +187,16 @@ module pnce_axis_out #(
     wire       fifo_push = in_valid & ~(fill & fifo_empty);
     wire [2:0] write_slot = fifo_count - {2'd0, fifo_pop};
 
+    // Clock the queue only when it moves
+    wire fifo_clk;
+
+    pnce_clock_gate u_fifo_gate (
+        .clk        (clk),
+        .enable     (fifo_push | fifo_pop),
+        .test_enable(test_enable),
+        .gclk       (fifo_clk)
+    );
+
     genvar e;
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
@@ -185,7 +205,7 @@ module pnce_axis_out #(
             if (e < DEPTH - 1) begin : g_shift
                 wire shift = fifo_pop & (fifo_count > e + 1);
 
-                always @(posedge clk) begin
+                always @(posedge fifo_clk) begin
                     if (load) begin
                         fifo_data[e*WIDTH +: WIDTH] <= in_entry;
                     end else if (shift) begin
@@ -193,7 +213,7 @@ module pnce_axis_out #(
                     end
                 end
             end else begin : g_last
-                always @(posedge clk) begin
+                always @(posedge fifo_clk) begin
                     if (load) begin
                         fifo_data[e*WIDTH +: WIDTH] <= in_entry;
                     end
@@ -246,7 +266,16 @@ module pnce_axis_out #(
         end
     end
 
-    always @(posedge clk) begin
+    wire entry_clk;
+
+    pnce_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (fill),
+        .test_enable(test_enable),
+        .gclk       (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
         if (fill_a) begin
             entry_a <= fill_entry;
         end
@@ -255,12 +284,13 @@ module pnce_axis_out #(
         end
     end
 
-    // Clock the output register only when it loads, and always in reset so that its sideband clears
+    // Clock the output register only when it loads a beat or clears one, and always in reset so that its
+    // sideband clears. With no beat shown or held it keeps its contents.
     wire out_clk;
 
     pnce_clock_gate u_gate (
         .clk        (clk),
-        .enable     (out_load | rst),
+        .enable     ((out_load & (shown_valid | out_valid)) | rst),
         .test_enable(test_enable),
         .gclk       (out_clk)
     );
