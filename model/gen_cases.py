@@ -613,10 +613,29 @@ def case_resets(writer, seed, lanes):
     run_single(writer, rng, plans, radio, [carrier], neighbours, lanes)
 
 
+def case_negative_mean(writer, seed, lanes):
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=-0.005)
+    carrier = Carrier(rng, dead=2)
+    plans = [SymbolPlan(50, symbol) for symbol in range(2, 9)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x01F8, dense=1, lambda_=0x4000, weight_shift=0)
+    plans[6].writes = [(REG_LAMBDA, 0x0000)]
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
 # Chain of four
 
 def case_chain4(writer, seed, lanes):
-    rng = case_rng(seed, writer.name)
+    run_chain(writer, case_rng(seed, writer.name), lanes, reset_instance=3, reset_symbol=2, late=False)
+
+
+def case_chain4_late(writer, seed, lanes):
+    # Use the stimulus of chain4, so that only the reset differs. The lost sum changes the total of symbol 2 and
+    # every phase after it, so none of the expected files of chain4 apply.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=0, reset_symbol=2, late=True)
+
+
+def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
     positions = [POSITION_WEST, POSITION_MIDDLE, POSITION_MIDDLE, POSITION_EAST]
@@ -624,8 +643,6 @@ def case_chain4(writer, seed, lanes):
     ptrs_mask = 0x003F
     symbols = list(range(6))
     slot = 17
-    reset_instance = 3
-    reset_symbol = 2
     reset_beat = 1584
 
     instances = [Instance(lanes) for _ in range(count)]
@@ -646,6 +663,7 @@ def case_chain4(writer, seed, lanes):
             config_lines[index].append('%03x %03x %08x' % (0, addr, data))
 
     for time, symbol_number in enumerate(symbols):
+        lost = late and time == reset_symbol
 
         # Accept one symbol on every instance
         symbols_in = []
@@ -653,7 +671,7 @@ def case_chain4(writer, seed, lanes):
         for index, instance in enumerate(instances):
             beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time)
             in_lines[index].extend(in_line(beat) for beat in beats)
-            reset = reset_beat if (index == reset_instance and time == reset_symbol) else None
+            reset = reset_beat if (not late and index == reset_instance and time == reset_symbol) else None
             symbol = instance.accept_symbol(beats, reset)
             symbols_in.append(symbol)
             locals_in.append(instance.local(symbol))
@@ -662,17 +680,33 @@ def case_chain4(writer, seed, lanes):
 
         # Run the exchange along the chain
         members = [(symbols_in[i].cfg.position, locals_in[i], instances[i].state) for i in range(count)]
-        exchange = cascade_exchange(members)
+        events = [(WEST_OK, WEST_OK)] * count
+
+        # Lose the sum of the reset instance. Its east neighbour times out and sends its own sum alone, and the
+        # instances further east are late enough to take that sum within their own wait.
+        if lost:
+            events[reset_instance + 1] = (WEST_NONE, WEST_OK)
+        exchange = cascade_exchange(members, events)
         total = exchange[-1].total
         total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
                                          hex_signed(total[2], 4)))
-        plan = SymbolPlan(slot, symbol_number)
         for index in range(count):
+            west = WEST_NONE if lost and index == reset_instance + 1 else WEST_OK
+            plan = SymbolPlan(slot, symbol_number, west=west)
             casc_lines[index].append(casc_line(positions[index], plan, exchange, members, index, None))
 
         # Close every instance
         for index, instance in enumerate(instances):
             result = exchange[index]
+
+            # Clear the reset instance before its sum leaves. Its total comes back after the release, when no
+            # symbol waits for it, so it is dropped and counted.
+            if lost and index == reset_instance:
+                instance.reset_compute()
+                instance.counters.tag_drop += 1
+                expect_lines[index].append('sym %d tag %x slot %d kind %s status reset' % (
+                    time, symbols_in[index].tag, slot, symbols_in[index].kind))
+                continue
             instance.counters.west_timeout += result.west_timeout
             instance.counters.total_timeout += result.total_timeout
             instance.counters.tag_drop += result.tag_drop
@@ -697,6 +731,8 @@ def case_chain4(writer, seed, lanes):
         'reset_instance %d' % reset_instance,
         'reset_symbol %d' % reset_symbol,
     ]
+    if late:
+        summary.append('reset_after_last 1')
     for index, instance in enumerate(instances):
         summary.append('%d.position %d' % (index, positions[index]))
         summary.append('%d.beats_in %d' % (index, len(in_lines[index])))
@@ -719,7 +755,9 @@ CASES = [
     ('two_slots', case_two_slots),
     ('first_weights', case_first_weights),
     ('resets', case_resets),
+    ('negative_mean', case_negative_mean),
     ('chain4', case_chain4),
+    ('chain4_late', case_chain4_late),
 ]
 
 

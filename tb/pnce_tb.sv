@@ -804,7 +804,7 @@ module pnce_tb;
     $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_phase_ns);
     case (test)
       "workload":      run_workload();
-      "channels":      begin power_on(100.0); run_case("channels"); end
+      "channels":      begin power_on(100.0); run_case("channels"); run_case("negative_mean"); end
       "corner_values": begin power_on(100.0); run_case("corner_values"); end
       "chain_ends":    begin power_on(100.0); run_case("chain_ends"); end
       "tag_errors":    begin power_on(100.0); run_case("tag_errors"); end

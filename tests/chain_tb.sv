@@ -8,12 +8,19 @@ module chain_tb;
   localparam int BEAT_INTERVAL = 4;
   localparam int STALL_LIMIT = 40000;
   localparam real RESET_NS = 40.0;
+  localparam int EAST_LEAD = 32;
+  localparam int RESET_EDGES = 3;
 
   real period_ns = 0.678;
   string folder = "tests/cases/chain4";
+  string reset_point = "middle";
+  bit  late = 0;
   int  seed = 1;
   int  reset_instance = -1;
   int  reset_symbol = -1;
+  int  reset_cycle = -1;
+  int  reset_last_cycle = -1;
+  int  reset_gap = -1;
   int  stage = 0;
   int  start_cycle = 0;
   int  finished = 0;
@@ -55,6 +62,9 @@ module chain_tb;
   int first_cycles [CARRIERS][$];
   int first_inputs [CARRIERS][$];
   int skew [CARRIERS];
+
+  // Cycles from each symbol's last beat to its sum leaving the carrier
+  int sum_gap [CARRIERS][int];
 
   // Clocks
   initial begin
@@ -211,12 +221,32 @@ module chain_tb;
       .apb_pslverr         (apb_pslverr)
     );
 
+    // Time the sum of each symbol
+    // The east end sends no east sum, so its own total leaving west stands for it.
+    always @(posedge clk) begin
+      int symbol;
+      bit leaves;
+      leaves = (i == CARRIERS - 1) ? total_valid[i] === 1'b1 : sum_valid[i + 1] === 1'b1;
+      if (stage >= 2 && leaves) begin
+        symbol = -1;
+        foreach (agent.tlast_tag[k])
+          if (agent.tlast_tag[k] == ((i == CARRIERS - 1) ? total_tag[i] : sum_tag[i + 1]))
+            symbol = k;
+        if (symbol >= 0 && !sum_gap[i].exists(symbol)) begin
+          sum_gap[i][symbol] = agent.cycle - agent.tlast_cycle[symbol];
+          $display("carrier %0d: sum of symbol %0d left %0d cycles after its last beat", i, symbol,
+                   sum_gap[i][symbol]);
+        end
+      end
+    end
+
     // Configure, stream and check one carrier
     initial begin
       int idle;
       int previous;
       int size;
       int target;
+      int delay;
       agent.name = $sformatf("carrier %0d", i);
       wait (stage >= 1);
       agent.seed(seed * 4 + i);
@@ -236,8 +266,8 @@ module chain_tb;
       agent.pace_start = start_cycle + skew[i];
       agent.source_start(agent.in_data.size());
 
-      // Reset this carrier in mid-slot
-      if (i == reset_instance) begin
+      // Reset this carrier in mid-symbol
+      if (i == reset_instance && !late) begin
         target = agent.symbol_first[reset_symbol] + 1584;
         while (agent.source_index < target && !broken)
           @(posedge clk);
@@ -248,6 +278,34 @@ module chain_tb;
         agent.compute_reset(1);
         #(RESET_NS);
         rst_n[i] = 1;
+      end
+
+      // Reset this carrier between the last beat of a symbol and its sum
+      // The shortest gap of the earlier symbols bounds the reset point, and the edges that the reset needs to
+      // reach the cascade must fit in it too.
+      if (i == reset_instance && late) begin
+        while (agent.tlast_cycle.size() <= reset_symbol && !broken)
+          @(posedge clk);
+        reset_last_cycle = agent.tlast_cycle[reset_symbol];
+        foreach (sum_gap[i][k])
+          if (k < reset_symbol && (reset_gap < 0 || sum_gap[i][k] < reset_gap))
+            reset_gap = sum_gap[i][k];
+        if (reset_gap < 4 * RESET_EDGES) begin
+          agent.fail($sformatf("no room for a reset between the last beat and the sum (%0d cycles)", reset_gap));
+          broken = 1;
+        end else begin
+          delay = agent.random_range(reset_gap / 4, reset_gap / 2);
+          while (agent.cycle < reset_last_cycle + delay)
+            @(posedge clk);
+          #(period_ns * real'(agent.random_range(2, 98)) / 100.0);
+          reset_cycle = agent.cycle;
+          $display("carrier %0d: rst_n %0d cycles after the last beat of symbol %0d, earlier sums after %0d or more",
+                   i, reset_cycle - reset_last_cycle, reset_symbol, reset_gap);
+          rst_n[i] = 0;
+          agent.compute_reset(1);
+          #(RESET_NS);
+          rst_n[i] = 1;
+        end
       end
 
       // Wait for the last beat in and the last weight out
@@ -345,6 +403,24 @@ module chain_tb;
       totals_seen++;
     end
 
+  // Check that the reset fell between the last beat and the sum
+  function automatic void check_reset_point();
+    if (reset_cycle < 0) begin
+      carrier[0].agent.fail("no reset after the last beat");
+      return;
+    end
+    if (reset_cycle <= reset_last_cycle)
+      carrier[0].agent.fail($sformatf("rst_n at cycle %0d, not after the last beat of symbol %0d at cycle %0d",
+                                      reset_cycle, reset_symbol, reset_last_cycle));
+    if (reset_cycle + RESET_EDGES > reset_last_cycle + reset_gap)
+      carrier[0].agent.fail($sformatf("rst_n at cycle %0d reaches the cascade after the sum is due at cycle %0d",
+                                      reset_cycle, reset_last_cycle + reset_gap));
+    if (sum_gap[reset_instance].exists(reset_symbol))
+      carrier[0].agent.fail($sformatf("carrier %0d sent the sum of symbol %0d after %0d cycles, rst_n came after %0d",
+                                      reset_instance, reset_symbol, sum_gap[reset_instance][reset_symbol],
+                                      reset_cycle - reset_last_cycle));
+  endfunction
+
   // Worst first-weight latency, from the latest carrier's last beat
   function automatic int chain_latency();
     int worst;
@@ -384,14 +460,21 @@ module chain_tb;
   initial begin
     int total;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_point=%s", reset_point));
+    late = reset_point == "late";
+    if (!late && reset_point != "middle") begin
+      $display("ERROR +reset_point=%s, expected middle or late", reset_point);
+      broken = 1;
+    end
     if ($value$plusargs("cases=%s", folder))
       folder = {folder, "/chain4"};
+    if (late)
+      folder = {folder, "_late"};
     for (int c = 0; c < CARRIERS; c++)
       rst_n[c] = 1;
     carrier[0].agent.seed(seed);
     for (int c = 0; c < CARRIERS; c++)
       skew[c] = carrier[0].agent.random_range(0, MAX_SKEW);
-    $display("chain, seed %0d, skew %0d %0d %0d %0d cycles", seed, skew[0], skew[1], skew[2], skew[3]);
 
     // Read where the reset goes
     carrier[0].agent.read_expect({folder, "/expect.txt"});
@@ -400,9 +483,24 @@ module chain_tb;
     if (carrier[0].agent.expect_value.exists("reset_symbol"))
       reset_symbol = int'(carrier[0].agent.expect_value["reset_symbol"]);
     if (reset_instance < 0 || reset_instance >= CARRIERS || reset_symbol < 1) begin
-      $display("ERROR chain4/expect.txt names no reset_instance and reset_symbol");
+      $display("ERROR %s/expect.txt names no reset_instance and reset_symbol", folder);
       broken = 1;
     end
+    if (late != carrier[0].agent.expect_value.exists("reset_after_last")) begin
+      $display("ERROR %s holds no vectors for a reset at the %s point", folder, reset_point);
+      broken = 1;
+    end
+
+    // Let the carriers east of the reset one lag its east neighbour
+    // That neighbour sends its sum only after a west time-out, and the carriers east of it must take that sum
+    // within their own wait. The vectors assume they do.
+    if (late && reset_instance < CARRIERS - 1) begin
+      skew[reset_instance + 1] = carrier[0].agent.random_range(0, MAX_SKEW - EAST_LEAD);
+      for (int c = reset_instance + 2; c < CARRIERS; c++)
+        skew[c] = carrier[0].agent.random_range(skew[reset_instance + 1] + EAST_LEAD, MAX_SKEW);
+    end
+    $display("chain, seed %0d, reset %s, skew %0d %0d %0d %0d cycles", seed, reset_point, skew[0], skew[1],
+             skew[2], skew[3]);
 
     read_totals();
 
@@ -425,6 +523,8 @@ module chain_tb;
     wait (finished == CARRIERS || broken);
 
     repeat (2) @(posedge clk);
+    if (late)
+      check_reset_point();
     if (!broken && totals_seen != total_lines)
       carrier[0].agent.fail($sformatf("%0d chain totals seen, %0d expected", totals_seen, total_lines));
     if (!broken)
