@@ -85,6 +85,7 @@ $(RESULTS)/2_floorplan.odb: $(OUTLINE_MK) $(FLOORPLAN_FILES)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
+	LAYOUT_DB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(RESULTS)/2_floorplan.def $(LAYOUT_TOOL) flow/write_def.tcl
 
 place: $(RESULTS)/3_place.def
 
@@ -171,9 +172,9 @@ XCHECK_RTL ?= $(RTL_FILES)
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CLOCK_GATE_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
-OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report
+OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report idle-power cascade-pins
 
-.PHONY: own-checks scan-sim xcheck slvt-share outline
+.PHONY: own-checks scan-sim xcheck slvt-share outline idle-power cascade-pins
 
 # Run every check, even after a failure, and count the results
 own-checks:
@@ -211,10 +212,48 @@ xcheck:
 slvt-share:
 	tclsh scripts/vt_share.tcl $(FINAL_NETLIST)
 
-# Utilization and outline of the final layout
+# Utilization at RTL freeze, with the scan flops, taps and SRAMs of the
+# floorplan over its core, and the outline of the final layout
+FREEZE_DEF ?= $(RESULTS)/2_floorplan.def
 outline:
-	LAYOUT_DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) scripts/check_outline.tcl 2>&1 \
+	FREEZE_DEF=$(FREEZE_DEF) LAYOUT_DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) scripts/check_outline.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^\[WARNING'
+
+# Each west cascade pin against its east twin on the final layout
+cascade-pins:
+	LAYOUT_DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) \
+	    scripts/check_cascade_pins.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
+
+# Standard-cell power of the workload's idle window against its loaded window.
+# The final netlist runs the bench's workload once for the windows' times,
+# then once for each window, writing its toggle counts.
+IDLE := $(CHECKS)/idle
+FINAL_SPEF ?= $(patsubst %.def,%.spef,$(FINAL_DEF))
+POWER_SIM := $(IDLE)/netlist.v tb/fakeram_256x128.v $(CELL_MODELS) tb/pnce_agent.sv tb/pnce_tb.sv tests/power_tb.sv
+figure = $$(sed -n 's/^FIGURE $(1) \([0-9][0-9]*\)$$/\1/p' $(IDLE)/workload.log | grep .)
+
+idle-power:
+	rm -rf $(IDLE)
+	mkdir -p $(IDLE)
+	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(FINAL_NETLIST) > $(IDLE)/netlist.v
+	$(call simulate_gates,power_tb,$(POWER_SIM)) +test=workload > $(IDLE)/workload.log 2>&1
+	grep -q '^BENCH PASS$$' $(IDLE)/workload.log
+	load_start=$(call figure,load_start_ns); load_end=$(call figure,load_end_ns); \
+	idle_start=$(call figure,idle_start_ns); idle_end=$(call figure,idle_end_ns); \
+	echo "load $$load_start to $$load_end ns, idle $$idle_start to $$idle_end ns"; \
+	$(call simulate_activity,power_tb,$(POWER_SIM),$(IDLE)/load.saif,power_tb.bench.dut,$${load_start}000) \
+	    +test=workload +stop_ns=$$load_end > $(IDLE)/load.log 2>&1; \
+	$(call simulate_activity,power_tb,$(POWER_SIM),$(IDLE)/idle.saif,power_tb.bench.dut,$${idle_start}000) \
+	    +test=workload +stop_ns=$$idle_end > $(IDLE)/idle.log 2>&1
+	grep -q '^power_tb: stopped at' $(IDLE)/load.log
+	grep -q -e '^power_tb: stopped at' -e '^BENCH PASS$$' $(IDLE)/idle.log
+	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/load.saif $(IDLE)/load.txt
+	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/idle.saif $(IDLE)/idle.txt
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) \
+	    LOAD_ACTIVITY=$(IDLE)/load.txt IDLE_ACTIVITY=$(IDLE)/idle.txt \
+	    openroad -exit -no_init -threads $(THREADS) scripts/idle_power.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(IDLE)/idle_power.log
+	grep -q $(PASS_LINE) $(IDLE)/idle_power.log
 
 # Continuous integration and sign-off
 SIGNOFF_CONFIG := signoff/pnce.toml
@@ -246,7 +285,8 @@ ci: model-test unit-tests
 	$(MAKE) slack-gate
 
 # Every level from a clean build to GDS, the whole sign-off, then the own checks
+SIGNOFF_FLAGS ?= -j 4
 signoff:
 	$(MAKE) flow-ci gds eco
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks FINAL_NETLIST=$(ECO)/6_final.v FINAL_DEF=$(ECO)/6_final.def

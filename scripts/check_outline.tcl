@@ -1,4 +1,10 @@
-# Utilization and outline of the final layout
+# Utilization at RTL freeze and outline of the final layout
+#
+# The target holds at RTL freeze: the synthesized cells with their scan flops,
+# the taps and the SRAMs over the core. The floorplan's database has just
+# those, before any buffer of the placement, the clock tree or the repairs, so
+# the utilization is read there (FREEZE_DEF). The final layout (LAYOUT_DEF)
+# must keep the floorplan's die, which is then held to the outline target.
 
 set utilization_target 62.0
 set utilization_margin 1.0
@@ -8,13 +14,13 @@ set aspect_margin_pct 2.0
 # Read the layout
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message ORD 2011
-puts "reading $::env(LAYOUT_DEF)"
+puts "reading $::env(FREEZE_DEF)"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(LAYOUT_DEF)
+read_def $::env(FREEZE_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -56,8 +62,25 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core %.3f x %.3f um, %.0f um2" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
 puts [format "%d standard cells %.0f um2, macros %.0f um2, %d fillers and decaps left out" \
     $cells $cell_area $macro_area $spacers]
-puts [format "utilization %.2f%% (%.0f%% within %.0f point)" $utilization $utilization_target $utilization_margin]
+puts [format "utilization at RTL freeze %.2f%% (%.0f%% within %.0f point)" $utilization $utilization_target $utilization_margin]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}]
+
+# Check that the final layout keeps the floorplan's die
+set final_die {}
+set file [open $::env(LAYOUT_DEF)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+        set final_die [list $x0 $y0 $x1 $y1]
+        break
+    }
+    if {[string match "COMPONENTS *" $line]} {
+        break
+    }
+}
+close $file
+set floorplan_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+puts "final layout $::env(LAYOUT_DEF): die $final_die, floorplan die $floorplan_die"
+verdict "final die as planned" [expr {[llength $final_die] == 4 && $final_die eq $floorplan_die}]
 
 # Check the die outline
 set width [expr {double([$die dx]) / $dbu}]
