@@ -155,6 +155,19 @@ module pnce_agent #(
     return 1;
   endfunction
 
+  function automatic int field_count(string line);
+    int count = 0;
+    bit in_field = 0;
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] == " " || line[i] == "\n" || line[i] == "\r" || line[i] == "\t")
+        in_field = 0;
+      else if (!in_field) begin
+        in_field = 1;
+        count++;
+      end
+    return count;
+  endfunction
+
   function automatic int open_file(string path);
     int descriptor;
     descriptor = $fopen(path, "r");
@@ -276,6 +289,7 @@ module pnce_agent #(
   function automatic void read_cascade(string path);
     int descriptor;
     int count;
+    int fields;
     string line;
     logic [3:0] west_valid, west_anchor, east_anchor, sum_anchor;
     logic [39:0] west_num, east_num, sum_num;
@@ -305,9 +319,21 @@ module pnce_agent #(
       if (skip_line(line))
         continue;
       flags = 0;
-      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h", west_valid, west_anchor, west_num, west_den,
-                      east_anchor, east_num, east_den, phase, flags, sum_num, sum_den, sum_anchor, sum_phase);
-      if (count != 8 && count != 9 && count != 12 && count != 13) begin
+      // Read exactly the fields that the line has, because a scan past the line's end returns -1 in some simulators
+      fields = field_count(line);
+      case (fields)
+        8: count = $sscanf(line, "%h %h %h %h %h %h %h %h", west_valid, west_anchor, west_num, west_den,
+                           east_anchor, east_num, east_den, phase);
+        9: count = $sscanf(line, "%h %h %h %h %h %h %h %h %h", west_valid, west_anchor, west_num, west_den,
+                           east_anchor, east_num, east_den, phase, flags);
+        12: count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h", west_valid, west_anchor, west_num, west_den,
+                            east_anchor, east_num, east_den, phase, flags, sum_num, sum_den, sum_anchor);
+        13: count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h", west_valid, west_anchor, west_num,
+                            west_den, east_anchor, east_num, east_den, phase, flags, sum_num, sum_den, sum_anchor,
+                            sum_phase);
+        default: count = -1;
+      endcase
+      if (count != fields) begin
         fail($sformatf("%s: bad line '%s'", path, line));
         continue;
       end
