@@ -142,9 +142,11 @@ found:
        (320 cycles) from the local sum, then the instance's own sum alone or
        the missing-total rule, each counted in ``ERRORS``.
      - ``+test=tag_errors`` (missing west sums and totals), pass. The chain
-       test resets the east end in the middle of a symbol, pass. A reset
-       between an instance's last beat and its sum is not yet a chain
-       scenario, and is listed as open.
+       test resets the east end in the middle of a symbol, pass. Its
+       ``+reset_point=late`` run resets the west end 56 cycles after its last
+       beat of symbol 2, inside the 113-cycle gap before its sum, and checks
+       that no sum for that tag leaves. The east neighbour times out, and the
+       west end drops the late total and resyncs. Pass.
    * - A DMRS symbol on one carrier, with no PTRS on the other carriers in
        that symbol, gives D_t = 0. theta is then the previous symbol's phase,
        and recording it as ``ref`` puts the drift since the last measurement
@@ -175,3 +177,41 @@ found:
 The other runs, ``+test=channels``, ``+test=corner_values`` and
 ``+test=apb_change``, check the arithmetic and the configuration rules and
 cover no review case. They pass as well.
+
+Known weaknesses
+----------------
+
+These were found while testing the as-built RTL. None has a fix in the RTL
+at freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Status
+   * - A reset of the east end after its last beat makes every other instance
+       time out on the total, which clears ``tp_valid``. The next total then
+       comes back with the phase origin reset to 0 and is taken up without
+       the restart check, so each instance keeps a ``ref`` of the old origin.
+       In a model run, instances 0 and 1 rotated symbol 3 by 0xff1d where the
+       mid-symbol reset gives about 0x0335, until each instance's next DMRS
+       symbol.
+     - Found with the model, not run in the chain test. A possible fix is
+       that the missing-total rule also clears ``ref_valid``. Open.
+   * - After a west time-out, an instance further east takes the late west
+       sum only if its own local sum became ready at least three cycles
+       after the instance that timed out (five at the east end). Otherwise it
+       times out as well, so the chain's outcome depends on the skew between
+       carriers.
+     - The ``+reset_point=late`` chain run starts the instances east of
+       instance 1 at least 32 cycles after it. The specification does not
+       bound this skew. Open.
+   * - Four mutants of the mutation check survive the bench. Three are
+       equivalent at the ports by hand argument (``phase_base`` reloaded
+       after the commit state, bit 1 of the wake count, and the reset value
+       of ``read_arrived`` in a slice). The fourth, bit 2 of the DMRS beat
+       limit stuck at 1, changes only ``s_axis_tready`` timing and
+       ``STALLS`` (51,880 against 51,896 stall cycles in the workload), which
+       the specification leaves free.
+     - Listed. The equivalence arguments were not proved formally.

@@ -17,9 +17,9 @@ The block is hardened in ASAP7 as one flat hard macro clocked at 1.475 GHz
 interface* document. All arithmetic is fixed point and bit-exact to the
 reference model in ``model/``.
 
-The RTL is built with two rotation lanes (``LANES`` = 2). RTL freeze has not
-been declared, so the outline below follows the latest synthesis, and every
-area and timing figure is an estimate.
+The RTL is built with two rotation lanes (``LANES`` = 2). The RTL is frozen
+at commit ``02333bf`` (see Floorplan). A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit.
 
 
 Data flow
@@ -603,15 +603,19 @@ slices' datapath), the solver, and the lanes. Each SRAM has its own gate in its
 wrapper, fed from the ungated branch and opened by its accesses, because writes
 come from the input side and reads from the lanes. The input register slice
 and the wake-up logic, control, the cascade edges, the APB crossings and the
-output buffer stay on the ungated branch. Every gate is an ASAP7 ICG whose test
-enable is ``scan_en``.
+output buffer's control stay on the ungated branch. Every gate is an ASAP7 ICG
+whose test enable is ``scan_en``.
 
-The output buffer has one more gate of its own, beside its output register,
-which it opens while that register is empty or ``m_axis_tready`` is high.
-The weight ports must come straight from flops, and a flop that drives a port
-must follow ``m_axis_tready`` in the same edge. The gate lets
-``m_axis_tready`` reach one gate enable and five flops instead of about 1,600
-selects.
+The output buffer has four gates of its own. Its queue is clocked only when
+it moves, its entry pair only when one entry fills, and the lane metadata only
+while a beat is on its way from the lanes. The output register's gate opens
+when the register loads or clears a beat, which needs ``m_axis_tready`` high or
+the register empty, and stays closed while no beat is shown or held. The
+weight ports must come straight from flops, and a flop that drives a port must
+follow ``m_axis_tready`` in the same edge. The gate lets ``m_axis_tready``
+reach one gate enable and five flops instead of about 1,600 selects. While
+``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tuser`` hold their
+last values.
 
 A gate is open while its unit has work, and while a reset is asserted, so that
 every branch sees the clock edges that its synchronous reset needs. The
@@ -773,7 +777,8 @@ Floorplan
 Utilization counts standard cells and macros over the core area. The outline
 is derived from the synthesized area at 62% utilization and 1.6:1, with the
 core height a multiple of 2.16 um so that both SRAM rows stand flush on rows
-and M4 tracks. At two lanes it comes out as follows:
+and M4 tracks, and a margin of 2.16 um between core and die. It was fixed at
+RTL freeze (commit ``02333bf``) from that commit's synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -781,26 +786,31 @@ and M4 tracks. At two lanes it comes out as follows:
 
    * - Item
      - Value
-   * - Standard cells, about 94,000
-     - 13,293 um2
-   * - Growth of the 17,873 flops into scan flops
+   * - Standard cells, 95,686 of them 17,877 flops
+     - 13,323 um2
+   * - Growth of the 17,873 scanned flops into scan flops
      - 1,303 um2
+   * - Synthesized area with scan flops
+     - 14,626 um2
    * - SRAMs, 16 x 16.72 x 84.0 um
      - 22,472 um2
    * - Core at 62% utilization, taps included
-     - 60,340 um2
-   * - Core at 1.6:1, wider than tall
-     - 310.392 x 194.400 um
+     - 310.500 x 194.400 um (60,361 um2)
+   * - Die, with the 2.16 um margin
+     - 314.820 x 198.720 um (62,561 um2), 1.584:1
    * - Two SRAM rows, 84 um each
      - 168 um, leaving a corridor of 26.4 um
-   * - Free width in each row, 310.4 - 8 x 16.72
-     - 176.6 um
+   * - Free width in each row, 310.5 - 8 x 16.72
+     - 176.7 um
    * - Four channels and the spine
      - about 35.3 um each
 
-The plan assumed 80,000 cells and a core of about 292 x 182 um with a 14 um
-corridor. The outline is fixed at RTL freeze from the measured area, and it
-then joins the locked limits.
+The floorplan holds the cells with their scan flops, the taps and the SRAMs
+at 61.9% of the core. The clock tree, hold repair and the port buffers add
+about three points in the final layout, which is measured but not held to the
+62%. The plan assumed 80,000 cells and a core of about 292 x 182 um with a
+14 um corridor. The die is 1.6:1 only within 1%, because the core is rounded
+to whole rows and the margin adds the same 4.32 um to both sides.
 
 ::
 
@@ -1026,7 +1036,8 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - pass, 7,223 cycles per symbol, latency 223
    * - ``+test=channels``
      - Random channels, a non-trivial smoother, dense PTRS and symbols
-       without PTRS
+       without PTRS, then a case whose PTRS means are all negative, with a
+       dead even subarray and ``LAMBDA`` = 0 in its last symbol
      - pass
    * - ``+test=corner_values``
      - Saturating samples, a phase wrap at half a turn, zero PTRS power,
@@ -1065,6 +1076,14 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - Four instances with different DMRS positions, sources paced at one
        beat every 4 cycles like the radio, skewed symbols and a reset of the
        east end in mid-slot, with the R3 latency over the chain
+     - pass, latency 220
+   * - Chain test, ``+reset_point=late``
+     - The inputs of the first chain run, with ``rst_n`` of the west end
+       between a quarter and half of the measured gap (113 cycles) from its
+       last beat of symbol 2 to its sum. The east neighbor times out on the
+       west sum, and the west end drops the late total, counts it and
+       discards symbol 3 in resync. The run fails if the reset falls outside
+       the gap or a sum for that tag leaves.
      - pass, latency 220
 
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
