@@ -277,7 +277,7 @@ slack-gate: $(RESULTS)/5_route.def
 # Function and mutants, the flow through detailed routing, the constraints on
 # the placed layout, equivalence of the routed netlist, and the slack gate
 ci: model-test unit-tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 	bash tests/run_bench.sh chain
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
