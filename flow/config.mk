@@ -35,7 +35,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/cascade_buffers_fix.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
