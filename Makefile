@@ -63,7 +63,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_ini
 # Scripts of each stage: a change reruns the flow from that stage on
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
-PLACE_FILES := flow/scan_stitch.tcl
+PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/cascade_buffers.tcl flow/cascade_buffers_fix.tcl
 CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl
 GRT_FILES := flow/global_route.tcl
 ROUTE_FILES := flow/fill.tcl
@@ -172,7 +172,7 @@ XCHECK_RTL ?= $(RTL_FILES)
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CLOCK_GATE_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
-OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report idle-power cascade-pins
+OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report idle-power cascade-pins check-views abutment-sta
 
 .PHONY: own-checks scan-sim xcheck slvt-share outline idle-power cascade-pins
 
@@ -289,4 +289,8 @@ SIGNOFF_FLAGS ?= -j 4
 signoff:
 	$(MAKE) flow-ci gds eco
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff
 	$(MAKE) own-checks FINAL_NETLIST=$(ECO)/6_final.v FINAL_DEF=$(ECO)/6_final.def
+
+# Hand-off views for the chip
+include flow/handoff.mk
