@@ -140,7 +140,7 @@ $(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 
 # Clock insertion, skew and the cascade path of the latest layout
 clock_report:
-	LAYOUT_DEF=$(RESULTS)/6_final.def PARASITICS=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_TOOL) scripts/clock_report.tcl
 
 # The flow as far as CI takes it: the placement held to the floorplan, and
