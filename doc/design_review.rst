@@ -121,8 +121,10 @@ the twelve bench runs and the chain test passes.
        separate branch for them, and the clock report checks the 20 ps.
      - The path report at SS with 5% OCV, from the ``casc_w_sum`` register
        to the ``casc_e_sum`` register with its slack and both clock
-       arrivals, comes after the clock tree and is recorded in ``runs/``.
-       Sign-off has not yet timed it.
+       arrivals, in ``make clock_report``: +55.7 ps, with the edge registers
+       within 13.2 ps, in the sign-off run of commit a1dabc8
+       (``runs/own_checks_3.rst``). Sign-off's slack check, which times
+       every path, passed in the same run.
 
 The plan was reviewed again after these changes, and four more cases were
 found:

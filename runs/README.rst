@@ -26,4 +26,16 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `two lanes to GDS <gds_1.rst>`_            ECO             +7.0      0.000        +12.6 ps  n/a         0      16,409
 `first full sign-off <signoff_1.rst>`_     sign-off        +2.9      0.000        +4.7 ps   n/a         0      16,546
 `sign-off of the fixes <signoff_2.rst>`_   sign-off        +2.9      0.000        +12.5 ps  n/a         0      16,546
+`frozen RTL sign-off <signoff_3.rst>`_     placement       -96.8     -4.537       -5.7 ps   0.099       n/a    15,079
+`frozen RTL sign-off <signoff_3.rst>`_     clock tree      +11.4     0.000        +10.0 ps  n/a         n/a    15,997
+`frozen RTL sign-off <signoff_3.rst>`_     global route    +8.9      0.000        +10.1 ps  184 tracks  n/a    16,272
+`frozen RTL sign-off <signoff_3.rst>`_     detailed route  +10.2     0.000        +10.0 ps  n/a         0      16,272
+`frozen RTL sign-off <signoff_3.rst>`_     ECO             +10.2     0.000        +12.4 ps  n/a         0      16,293
+`frozen RTL sign-off <signoff_3.rst>`_     sign-off        +14.6     0.000        +12.0 ps  n/a         0      16,293
+`cascade buffers <handoff_1.rst>`_         placement       -96.1     -4.483       -5.6 ps   0.099       n/a    15,093
+`cascade buffers <handoff_1.rst>`_         clock tree      +11.6     0.000        +10.0 ps  n/a         n/a    16,047
+`cascade buffers <handoff_1.rst>`_         global route    +0.7      0.000        +10.1 ps  216 tracks  n/a    16,279
+`cascade buffers <handoff_1.rst>`_         detailed route  +7.0      0.000        +9.0 ps   n/a         0      16,279
+`cascade buffers <handoff_1.rst>`_         ECO             +7.1      0.000        +12.5 ps  n/a         0      16,305
+`cascade buffers <signoff_4.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
