@@ -786,7 +786,7 @@ RTL freeze (commit ``02333bf``) from that commit's synthesis:
 
    * - Item
      - Value
-   * - Standard cells, 95,686 of them 17,877 flops
+   * - Standard cells, 95,670 of them 17,877 flops
      - 13,323 um2
    * - Growth of the 17,873 scanned flops into scan flops
      - 1,303 um2

@@ -46,6 +46,17 @@ Known weaknesses of the design stay listed below.
 | Scan chains | 16, full scan | 16 chains shift correctly | `make scan-sim` |
 | Coverage, lines and branches | 90% | 99.7%, 99.4% | sign-off |
 
+## RTL freeze
+
+The RTL is frozen at commit `02333bf`. Its synthesis gives 95,670 cells at
+the slow corner, 17,877 of them flops, and 14,626 um2 of standard cells once
+the scanned flops are counted as scan flops, beside 22,472 um2 of SRAMs. At
+62% utilization (standard cells, taps and SRAMs over the core) and 1.6:1
+this gives a core of 310.500 x 194.400 um (60,361 um2) and, with a 2.16 um
+margin, a die of 314.820 x 198.720 um (62,561 um2). The floorplan holds the
+design at 61.9% of that core. A later change to `rtl/` needs a reason from a
+report, a review or a failing test, named in its commit.
+
 ## What is closed and what is open
 
 Closed: the frozen RTL at two lanes with its bit-exact model, the
