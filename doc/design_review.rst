@@ -194,13 +194,19 @@ at freeze.
      - Status
    * - A reset of the east end after its last beat makes every other instance
        time out on the total, which clears ``tp_valid``. The next total then
-       comes back with the phase origin reset to 0 and is taken up without
-       the restart check, so each instance keeps a ``ref`` of the old origin.
-       In a model run, instances 0 and 1 rotated symbol 3 by 0xff1d where the
-       mid-symbol reset gives about 0x0335, until each instance's next DMRS
-       symbol.
-     - Found with the model, not run in the chain test. A possible fix is
-       that the missing-total rule also clears ``ref_valid``. Open.
+       comes back with the phase origin restarted and is taken up without the
+       restart check, so each instance keeps a ``ref`` of the old origin. In
+       the chain run ``+reset_point=late_east``, instances 0 and 1 rotate
+       symbol 3 by 0xff1d where the phase ramp gives about 0x02e8 (about 5
+       degrees off). From symbol 4 on, the chain's average carries the old
+       origin again and the weights are right, but only while every measuring
+       instance holds a ``ref`` of the old origin and their phases do not
+       straddle half a turn.
+     - Chain test ``+reset_point=late_east``, which checks the weights
+       against the model under the rule as specified. Pass. Clearing
+       ``ref_valid`` in the missing-total rule was tried in the model and the
+       RTL. It left symbols 3 and 4 unrotated (4 and 6 degrees off), so it
+       was not taken. Open.
    * - After a west time-out, an instance further east takes the late west
        sum only if its own local sum became ready at least three cycles
        after the instance that timed out (five at the east end). Otherwise it

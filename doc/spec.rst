@@ -1085,6 +1085,16 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        discards symbol 3 in resync. The run fails if the reset falls outside
        the gap or a sum for that tag leaves.
      - pass, latency 220
+   * - Chain test, ``+reset_point=late_east``
+     - The inputs of the first chain run, with ``rst_n`` of the east end
+       after its last beat of symbol 2 and after the west sum has reached
+       it, but before its total leaves. It lags the others by at least 64
+       cycles so that there is room. Every other instance times out on the
+       total and takes up the restarted origin without the restart check,
+       and the weights of every instance are checked against the model. The
+       run fails if the reset falls outside that window or a total for that
+       tag leaves.
+     - pass, latency 214
 
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
 ``clk`` period, over twelve beat, idle and exchange situations and over every

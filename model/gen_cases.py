@@ -635,6 +635,11 @@ def case_chain4_late(writer, seed, lanes):
     run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=0, reset_symbol=2, late=True)
 
 
+def case_chain4_late_east(writer, seed, lanes):
+    # Reset the east end instead, so that no total of symbol 2 comes back and every other instance times out.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=3, reset_symbol=2, late=True)
+
+
 def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
@@ -664,6 +669,7 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
 
     for time, symbol_number in enumerate(symbols):
         lost = late and time == reset_symbol
+        east_lost = lost and reset_instance == count - 1
 
         # Accept one symbol on every instance
         symbols_in = []
@@ -684,26 +690,34 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
 
         # Lose the sum of the reset instance. Its east neighbour times out and sends its own sum alone, and the
         # instances further east are late enough to take that sum within their own wait.
-        if lost:
+        if lost and not east_lost:
             events[reset_instance + 1] = (WEST_NONE, WEST_OK)
+
+        # Lose the total of a reset east end, so that every instance west of it times out
+        if east_lost:
+            events[reset_instance - 1] = (WEST_OK, WEST_NONE)
         exchange = cascade_exchange(members, events)
         total = exchange[-1].total
-        total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
-                                         hex_signed(total[2], 4)))
+        if not east_lost:
+            total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
+                                             hex_signed(total[2], 4)))
         for index in range(count):
-            west = WEST_NONE if lost and index == reset_instance + 1 else WEST_OK
-            plan = SymbolPlan(slot, symbol_number, west=west)
+            west = WEST_NONE if lost and not east_lost and index == reset_instance + 1 else WEST_OK
+            total_mode = WEST_NONE if east_lost and index < reset_instance else WEST_OK
+            plan = SymbolPlan(slot, symbol_number, west=west, total=total_mode)
             casc_lines[index].append(casc_line(positions[index], plan, exchange, members, index, None))
 
         # Close every instance
         for index, instance in enumerate(instances):
             result = exchange[index]
 
-            # Clear the reset instance before its sum leaves. Its total comes back after the release, when no
-            # symbol waits for it, so it is dropped and counted.
+            # Clear the reset instance before its sum leaves. A west end's total comes back after the release, when
+            # no symbol waits for it, so it is dropped and counted. An east end holds the west sum when the reset
+            # falls and sends no total, so it counts nothing.
             if lost and index == reset_instance:
                 instance.reset_compute()
-                instance.counters.tag_drop += 1
+                if not east_lost:
+                    instance.counters.tag_drop += 1
                 expect_lines[index].append('sym %d tag %x slot %d kind %s status reset' % (
                     time, symbols_in[index].tag, slot, symbols_in[index].kind))
                 continue
@@ -758,6 +772,7 @@ CASES = [
     ('negative_mean', case_negative_mean),
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
+    ('chain4_late_east', case_chain4_late_east),
 ]
 
 

@@ -9,6 +9,7 @@ module chain_tb;
   localparam int STALL_LIMIT = 40000;
   localparam real RESET_NS = 40.0;
   localparam int EAST_LEAD = 32;
+  localparam int EAST_LAG = 64;
   localparam int RESET_EDGES = 3;
 
   real period_ns = 0.678;
@@ -65,6 +66,10 @@ module chain_tb;
 
   // Cycles from each symbol's last beat to its sum leaving the carrier
   int sum_gap [CARRIERS][int];
+
+  // Cycle in which a west sum of each tag last reached the carrier
+  int west_cycle [CARRIERS][int];
+  int reset_west = -1;
 
   // Clocks
   initial begin
@@ -226,6 +231,8 @@ module chain_tb;
     always @(posedge clk) begin
       int symbol;
       bit leaves;
+      if (stage >= 2 && sum_valid[i] === 1'b1)
+        west_cycle[i][int'(sum_tag[i])] = agent.cycle;
       leaves = (i == CARRIERS - 1) ? total_valid[i] === 1'b1 : sum_valid[i + 1] === 1'b1;
       if (stage >= 2 && leaves) begin
         symbol = -1;
@@ -293,8 +300,27 @@ module chain_tb;
         if (reset_gap < 4 * RESET_EDGES) begin
           agent.fail($sformatf("no room for a reset between the last beat and the sum (%0d cycles)", reset_gap));
           broken = 1;
+        end else if (i == CARRIERS - 1) begin
+          // Reset the east end only once it holds the west sum, so that the reset clears that sum
+          while (!west_cycle[i].exists(int'(agent.tlast_tag[reset_symbol])) && !broken)
+            @(posedge clk);
+          reset_west = west_cycle[i][int'(agent.tlast_tag[reset_symbol])];
+          $display("carrier %0d: west sum of symbol %0d came %0d cycles after its last beat", i, reset_symbol,
+                   reset_west - reset_last_cycle);
+          target = reset_west + 2;
+          if (target < reset_last_cycle + reset_gap / 4)
+            target = reset_last_cycle + reset_gap / 4;
+          if (target > reset_last_cycle + reset_gap - 4 * RESET_EDGES) begin
+            agent.fail($sformatf("west sum of symbol %0d came %0d cycles after the last beat, no room for a reset",
+                                 reset_symbol, reset_west - reset_last_cycle));
+            broken = 1;
+          end else begin
+            delay = agent.random_range(target - reset_last_cycle, reset_gap - 4 * RESET_EDGES);
+          end
         end else begin
           delay = agent.random_range(reset_gap / 4, reset_gap / 2);
+        end
+        if (!broken) begin
           while (agent.cycle < reset_last_cycle + delay)
             @(posedge clk);
           #(period_ns * real'(agent.random_range(2, 98)) / 100.0);
@@ -419,6 +445,9 @@ module chain_tb;
       carrier[0].agent.fail($sformatf("carrier %0d sent the sum of symbol %0d after %0d cycles, rst_n came after %0d",
                                       reset_instance, reset_symbol, sum_gap[reset_instance][reset_symbol],
                                       reset_cycle - reset_last_cycle));
+    if (reset_instance == CARRIERS - 1 && (reset_west < 0 || reset_west >= reset_cycle))
+      carrier[0].agent.fail($sformatf("rst_n at cycle %0d, before the west sum of symbol %0d arrived", reset_cycle,
+                                      reset_symbol));
   endfunction
 
   // Worst first-weight latency, from the latest carrier's last beat
@@ -459,17 +488,18 @@ module chain_tb;
   // Sequence
   initial begin
     int total;
+    int latest_skew;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_point=%s", reset_point));
-    late = reset_point == "late";
+    late = reset_point == "late" || reset_point == "late_east";
     if (!late && reset_point != "middle") begin
-      $display("ERROR +reset_point=%s, expected middle or late", reset_point);
+      $display("ERROR +reset_point=%s, expected middle, late or late_east", reset_point);
       broken = 1;
     end
     if ($value$plusargs("cases=%s", folder))
       folder = {folder, "/chain4"};
     if (late)
-      folder = {folder, "_late"};
+      folder = {folder, "_", reset_point};
     for (int c = 0; c < CARRIERS; c++)
       rst_n[c] = 1;
     carrier[0].agent.seed(seed);
@@ -498,6 +528,17 @@ module chain_tb;
       skew[reset_instance + 1] = carrier[0].agent.random_range(0, MAX_SKEW - EAST_LEAD);
       for (int c = reset_instance + 2; c < CARRIERS; c++)
         skew[c] = carrier[0].agent.random_range(skew[reset_instance + 1] + EAST_LEAD, MAX_SKEW);
+    end
+
+    // Let a reset east end lag the others, so that the west sum reaches it before its own sum is ready
+    if (late && reset_instance == CARRIERS - 1) begin
+      latest_skew = 0;
+      for (int c = 0; c < CARRIERS - 1; c++) begin
+        skew[c] = carrier[0].agent.random_range(0, MAX_SKEW - EAST_LAG);
+        if (skew[c] > latest_skew)
+          latest_skew = skew[c];
+      end
+      skew[CARRIERS - 1] = carrier[0].agent.random_range(latest_skew + EAST_LAG, MAX_SKEW);
     end
     $display("chain, seed %0d, reset %s, skew %0d %0d %0d %0d cycles", seed, reset_point, skew[0], skew[1],
              skew[2], skew[3]);

@@ -60,8 +60,9 @@ report, a review or a failing test, named in its commit.
 ## What is closed and what is open
 
 Closed: the frozen RTL at two lanes with its bit-exact model, the
-self-checking testbench (twelve runs, and two chain runs of four instances
-with a reset in mid-symbol and between a last beat and its sum), sign-off of
+self-checking testbench (twelve runs, and three chain runs of four
+instances with a reset in mid-symbol and, at either end, between a last beat
+and the cascade's answer), sign-off of
 the routed layout in both modes with every check passed, the project's own
 checks of scan, clocks, utilization and outline, SLVT share, idle power and
 cascade pins, equivalence of the routed netlist to the RTL, and the hand-off
@@ -70,9 +71,10 @@ views with their check and the abutted pair.
 Open, or known weak (details in `doc/design_review.rst`):
 
 - an east-end reset after its last beat leaves the other instances on the
-  old phase origin until their next DMRS symbol; the fix (the missing-total
-  rule also clearing `ref_valid`) is not in the frozen RTL, and the case is
-  not in the chain test;
+  old phase origin, and the first symbol after it is rotated about 5 degrees
+  wrong in the chain run that covers it; clearing `ref_valid` on a missing
+  total was tried and left two symbols unrotated instead, so the rule stands
+  as specified;
 - after a west time-out, whether an instance further east takes the late
   sum depends on the carriers' skew, which the specification does not bound;
 - four mutants survive the bench in the sign-off runs: three are equivalent
@@ -94,7 +96,7 @@ the project's sign-off. The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, the unit testbenches, sign-off's function
-checks with mutants and coverage, both chain runs, the flow at full size
+checks with mutants and coverage, the three chain runs, the flow at full size
 through detailed routing, sign-off's early constraint check on the placed
 layout, equivalence of the routed netlist and the slack gate. `make signoff`
 builds everything from a clean checkout to GDS and the ECO, runs the whole
