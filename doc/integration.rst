@@ -35,7 +35,9 @@ apply the chip's derate to the ``pnce`` cell as to any other cell. Figures
 through an SRAM rest on its typical-only model and are estimates.
 ``make check-views`` times every port of the routed block with its
 parasitics and of each view under the same constraints, and fails where a
-slack differs by more than 10 ps.
+slack differs by more than 10 ps. It does so twice, at the port budget and at
+a heavy point with 60 ps input transitions and 30 fF on every output, so that
+the views' tables are also compared away from the budget.
 
 Abutment
 --------

@@ -41,22 +41,27 @@ handoff:
 	ls -l $(HANDOFF)
 
 # Compare each corner's Liberty view with the routed netlist and its SPEF at
-# every port, in one session for the netlist and one for the view
+# every port, at the port budget and at a heavy point, in one session for the
+# netlist and one for the view
+VIEW_POINTS ?= budget heavy
 check-views:
 	mkdir -p $(HANDOFF_WORK)
 	test -f $(VIEWS_SDC) || { echo "check-views: run make handoff first"; exit 1; }
 	@passed=0; failed=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-	    if CORNER=$$corner VIEW=block WORK=$(HANDOFF_WORK) $(HANDOFF_ENV) \
-	            $(LAYOUT_TOOL) scripts/check_views.tcl > $(HANDOFF_WORK)/views_block_$$corner.log 2>&1 \
-	        && CORNER=$$corner VIEW=model WORK=$(HANDOFF_WORK) MODEL_LIB=$(VIEW_DIR)/pnce_$$corner.lib $(HANDOFF_ENV) \
-	            $(LAYOUT_TOOL) scripts/check_views.tcl > $(HANDOFF_WORK)/views_model_$$corner.log 2>&1; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); \
-	    fi; \
-	    grep -h -e '^check_views:' -e '^Corner' -e '^Group' -e '^s_axis_' -e '^m_axis_' -e '^casc_' -e '^apb_' -e '^others' \
-	        -e '^Error' $(HANDOFF_WORK)/views_block_$$corner.log $(HANDOFF_WORK)/views_model_$$corner.log || true; \
+	    for point in $(VIEW_POINTS); do \
+	        log=$(HANDOFF_WORK)/views_$${corner}_$$point; \
+	        if CORNER=$$corner POINT=$$point VIEW=block WORK=$(HANDOFF_WORK) $(HANDOFF_ENV) \
+	                $(LAYOUT_TOOL) scripts/check_views.tcl > $${log}_block.log 2>&1 \
+	            && CORNER=$$corner POINT=$$point VIEW=model WORK=$(HANDOFF_WORK) MODEL_LIB=$(VIEW_DIR)/pnce_$$corner.lib \
+	                $(HANDOFF_ENV) $(LAYOUT_TOOL) scripts/check_views.tcl > $${log}_model.log 2>&1; then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	        grep -h -e '^check_views:' -e '^Corner' -e '^Group' -e '^s_axis_' -e '^m_axis_' -e '^casc_' -e '^apb_' \
+	            -e '^others' -e '^Error' $${log}_block.log $${log}_model.log || true; \
+	    done; \
 	done; \
 	echo "check-views: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

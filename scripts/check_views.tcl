@@ -3,6 +3,7 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(CORNER)
 set view $::env(VIEW)
+set point $::env(POINT)
 set work $::env(WORK)
 set limit 10.0
 source $project/scripts/handoff_ports.tcl
@@ -19,7 +20,7 @@ if {$view eq "block"} {
 } else {
     puts "check_views: $corner, Liberty view $::env(MODEL_LIB)"
     read_liberty $::env(MODEL_LIB)
-    set wrapper $work/pnce_view_$corner.v
+    set wrapper $work/pnce_view_${corner}_$point.v
     set file [open $wrapper w]
     puts $file "module pnce_view ([join [lmap port $ports { lindex $port 2 }] {, }]);"
     foreach port $ports {
@@ -37,6 +38,21 @@ if {$view eq "block"} {
 # constraints leave out the reference pin, which the view does not have
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+
+# Slow the input edges and triple the output load at the heavy point, so that
+# the views' tables are also compared away from the port budget
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+if {$point eq "heavy"} {
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+            set_input_transition 60 $port
+        }
+    }
+    set_load 30 [all_outputs]
+} elseif {$point ne "budget"} {
+    error "unknown operating point $point"
+}
+puts "check_views: operating point $point"
 
 # Worst slack of the paths from an input or to an output, at one side
 proc port_slack {port direction side} {
@@ -57,7 +73,6 @@ proc port_slack {port direction side} {
 
 # Measure every port bit except the clocks
 set figures {}
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
@@ -71,7 +86,7 @@ foreach port [get_ports *] {
 puts "check_views: [dict size $figures] port bits timed"
 
 if {$view eq "block"} {
-    set file [open $work/block_$corner.txt w]
+    set file [open $work/block_${corner}_$point.txt w]
     dict for {name sides} $figures {
         puts $file [list $name [dict get $sides max] [dict get $sides min]]
     }
@@ -81,7 +96,7 @@ if {$view eq "block"} {
 
 # Compare with the routed block, port by port
 set block {}
-set file [open $work/block_$corner.txt]
+set file [open $work/block_${corner}_$point.txt]
 while {[gets $file line] >= 0} {
     lassign $line name max min
     dict set block $name max $max
@@ -100,7 +115,7 @@ proc group_of {name} {
 
 set failures 0
 set groups [dict create]
-set report [open $work/compare_$corner.txt w]
+set report [open $work/compare_${corner}_$point.txt w]
 dict for {name sides} $block {
     set group [group_of $name]
     foreach side {max min} {
@@ -130,7 +145,7 @@ dict for {name sides} $block {
 close $report
 
 # Print the worst difference of each port group
-puts "\nCorner $corner: Liberty slack minus routed slack, worst per group (ps)"
+puts "\nCorner $corner, $point point: Liberty slack minus routed slack, worst per group (ps)"
 puts [format "%-9s %6s %9s  %-28s %6s %9s  %-28s" Group Setup Diff Port Hold Diff Port]
 foreach group {s_axis_ m_axis_ casc_ apb_ others} {
     set row [list $group]
@@ -146,7 +161,7 @@ foreach group {s_axis_ m_axis_ casc_ apb_ others} {
         expr {[string is double -strict $value] && $value != int($value) ? [format %.1f $value] : $value}
     }]]
 }
-puts "\ncheck_views: $corner, $failures port figures differ by more than $limit ps"
+puts "\ncheck_views: $corner, $point point, $failures port figures differ by more than $limit ps"
 if {$failures} {
     exit 1
 }
