@@ -13,20 +13,22 @@ Hand-off views
 ``make handoff`` writes the views into ``build/pnce/handoff/`` from the final
 layout:
 
-=====================  ==============================================================
-File                   Content
-=====================  ==============================================================
-``pnce.lef``           abstract with the pins on M4 to M7 and every routing layer
-                       blocked over the block
-``pnce_SS.lib``,       timing models at SS, TT and FF
+=======================  ==============================================================
+File                     Content
+=======================  ==============================================================
+``pnce.lef``             abstract with the pins on M4 to M7 and every routing layer
+                         blocked over the block
+``pnce_SS.lib``,         timing models at SS, TT and FF
 ``pnce_TT.lib``,
 ``pnce_FF.lib``
-``pnce.v``             the final netlist
-``pnce.spef``          its parasitics
-``pnce.sdc``           the functional constraints with the port budgets resolved
-                       against the routed clock tree
-``pnce.gds``           the layout
-=====================  ==============================================================
+``pnce_shift_SS.lib``,   timing models of the scan shift mode at SS and FF, with
+``pnce_shift_FF.lib``    ``scan_en`` and ``test_mode`` held at 1 and ``clk`` at 100 MHz
+``pnce.v``               the final netlist
+``pnce.spef``            its parasitics
+``pnce.sdc``             the functional constraints with the port budgets resolved
+                         against the routed clock tree
+``pnce.gds``             the layout
+=======================  ==============================================================
 
 Each Liberty view is written in a session of its own, from the constraints
 without their driving cell, because the model would otherwise count that
@@ -35,9 +37,10 @@ apply the chip's derate to the ``pnce`` cell as to any other cell. Figures
 through an SRAM rest on its typical-only model and are estimates.
 ``make check-views`` times every port of the routed block with its
 parasitics and of each view under the same constraints, and fails where a
-slack differs by more than 10 ps. It does so twice, at the port budget and at
-a heavy point with 60 ps input transitions and 30 fF on every output, so that
-the views' tables are also compared away from the budget.
+slack differs by more than 10 ps. It compares the functional views twice, at the
+port budget and at a heavy point with 60 ps input transitions and 30 fF on
+every output, so that their tables are also compared away from the budget,
+and the shift views at the budget of the shift mode.
 
 Abutment
 --------

@@ -11,5 +11,9 @@ source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model
-write_timing_model -library_name pnce_[string tolower $process] -cell_name pnce $::env(LIBERTY)
+set library pnce_[string tolower $process]
+if {$::env(SIGNOFF_MODE) ne "func"} {
+    set library pnce_$::env(SIGNOFF_MODE)_[string tolower $process]
+}
+write_timing_model -library_name $library -cell_name pnce $::env(LIBERTY)
 puts "handoff: wrote $::env(LIBERTY)"

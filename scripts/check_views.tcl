@@ -4,6 +4,7 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set point $::env(POINT)
+set mode $::env(SIGNOFF_MODE)
 set work $::env(WORK)
 set limit 10.0
 source $project/scripts/handoff_ports.tcl
@@ -13,14 +14,14 @@ source $project/flow/handoff_libraries.tcl
 # that has the block's ports, so that the same constraints apply to both
 set ports [block_ports $::env(FINAL_NETLIST)]
 if {$view eq "block"} {
-    puts "check_views: $corner, routed netlist and SPEF"
+    puts "check_views: $mode mode, $corner, routed netlist and SPEF"
     read_verilog $::env(FINAL_NETLIST)
     link_design pnce
     read_spef $::env(FINAL_SPEF)
 } else {
-    puts "check_views: $corner, Liberty view $::env(MODEL_LIB)"
+    puts "check_views: $mode mode, $corner, Liberty view $::env(MODEL_LIB)"
     read_liberty $::env(MODEL_LIB)
-    set wrapper $work/pnce_view_${corner}_$point.v
+    set wrapper $work/pnce_view_${mode}_${corner}_$point.v
     set file [open $wrapper w]
     puts $file "module pnce_view ([join [lmap port $ports { lindex $port 2 }] {, }]);"
     foreach port $ports {
@@ -86,7 +87,7 @@ foreach port [get_ports *] {
 puts "check_views: [dict size $figures] port bits timed"
 
 if {$view eq "block"} {
-    set file [open $work/block_${corner}_$point.txt w]
+    set file [open $work/block_${mode}_${corner}_$point.txt w]
     dict for {name sides} $figures {
         puts $file [list $name [dict get $sides max] [dict get $sides min]]
     }
@@ -96,7 +97,7 @@ if {$view eq "block"} {
 
 # Compare with the routed block, port by port
 set block {}
-set file [open $work/block_${corner}_$point.txt]
+set file [open $work/block_${mode}_${corner}_$point.txt]
 while {[gets $file line] >= 0} {
     lassign $line name max min
     dict set block $name max $max
@@ -115,7 +116,7 @@ proc group_of {name} {
 
 set failures 0
 set groups [dict create]
-set report [open $work/compare_${corner}_$point.txt w]
+set report [open $work/compare_${mode}_${corner}_$point.txt w]
 dict for {name sides} $block {
     set group [group_of $name]
     foreach side {max min} {
@@ -145,7 +146,7 @@ dict for {name sides} $block {
 close $report
 
 # Print the worst difference of each port group
-puts "\nCorner $corner, $point point: Liberty slack minus routed slack, worst per group (ps)"
+puts "\nCorner $corner, $mode mode, $point point: Liberty slack minus routed slack, worst per group (ps)"
 puts [format "%-9s %6s %9s  %-28s %6s %9s  %-28s" Group Setup Diff Port Hold Diff Port]
 foreach group {s_axis_ m_axis_ casc_ apb_ others} {
     set row [list $group]
@@ -161,7 +162,7 @@ foreach group {s_axis_ m_axis_ casc_ apb_ others} {
         expr {[string is double -strict $value] && $value != int($value) ? [format %.1f $value] : $value}
     }]]
 }
-puts "\ncheck_views: $corner, $point point, $failures port figures differ by more than $limit ps"
+puts "\ncheck_views: $corner, $mode mode, $point point, $failures port figures differ by more than $limit ps"
 if {$failures} {
     exit 1
 }
