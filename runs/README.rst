@@ -37,5 +37,6 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `cascade buffers <handoff_1.rst>`_         global route    +0.7      0.000        +10.1 ps  216 tracks  n/a    16,279
 `cascade buffers <handoff_1.rst>`_         detailed route  +7.0      0.000        +9.0 ps   n/a         0      16,279
 `cascade buffers <handoff_1.rst>`_         ECO             +7.1      0.000        +12.5 ps  n/a         0      16,305
-`cascade buffers <signoff_4.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
+`buffers sign-off <signoff_4.rst>`_        sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
+`new machine <signoff_5.rst>`_             sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

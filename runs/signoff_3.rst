@@ -21,19 +21,19 @@ sign-off run 48 minutes. It is the first whole run that passed:
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pnce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==============================  ==================  ===============================================
-Figure                          Value               Note
-==============================  ==================  ===============================================
-Setup slack, SS, func           +14.6 ps            shift mode +227.1 ps
-Hold slack, FF                  +12.0 ps            SS +30.2 ps, TT +18.4 ps
-Clock latency and skew          310.7 ps, 19.2 ps   sign-off's figures over the registers
-Power, workload load window     87.6 mW             44.1 mW in the SRAMs at the assumed 2.5 mW each
-Static drop, worst rail         0.76% (5.3 mV)      at the chip's M8 crossings
-Cells                           95,670 synthesized  114,111 in the final netlist
-Utilization, final              64.6%               61.9% at RTL freeze
+==============================  ====================  ===============================================
+Figure                          Value                 Note
+==============================  ====================  ===============================================
+Setup slack, SS, func           +14.6 ps              shift mode +227.1 ps
+Hold slack, FF                  +12.0 ps              SS +30.2 ps, TT +18.4 ps
+Clock latency and skew          310.7 ps, 19.2 ps     sign-off's figures over the registers
+Power, workload load window     87.6 mW               44.1 mW in the SRAMs at the assumed 2.5 mW each
+Static drop, worst rail         0.76% (5.3 mV)        at the chip's M8 crossings
+Cells                           95,670 synthesized    114,111 in the final netlist
+Utilization, final              64.6%                 61.9% at RTL freeze
 Lines and branches              99.7%, 99.4%
 Mutants caught                  86.7%, control 100%
-==============================  ==================  ===============================================
+==============================  ====================  ===============================================
 
 Three mutants survived: the solver's ``phase_base`` reload, bit 2 of the
 throttle's beat limit and bit 1 of the output side's wake count. They are

@@ -22,20 +22,20 @@ ones in ``runs/signoff.csv``:
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pnce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==============================  ==================  =====================  ===============================
-Figure                          This run            ``signoff_3.rst``      Note
-==============================  ==================  =====================  ===============================
-Setup slack, SS, func           +6.5 ps             +14.6 ps               shift mode +266.7 ps
-Hold slack, FF                  +12.2 ps            +12.0 ps               SS +31.0 ps, TT +19.3 ps
-Clock latency and skew          294.9 ps, 24.1 ps   310.7 ps, 19.2 ps      sign-off's figures
-Power, workload load window     87.8 mW             87.6 mW                44.1 mW in the SRAMs
-Clock tree power                12.1 mW             11.9 mW
-Static drop, worst rail         0.58% (4.1 mV)      0.76% (5.3 mV)         at the chip's M8 crossings
-Cells                           114,571 final       114,111 final          95,670 synthesized
-Utilization, final              64.7%               64.6%                  61.9% at RTL freeze
-Lines and branches              99.7%, 99.4%        99.7%, 99.4%
-Mutants caught                  86.7%, control 100%  86.7%, control 100%
-==============================  ==================  =====================  ===============================
+==============================  ====================  =====================  ===============================
+Figure                          This run              ``signoff_3.rst``      Note
+==============================  ====================  =====================  ===============================
+Setup slack, SS, func           +6.5 ps               +14.6 ps               shift mode +266.7 ps
+Hold slack, FF                  +12.2 ps              +12.0 ps               SS +31.0 ps, TT +19.3 ps
+Clock latency and skew          294.9 ps, 24.1 ps     310.7 ps, 19.2 ps      sign-off's figures
+Power, workload load window     87.8 mW               87.6 mW                44.1 mW in the SRAMs
+Clock tree power                12.1 mW               11.9 mW
+Static drop, worst rail         0.58% (4.1 mV)        0.76% (5.3 mV)         at the chip's M8 crossings
+Cells                           114,571 final         114,111 final          95,670 synthesized
+Utilization, final              64.7%                 64.6%                  61.9% at RTL freeze
+Lines and branches              99.7%, 99.4%          99.7%, 99.4%
+Mutants caught                  86.7%, control 100%   86.7%, control 100%
+==============================  ====================  =====================  ===============================
 
 Four mutants survived this draw: the three of ``signoff_3.rst`` and the
 reset value of ``read_arrived`` in a slice. All four are listed weaknesses

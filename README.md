@@ -13,13 +13,16 @@ instances abut in a row.
 <img src="runs/pnce_routed.png" alt="Routed layout" width="480">
 
 **Status: signed off.** The RTL is frozen at commit `02333bf`. `make
-signoff` in a clean checkout of commit `a1dabc8` built it to GDS, gave
-SIGNOFF PASS in both modes, and all nine of the project's own checks passed
-(`runs/signoff_4.rst`, `runs/own_checks_3.rst`). All figures below come from
-that run unless the row names another source. Paths through the SRAMs rest
-on their typical-only timing view, derated by 10%, and the SRAMs count with
-an assumed 2.5 mW each, so every figure that includes them is an estimate.
-Known weaknesses of the design stay listed below.
+signoff` in a clean checkout of commit `49bcfd4`, on a newly set-up
+machine, built it to GDS, gave SIGNOFF PASS in both modes, and all nine of
+the project's own checks passed (`runs/signoff_5.rst`). Its layout and
+figures are exactly those of the earlier run of commit `a1dabc8`
+(`runs/signoff_4.rst`, `runs/own_checks_3.rst`), and all figures below come
+from the run of `49bcfd4` unless the row names another source. The shift
+views were added in commit `6de532b` and checked on the same layout. Paths
+through the SRAMs rest on their typical-only timing view, derated by 10%,
+and the SRAMs count with an assumed 2.5 mW each, so every figure that
+includes them is an estimate. Known weaknesses of the design stay listed below.
 
 ## Targets and results
 
@@ -41,7 +44,7 @@ Known weaknesses of the design stay listed below.
 | Symbol rate (R2) | <= 13,150 cycles | 7,223 cycles | bench, workload |
 | First-weight latency (R3) | <= 400 cycles | 223 (one instance), 220 (four chained) | bench, chain test |
 | Cascade pins matched (E3) | all | 156 pairs | `make cascade-pins` |
-| Views against the routed block (E2) | within 10 ps | worst 1.0 ps, 994 port bits at SS, TT and FF | `make check-views` |
+| Views against the routed block (E2) | within 10 ps | worst 1.0 ps at the port budget and 4.3 ps at a heavy point, 994 port bits at SS, TT and FF; shift views 1.0 ps | `make check-views` |
 | Two abutted instances (E3) | setup and hold met | sum +50.7 ps setup (SS), +145.5 ps hold (FF); total +56.1 and +153.7 ps | `make abutment-sta` |
 | Scan chains | 16, full scan | 16 chains shift correctly | `make scan-sim` |
 | Coverage, lines and branches | 90% | 99.7%, 99.4% | sign-off |
@@ -66,7 +69,7 @@ and the cascade's answer), sign-off of
 the routed layout in both modes with every check passed, the project's own
 checks of scan, clocks, utilization and outline, SLVT share, idle power and
 cascade pins, equivalence of the routed netlist to the RTL, and the hand-off
-views with their check and the abutted pair.
+views of both modes with their check and the abutted pair.
 
 Open, or known weak (details in `doc/design_review.rst`):
 
@@ -83,8 +86,8 @@ Open, or known weak (details in `doc/design_review.rst`):
 - the cell count (95,670) is above the planned 80,000, which the
   specification allows to move; hold repair and the clock tree add about
   three points of utilization after RTL freeze;
-- the views are checked at the port budget's load and slew only, and no view
-  is written for the shift mode.
+- the views are checked at two operating points, the port budget and one
+  heavier point, and the shift views at SS and FF only.
 
 ## Using the repository
 
