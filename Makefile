@@ -165,8 +165,8 @@ clean_layout:
 
 # Own checks of the targets that sign-off does not measure, on the final layout
 CHECKS := $(BUILD)/checks
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
-FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_NETLIST ?= $(ECO)/6_final.v
+FINAL_DEF ?= $(ECO)/6_final.def
 STITCH_LOG ?= $(LAYOUT)/logs/asap7/$(DESIGN)/base/3_3_place_gp.log
 XCHECK_RTL ?= $(RTL_FILES)
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -284,13 +284,15 @@ ci: model-test unit-tests
 	$(MAKE) equiv
 	$(MAKE) slack-gate
 
-# Every level from a clean build to GDS, the whole sign-off, then the own checks
+# Every level from a clean build to GDS and the views, the whole sign-off,
+# then the own checks. The views come first, since sign-off's faults plant
+# errors in them.
 SIGNOFF_FLAGS ?= -j 4
 signoff:
 	$(MAKE) flow-ci gds eco
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
-	$(MAKE) own-checks FINAL_NETLIST=$(ECO)/6_final.v FINAL_DEF=$(ECO)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
 
 # Hand-off views for the chip
 include flow/handoff.mk

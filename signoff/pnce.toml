@@ -1,4 +1,4 @@
-include = ["signoff/pnce.limits.toml", "signoff/pnce.sources.toml"]
+include = ["signoff/pnce.limits.toml", "signoff/pnce.sources.toml", "signoff/pnce.faults.toml"]
 design = "design.json"
 
 [vars]
