@@ -172,9 +172,10 @@ XCHECK_RTL ?= $(RTL_FILES)
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CLOCK_GATE_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
-OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report idle-power cascade-pins check-views abutment-sta
+IDLE_CHECK ?= idle-power
+OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report $(IDLE_CHECK) cascade-pins check-views abutment-sta
 
-.PHONY: own-checks scan-sim xcheck slvt-share outline idle-power cascade-pins
+.PHONY: own-checks scan-sim xcheck slvt-share outline idle-power idle-activity idle-ratio cascade-pins
 
 # Run every check, even after a failure, and count the results
 own-checks:
@@ -233,6 +234,10 @@ POWER_SIM := $(IDLE)/netlist.v tb/fakeram_256x128.v $(CELL_MODELS) tb/pnce_agent
 figure = $$(sed -n 's/^FIGURE $(1) \([0-9][0-9]*\)$$/\1/p' $(IDLE)/workload.log | grep .)
 
 idle-power:
+	$(MAKE) --no-print-directory idle-activity
+	$(MAKE) --no-print-directory idle-ratio
+
+idle-activity:
 	rm -rf $(IDLE)
 	mkdir -p $(IDLE)
 	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(FINAL_NETLIST) > $(IDLE)/netlist.v
@@ -249,6 +254,10 @@ idle-power:
 	grep -q -e '^power_tb: stopped at' -e '^BENCH PASS$$' $(IDLE)/idle.log
 	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/load.saif $(IDLE)/load.txt
 	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/idle.saif $(IDLE)/idle.txt
+
+# Power of the two windows from the toggle counts that idle-activity wrote
+idle-ratio:
+	test -s $(IDLE)/load.txt && test -s $(IDLE)/idle.txt
 	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) \
 	    LOAD_ACTIVITY=$(IDLE)/load.txt IDLE_ACTIVITY=$(IDLE)/idle.txt \
 	    openroad -exit -no_init -threads $(THREADS) scripts/idle_power.tcl 2>&1 \
@@ -285,14 +294,14 @@ ci: model-test unit-tests
 	$(MAKE) slack-gate
 
 # Every level from a clean build to GDS and the views, the whole sign-off,
-# then the own checks. The views come first, since sign-off's faults plant
-# errors in them.
+# then the own checks. The views and the idle check's toggle counts come
+# first, since sign-off's faults plant errors in them.
 SIGNOFF_FLAGS ?= -j 4
 signoff:
 	$(MAKE) flow-ci gds eco
-	$(MAKE) handoff
+	$(MAKE) handoff idle-activity
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(MAKE) own-checks IDLE_CHECK=idle-ratio
 
 # Hand-off views for the chip
 include flow/handoff.mk

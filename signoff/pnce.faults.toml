@@ -61,3 +61,10 @@ build = "sed -i '1,40s/^[*]C_UNIT 1 PF$/*C_UNIT 10 PF/' build/pnce/layout/result
 command = "make clock_report"
 says = "MISSED"
 needs = ["build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/eco/6_final.spef"]
+
+[[fault]]
+name = "idle_window_at_full_load"
+build = "cp build/pnce/checks/idle/load.txt build/pnce/checks/idle/idle.txt"
+command = "make idle-ratio"
+says = "idle power: FAIL"
+needs = ["build/pnce/checks/idle/load.txt", "build/pnce/checks/idle/idle.txt", "build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/eco/6_final.spef"]

@@ -104,8 +104,8 @@ through detailed routing, sign-off's early constraint check on the placed
 layout, equivalence of the routed netlist and the slack gate. `make signoff`
 builds everything from a clean checkout to GDS and the ECO, writes the
 hand-off views, runs the whole sign-off and then `make own-checks`. The
-sign-off run also plants a fault in the input of every own check but the
-idle-power one (`signoff/pnce.faults.toml`) and expects that check to fail.
+sign-off run also plants a fault in the input of every own check
+(`signoff/pnce.faults.toml`) and expects that check to fail.
 Make `build/` a link to a folder outside the checkout before you start, because a
 full build writes several gigabytes. `make handoff` writes the views for the
 chip, described in `doc/integration.rst`.
