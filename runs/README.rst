@@ -39,4 +39,5 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `cascade buffers <handoff_1.rst>`_         ECO             +7.1      0.000        +12.5 ps  n/a         0      16,305
 `buffers sign-off <signoff_4.rst>`_        sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `new machine <signoff_5.rst>`_             sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
+`lock and faults <signoff_6.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

@@ -13,13 +13,15 @@ instances abut in a row.
 <img src="runs/pnce_routed.png" alt="Routed layout" width="480">
 
 **Status: signed off.** The RTL is frozen at commit `02333bf`. `make
-signoff` in a clean checkout of commit `49bcfd4`, on a newly set-up
-machine, built it to GDS, gave SIGNOFF PASS in both modes, and all nine of
-the project's own checks passed (`runs/signoff_5.rst`). Its layout and
-figures are exactly those of the earlier run of commit `a1dabc8`
-(`runs/signoff_4.rst`, `runs/own_checks_3.rst`), and all figures below come
-from the run of `49bcfd4` unless the row names another source. The shift
-views were added in commit `6de532b` and checked on the same layout. Paths
+signoff` in a clean checkout of commit `9b95833`, on a newly set-up
+machine, built it to GDS, gave SIGNOFF PASS in both modes with the locked
+limits compared and nine planted faults caught, and all nine of the
+project's own checks passed (`runs/signoff_6.rst`). Its figures are
+exactly those of the earlier runs of commits `a1dabc8` and `49bcfd4`
+(`runs/signoff_4.rst`, `runs/signoff_5.rst`, `runs/own_checks_3.rst`), and
+all figures below come from the run of `9b95833` unless the row names
+another source. The tenth fault, in the idle-power check, was added in
+commit `2cc5505` and caught in a faults-only run on the same layout. Paths
 through the SRAMs rest on their typical-only timing view, derated by 10%,
 and the SRAMs count with an assumed 2.5 mW each, so every figure that
 includes them is an estimate. Known weaknesses of the design stay listed below.
