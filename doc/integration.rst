@@ -21,8 +21,9 @@ File                     Content
 ``pnce_SS.lib``,         timing models at SS, TT and FF
 ``pnce_TT.lib``,
 ``pnce_FF.lib``
-``pnce_shift_SS.lib``,   timing models of the scan shift mode at SS and FF, with
-``pnce_shift_FF.lib``    ``scan_en`` and ``test_mode`` held at 1 and ``clk`` at 100 MHz
+``pnce_shift_SS.lib``,   timing models of the scan shift mode at SS, TT and FF, with
+``pnce_shift_TT.lib``,   ``scan_en`` and ``test_mode`` held at 1 and ``clk`` at 100 MHz
+``pnce_shift_FF.lib``
 ``pnce.v``               the final netlist
 ``pnce.spef``            its parasitics
 ``pnce.sdc``             the functional constraints with the port budgets resolved

@@ -46,7 +46,7 @@ includes them is an estimate. Known weaknesses of the design stay listed below.
 | Symbol rate (R2) | <= 13,150 cycles | 7,223 cycles | bench, workload |
 | First-weight latency (R3) | <= 400 cycles | 223 (one instance), 220 (four chained) | bench, chain test |
 | Cascade pins matched (E3) | all | 156 pairs | `make cascade-pins` |
-| Views against the routed block (E2) | within 10 ps | worst 1.0 ps at the port budget and 4.3 ps at a heavy point, 994 port bits at SS, TT and FF; shift views 1.0 ps | `make check-views` |
+| Views against the routed block (E2) | within 10 ps | worst 1.0 ps at the port budget and 4.3 ps at a heavy point, 994 port bits at SS, TT and FF; shift views 1.0 ps at SS, TT and FF | `make check-views` |
 | Two abutted instances (E3) | setup and hold met | sum +50.7 ps setup (SS), +145.5 ps hold (FF); total +56.1 and +153.7 ps | `make abutment-sta` |
 | Scan chains | 16, full scan | 16 chains shift correctly | `make scan-sim` |
 | Coverage, lines and branches | 90% | 99.7%, 99.4% | sign-off |
@@ -88,8 +88,8 @@ Open, or known weak (details in `doc/design_review.rst`):
 - the cell count (95,670) is above the planned 80,000, which the
   specification allows to move; hold repair and the clock tree add about
   three points of utilization after RTL freeze;
-- the views are checked at two operating points, the port budget and one
-  heavier point, and the shift views at SS and FF only.
+- the functional views are checked at two operating points, the port
+  budget and one heavier point, and the shift views at the budget only.
 
 ## Using the repository
 
