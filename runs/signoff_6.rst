@@ -67,5 +67,12 @@ read:
    idle 44.802 mW against load 44.802 mW: 100.00% (at most 15%)
    idle power: FAIL
 
-Not run here: a whole sign-off with the tenth fault, which needs another
-72-minute run.
+Shift view at TT
+----------------
+
+Commit 28fff5b adds the shift mode's view at TT. In the same checkout,
+``make handoff check-views`` wrote it and passed all nine cases. The worst
+difference of the TT shift view is 0.8 ps (``apb_prdata[30]``, setup).
+
+Not run here: a whole sign-off with the tenth fault and the TT shift view,
+which needs another 72-minute run.
