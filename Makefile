@@ -267,7 +267,7 @@ idle-ratio:
 # Continuous integration and sign-off
 SIGNOFF_CONFIG := signoff/pnce.toml
 
-.PHONY: model-test unit-tests bench slack-gate ci signoff
+.PHONY: model-test unit-tests mutant-proofs bench slack-gate ci signoff
 
 model-test:
 	python3 model/test_model.py
@@ -276,6 +276,10 @@ unit-tests:
 	bash tests/unit/run_unit.sh
 	bash tests/unit/run_lane_unit.sh
 
+# Prove the surviving mutants that are equivalent at their own module
+mutant-proofs:
+	PROVE_BUILD=$(BUILD)/mutant-proofs bash scripts/prove_mutants.sh
+
 bench:
 	bash tests/run_bench.sh
 
@@ -283,9 +287,10 @@ bench:
 slack-gate: $(RESULTS)/5_route.def
 	python3 scripts/check_slack.py $(REPORTS)/5_route_timing.log signoff/pending
 
-# Function and mutants, the flow through detailed routing, the constraints on
-# the placed layout, equivalence of the routed netlist, and the slack gate
-ci: model-test unit-tests
+# The mutant proofs, function and mutants, the flow through detailed routing,
+# the constraints on the placed layout, equivalence of the routed netlist, and
+# the slack gate
+ci: model-test unit-tests mutant-proofs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 	bash tests/run_bench.sh chain
 	$(MAKE) flow-ci

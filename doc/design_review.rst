@@ -215,11 +215,25 @@ at freeze.
      - The ``+reset_point=late`` chain run starts the instances east of
        instance 1 at least 32 cycles after it. The specification does not
        bound this skew. Open.
-   * - Four mutants of the mutation check survive the bench. Three are
-       equivalent at the ports by hand argument (``phase_base`` reloaded
-       after the commit state, bit 1 of the wake count, and the reset value
-       of ``read_arrived`` in a slice). The fourth, bit 2 of the DMRS beat
-       limit stuck at 1, changes only ``s_axis_tready`` timing and
-       ``STALLS`` (51,880 against 51,896 stall cycles in the workload), which
-       the specification leaves free.
-     - Listed. The equivalence arguments were not proved formally.
+   * - Four mutants of the mutation check survive the bench. Two are
+       equivalent at their own module, and so at the ports: the load
+       condition of the solver's ``phase_base`` stuck at 1, and bit 1 of the
+       output stage's next ``wake_count`` inverted. The reset value of
+       ``read_arrived`` in slice 0 is not equivalent at the slice. A
+       ``beat_end`` in the first cycle after the release starts a correlation
+       run on stale data, and the slice's ``done`` differs six cycles later.
+       At the ports this cannot show, because after a compute reset no beat
+       is accepted until the configuration has been resent through the
+       ``pclk`` crossing, about 29 ``clk`` cycles after the release at the
+       earliest, and the stray run ends within 17. The fourth, bit 2 of the
+       control block's ``limit_reg`` stuck at 1, changes only
+       ``s_axis_tready`` timing and ``STALLS`` (51,880 against 51,896 stall
+       cycles in the workload), which the specification leaves free.
+     - ``make mutant-proofs`` proves the first two in CI. The proof of each
+       mutant runs on its module with both copies started from one arbitrary
+       state, the reset held in the first cycle and every reset at least four
+       cycles long, and undefined bits taken as 0 in both copies. It fails,
+       with a counterexample, on the ``read_arrived`` and ``limit_reg``
+       mutants. The port-level argument for ``read_arrived`` is by hand and
+       not proved. The sign-off's mutation check, whose own proof stops after
+       about a minute, still counts all four as survivors.

@@ -1,0 +1,297 @@
+#!/bin/bash
+# Mutant equivalence proofs
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${PROVE_BUILD:-$root/build/pnce/mutant-proofs}
+seconds=${PROVE_SECONDS:-300}
+
+# The two survivors that are equivalent at their own module. The reset value of read_arrived
+# (read_arrived_reset) differs at the slice's outputs, and the limit bit (dmrs_limit_bit2) at the
+# control block's, so neither is in the default set.
+if [ $# -eq 0 ]; then
+    set -- phase_base_reload wake_count_bit1
+fi
+
+# Module settings as pnce instances them
+declare -A parameters=(
+    [pnce_axis_out]="-G LANES=2"
+    [pnce_slice]="-G SUBARRAY=0"
+)
+declare -A gated_inputs=(
+    [pnce_slice]="--gated-input in_gclk=in_clk"
+)
+
+# Flops that may differ between the copies while the outputs agree
+declare -A apart=(
+    [phase_base_reload]="--apart gold.phase_base"
+    [wake_count_bit1]="--apart gold.wake_count"
+)
+
+files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+failures=0
+
+mkdir -p "$build"
+
+report() {
+    echo "prove_mutants: $name ... $*"
+}
+
+for name in "$@"; do
+    patch_file=$root/tests/mutants/$name.patch
+    if [ ! -f "$patch_file" ]; then
+        report "FAIL, no patch $patch_file"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    module=$(sed -n 's|^+++ b/rtl/\(.*\)\.v.*|\1|p' "$patch_file" | head -1)
+    work=$build/$name
+    rm -rf "$work"
+    mkdir -p "$work/gold" "$work/gate"
+    cp -r "$root/rtl" "$work/gold/"
+    cp -r "$root/rtl" "$work/gate/"
+    report "$(head -1 "$patch_file")"
+    report "module $module${parameters[$module]:+ ${parameters[$module]}}"
+    start=$(date +%s)
+
+    # Apply the mutant to its own copy
+    if ! patch -s -p1 -d "$work/gate" < "$patch_file"; then
+        report "FAIL, the patch does not apply"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Read each copy with its submodules flattened
+    # The clock gate cell stays a black box here and becomes a load enable before the proof.
+    cat > "$work/boxes.v" <<'EOF'
+(* blackbox *)
+module ICGx2_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+endmodule
+EOF
+    failed=0
+    for side in gold gate; do
+        (cd "$work/$side" && yosys -q -l ../$side.log -p "
+            read_verilog -lib ../boxes.v
+            read_slang --top $module ${parameters[$module]:-} --single-unit --ignore-timing --ignore-assertions $files
+            hierarchy -top $module
+            proc
+            flatten
+            opt_clean
+            rename $module $side
+            write_rtlil ../$side.il") > /dev/null || failed=1
+    done
+    if [ $failed -ne 0 ]; then
+        report "FAIL, the RTL does not read (see $work/gold.log and $work/gate.log)"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Build the miter over every output
+    # Undefined constants, including the out-of-range bits of variable part-selects, become 0 in both
+    # copies alike, so they cannot tell the copies apart.
+    if ! yosys -q -l "$work/miter.log" -p "
+            read_rtlil $work/gold.il
+            read_rtlil $work/gate.il
+            miter -equiv -flatten -make_outputs gold gate miter
+            hierarchy -top miter
+            dffunmap
+            techmap t:\$shiftx
+            setundef -zero
+            opt_clean
+            write_json $work/miter.json" > /dev/null; then
+        report "FAIL, no miter (see $work/miter.log)"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Pair the flops, merge the unreached ones and ungate the clocks
+    helper=$root/tests/mutants/$name.sv
+    helper_option=""
+    if [ -f "$helper" ]; then
+        helper_option="--helper $helper"
+    fi
+    if ! python3 "$root/scripts/miter_prepare.py" ${gated_inputs[$module]:-} ${apart[$name]:-} $helper_option \
+            "$work/miter.json" "$work/shared.json" | sed "s/^miter_prepare: /prove_mutants: $name ... /"; then
+        report "FAIL, the miter cannot be prepared"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Write the harness
+    # The reset is held in the first cycle, and every reset lasts at least RESET cycles, far below the
+    # 59-cycle minimum of rst_n. The gated clock of a slice runs in every cycle that follows a reset cycle,
+    # because the input root gate opens from a reset register. Outputs are compared from the first edge on.
+    gate_port=""
+    gate_rule=""
+    if [ -n "${gated_inputs[$module]:-}" ]; then
+        gate_port=", .in_gclk_enable(gate_open)"
+        gate_rule="if (rst_prev) assume (gate_open);"
+    fi
+    cat > "$work/prove.sv" <<EOF
+module prove (
+    input clk,
+    input rst,
+    input gate_open
+);
+    localparam RESET = 4;
+
+    wire trigger;
+    wire merge_holds;
+    wire start_same;
+
+    miter core (
+        .in_clk(clk),
+        .in_rst(rst),
+        .trigger(trigger),
+        .merge_holds(merge_holds),
+        .start_same(start_same)$gate_port
+    );
+
+    reg [2:0] cycle = 0;
+    reg [2:0] held = 0;
+    reg       rst_prev = 0;
+
+    always @(posedge clk) begin
+        if (cycle != 3'd7) cycle <= cycle + 3'd1;
+        held <= rst ? ((held == RESET) ? held : held + 3'd1) : 3'd0;
+        rst_prev <= rst;
+    end
+
+    always @(*) begin
+        if (cycle == 0) assume (rst);
+        if (rst_prev && !rst) assume (held >= RESET);
+        $gate_rule
+\`ifndef LEMMAS
+        if (\$initstate) assume (start_same);
+        if (cycle != 0) assert (!trigger);
+        assert (merge_holds);
+\`endif
+    end
+endmodule
+EOF
+
+    # Build one model, or with a helper two: the lemmas on the original copy, then the outputs
+    models="prove"
+    defines_prove=""
+    defines_lemmas="-DLEMMAS"
+    defines_equivalence=""
+    if [ -f "$helper" ]; then
+        models="lemmas equivalence"
+    fi
+    for model in $models; do
+        defines=defines_$model
+        if ! yosys -q -l "$work/$model.log" -p "
+                read_json $work/shared.json
+                read_verilog -formal -sv ${!defines} $work/prove.sv ${helper_option:+$helper}
+                hierarchy -top prove
+                proc
+                flatten
+                setundef -undriven -anyseq
+                opt_clean
+                write_rtlil $work/$model.il" > /dev/null; then
+            report "FAIL, no model $model (see $work/$model.log)"
+            failed=1
+        fi
+    done
+    if [ $failed -ne 0 ]; then
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Prove with PDR and k-induction side by side
+    # With a helper, PDR proves the lemmas and word-level k-induction the outputs, because the mutant then
+    # holds an arithmetic function of registers that no short clause over flops describes.
+    if [ -f "$helper" ]; then
+        cat > "$work/prove.sby" <<EOF
+[tasks]
+lemmas
+equivalence
+
+[options]
+mode prove
+lemmas: depth 40
+equivalence: depth 4
+timeout $seconds
+
+[engines]
+lemmas: abc pdr
+equivalence: smtbmc yices
+
+[script]
+lemmas: read_rtlil lemmas.il
+equivalence: read_rtlil equivalence.il
+prep -top prove
+
+[files]
+lemmas.il
+equivalence.il
+EOF
+    else
+        cat > "$work/prove.sby" <<EOF
+[options]
+mode prove
+depth 40
+timeout $seconds
+
+[engines]
+abc pdr
+smtbmc yices
+
+[script]
+read_rtlil prove.il
+prep -top prove
+
+[files]
+prove.il
+EOF
+    fi
+    report "proving, limit $seconds s"
+    (cd "$work" && timeout $((seconds + 60)) sby -f prove.sby > sby.log 2>&1)
+    elapsed=$(( $(date +%s) - start ))
+
+    # Read the verdict of every task
+    # A failed task has a trace from reset. A task that ends unknown, for example on a failed induction
+    # step, or runs out of time decides nothing.
+    verdicts=$(sed -n 's/.*\[\([a-z_]*\)\] DONE (\([A-Z]*\), rc=.*/\1 \2/p' "$work/sby.log")
+    tasks=$(echo $models | wc -w)
+    passed=$(echo "$verdicts" | grep -c " PASS$" || true)
+    while read -r task verdict; do
+        engine=""
+        if [ "$verdict" = PASS ]; then
+            engine=$(sed -n "s/.*\[$task\] summary: engine_[0-9]* (\([^)]*\)) returned pass.*/\1/ip" "$work/sby.log" | head -1)
+        fi
+        label=${task#prove_}
+        report "${label/#prove/result}: ${verdict:-none}${engine:+ by $engine}"
+    done <<< "$verdicts"
+
+    if [ "$passed" -eq "$tasks" ]; then
+        report "proved in $elapsed s"
+    elif echo "$verdicts" | grep -q " FAIL$"; then
+        place=$(sed -n 's/.*summary: *failed assertion [^ ]* at \([^ ]*\).*/\1/p' "$work/sby.log" | head -1)
+        trace=$(sed -n 's/.*counterexample trace[^:]*: \(.*\)$/\1/p' "$work/sby.log" | head -1)
+        output_line=$(grep -n 'assert (!trigger)' "$work/prove.sv" | cut -d: -f1)
+        case "$place" in
+            *prove.sv:$output_line.*)
+                report "FAIL, not equivalent, found in $elapsed s"
+                python3 "$root/scripts/miter_trace.py" "$work/$trace" | sed "s/^/prove_mutants: $name ... /"
+                ;;
+            *)
+                report "FAIL, the assertion at ${place##*/} fails from reset, found in $elapsed s"
+                ;;
+        esac
+        report "counterexample $work/$trace"
+        failures=$((failures + 1))
+    else
+        step=$(sed -n 's/.*summary: *failed assertion [^ ]* at \([^ ]*\).*/\1/p' "$work/sby.log" | head -1)
+        report "FAIL, undecided after $elapsed s, limit $seconds s${step:+, induction fails at ${step##*/}}"
+        failures=$((failures + 1))
+    fi
+done
+
+if [ $failures -ne 0 ]; then
+    echo "prove_mutants: $failures of $# not proved"
+    exit 1
+fi
+echo "prove_mutants: all $# proved"

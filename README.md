@@ -82,9 +82,11 @@ Open, or known weak (details in `doc/design_review.rst`):
   as specified;
 - after a west time-out, whether an instance further east takes the late
   sum depends on the carriers' skew, which the specification does not bound;
-- four mutants survive the bench in the sign-off runs: three are equivalent
-  at the ports by hand argument, not by proof, and one changes only stall
-  timing, which the specification leaves free;
+- four mutants survive the bench in the sign-off runs: two are proved
+  equivalent at their own module (`make mutant-proofs`), one differs at its
+  slice but is argued by hand, not proved, to be hidden at the ports by the
+  reset timing, and one changes only stall timing, which the specification
+  leaves free;
 - the cell count (95,670) is above the planned 80,000, which the
   specification allows to move; hold repair and the clock tree add about
   three points of utilization after RTL freeze;
@@ -95,15 +97,16 @@ Open, or known weak (details in `doc/design_review.rst`):
 
 You need the tools that `tools/README.rst` lists (synthesis, layout,
 simulation and equivalence), OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, Python 3 and the installed sign-off command `signoff`, which is
-the project's sign-off. The test command, which CI runs through `.ci/run`, is
+Verilator, Yosys, SymbiYosys with Yices, Python 3 and the installed sign-off
+command `signoff`, which is the project's sign-off. The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, the unit testbenches, sign-off's function
-checks with mutants and coverage, the three chain runs, the flow at full size
-through detailed routing, sign-off's early constraint check on the placed
-layout, equivalence of the routed netlist and the slack gate. `make signoff`
+It runs the model's self-test, the unit testbenches, the mutant proofs,
+sign-off's function checks with mutants and coverage, the three chain runs,
+the flow at full size through detailed routing, sign-off's early constraint
+check on the placed layout, equivalence of the routed netlist and the slack
+gate. `make signoff`
 builds everything from a clean checkout to GDS and the ECO, writes the
 hand-off views, runs the whole sign-off and then `make own-checks`. The
 sign-off run also plants a fault in the input of every own check
@@ -115,11 +118,11 @@ chip, described in `doc/integration.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the design, one module per file |
-| `tb/`, `tests/` | the testbench, the chain test, unit testbenches, the generated vectors and the test faults |
+| `tb/`, `tests/` | the testbench, the chain test, unit testbenches, the generated vectors, the test faults and the mutants to prove |
 | `model/` | the bit-exact reference model and the vector generator |
 | `constraints/` | the SDC of both modes |
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and hand-off scripts |
-| `scripts/` | the own checks and the generators they use |
+| `scripts/` | the own checks, the mutant proofs and the generators they use |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
