@@ -40,4 +40,5 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `buffers sign-off <signoff_4.rst>`_        sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `new machine <signoff_5.rst>`_             sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `lock and faults <signoff_6.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
+`ten faults <signoff_7.rst>`_              sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

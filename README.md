@@ -13,18 +13,17 @@ instances abut in a row.
 <img src="runs/pnce_routed.png" alt="Routed layout" width="480">
 
 **Status: signed off.** The RTL is frozen at commit `02333bf`. `make
-signoff` in a clean checkout of commit `9b95833`, on a newly set-up
+signoff` in a clean checkout of commit `c74eacf`, on a newly set-up
 machine, built it to GDS, gave SIGNOFF PASS in both modes with the locked
-limits compared and nine planted faults caught, and all nine of the
-project's own checks passed (`runs/signoff_6.rst`). Its figures are
-exactly those of the earlier runs of commits `a1dabc8` and `49bcfd4`
-(`runs/signoff_4.rst`, `runs/signoff_5.rst`, `runs/own_checks_3.rst`), and
-all figures below come from the run of `9b95833` unless the row names
-another source. The tenth fault, in the idle-power check, was added in
-commit `2cc5505` and caught in a faults-only run on the same layout. Paths
-through the SRAMs rest on their typical-only timing view, derated by 10%,
-and the SRAMs count with an assumed 2.5 mW each, so every figure that
-includes them is an estimate. Known weaknesses of the design stay listed below.
+limits compared and ten planted faults caught, and all nine of the
+project's own checks passed (`runs/signoff_7.rst`). Its figures are exactly
+those of the earlier runs of commits `a1dabc8`, `49bcfd4` and `9b95833`
+(`runs/signoff_4.rst` to `runs/signoff_6.rst`, `runs/own_checks_3.rst`), and
+all figures below come from the run of `c74eacf` unless the row names
+another source. Paths through the SRAMs rest on their typical-only timing
+view, derated by 10%, and the SRAMs count with an assumed 2.5 mW each, so
+every figure that includes them is an estimate. Known weaknesses of the
+design stay listed below.
 
 ## Targets and results
 
