@@ -42,3 +42,7 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `lock and faults <signoff_6.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `ten faults <signoff_7.rst>`_              sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
+
+Records without a layout stage: the own checks (``own_checks_1.rst`` to
+``own_checks_3.rst``) and the proofs of the surviving mutants
+(``mutant_proofs_1.rst``).
