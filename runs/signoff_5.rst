@@ -19,7 +19,6 @@ threads.
    PASS  ir           2 of 2 items passed, 1762 s
    PASS  drc          3 of 3 items passed, 3366 s
    PASS  mutants      2 of 2 items passed, 3397 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS pnce: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The checkout stood outside the folder that holds the locked limits, so the

@@ -12,7 +12,7 @@ parser.add_argument("target")
 parser.add_argument("--module", default="miter")
 parser.add_argument("--gated-input", action="append", default=[],
                     help="PORT=CLOCK, an input clock gated outside the module")
-parser.add_argument("--helper", help="Verilog file of a checker module that reads internal nets by name")
+parser.add_argument("--lemmas", help="Verilog file of a checker module that reads internal nets by name")
 parser.add_argument("--apart", action="append", default=[],
                     help="flop of the original copy that may differ from its mutant partner")
 arguments = parser.parse_args()
@@ -270,15 +270,15 @@ ports["start_same"] = {"direction": "output", "bits": same}
 module["netnames"]["start_same"] = {"hide_name": 0, "bits": same, "attributes": {}}
 
 # Connect the checker to the nets that it names
-if arguments.helper:
-    text = open(arguments.helper).read()
-    helper = re.search(r"module\s+(\w+)", text).group(1)
+if arguments.lemmas:
+    text = open(arguments.lemmas).read()
+    checker = re.search(r"module\s+(\w+)", text).group(1)
     connections = {"clk": ports["in_clk"]["bits"]}
     for name in re.findall(r"\\((?:gold|gate)\.\S+)", text):
         if name not in module["netnames"]:
-            sys.exit("miter_prepare: the helper names %s, which the miter does not have" % name)
+            sys.exit("miter_prepare: the lemma module names %s, which the miter does not have" % name)
         connections[name] = module["netnames"][name]["bits"]
-    add_cell("helper", helper, {}, {port: "input" for port in connections}, connections)
+    add_cell("lemmas", checker, {}, {port: "input" for port in connections}, connections)
 
 json.dump(design, open(arguments.target, "w"))
 print("miter_prepare: %d gated flops moved to the root clock" % moved)

@@ -107,12 +107,12 @@ EOF
     fi
 
     # Pair the flops, merge the unreached ones and ungate the clocks
-    helper=$root/tests/mutants/$name.sv
-    helper_option=""
-    if [ -f "$helper" ]; then
-        helper_option="--helper $helper"
+    lemma_file=$root/tests/mutants/$name.sv
+    lemma_option=""
+    if [ -f "$lemma_file" ]; then
+        lemma_option="--lemmas $lemma_file"
     fi
-    if ! python3 "$root/scripts/miter_prepare.py" ${gated_inputs[$module]:-} ${apart[$name]:-} $helper_option \
+    if ! python3 "$root/scripts/miter_prepare.py" ${gated_inputs[$module]:-} ${apart[$name]:-} $lemma_option \
             "$work/miter.json" "$work/shared.json" | sed "s/^miter_prepare: /prove_mutants: $name ... /"; then
         report "FAIL, the miter cannot be prepared"
         failures=$((failures + 1))
@@ -172,19 +172,19 @@ module prove (
 endmodule
 EOF
 
-    # Build one model, or with a helper two: the lemmas on the original copy, then the outputs
+    # Build one model, or with a lemma file two: the lemmas on the original copy, then the outputs
     models="prove"
     defines_prove=""
     defines_lemmas="-DLEMMAS"
     defines_equivalence=""
-    if [ -f "$helper" ]; then
+    if [ -f "$lemma_file" ]; then
         models="lemmas equivalence"
     fi
     for model in $models; do
         defines=defines_$model
         if ! yosys -q -l "$work/$model.log" -p "
                 read_json $work/shared.json
-                read_verilog -formal -sv ${!defines} $work/prove.sv ${helper_option:+$helper}
+                read_verilog -formal -sv ${!defines} $work/prove.sv ${lemma_option:+$lemma_file}
                 hierarchy -top prove
                 proc
                 flatten
@@ -201,9 +201,9 @@ EOF
     fi
 
     # Prove with PDR and k-induction side by side
-    # With a helper, PDR proves the lemmas and word-level k-induction the outputs, because the mutant then
+    # With a lemma file, PDR proves the lemmas and word-level k-induction the outputs, because the mutant then
     # holds an arithmetic function of registers that no short clause over flops describes.
-    if [ -f "$helper" ]; then
+    if [ -f "$lemma_file" ]; then
         cat > "$work/prove.sby" <<EOF
 [tasks]
 lemmas

@@ -1,6 +1,6 @@
 // Phase base invariants
 
-module prove_helper (
+module prove_lemmas (
     input        clk,
     input  [3:0] \gold.state ,
     input        \gold.angle_result ,
