@@ -35,7 +35,10 @@ Each Liberty view is written in a session of its own, from the constraints
 without their driving cell, because the model would otherwise count that
 cell's delay into every arc. The views contain no on-chip variation, so you
 apply the chip's derate to the ``pnce`` cell as to any other cell. Figures
-through an SRAM rest on its typical-only model and are estimates.
+through an SRAM rest on its typical-only model and are estimates. The kit
+has one set of extraction rules, so ``pnce.spef`` and the views use the same
+wire parasitics at every corner (156.6 pF of wire capacitance at SS, TT and
+FF in the sign-off of ``runs/signoff_7.rst``).
 ``make check-views`` times every port of the routed block with its
 parasitics and of each view under the same constraints, and fails where a
 slack differs by more than 10 ps. It compares the functional views twice, at the

@@ -97,7 +97,8 @@ Open, or known weak (details in `doc/design_review.rst`):
 You need the tools that `tools/README.rst` lists (synthesis, layout,
 simulation and equivalence), OpenROAD-flow-scripts with the ASAP7 platform,
 Verilator, Yosys, SymbiYosys with Yices, Python 3 and the installed sign-off
-command `signoff`, which is the project's sign-off. The test command, which CI runs through `.ci/run`, is
+command `signoff`, which is the project's sign-off. The test command, which
+CI runs through `.ci/run`, is
 
     make ci
 
