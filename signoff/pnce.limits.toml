@@ -84,3 +84,9 @@ max = 13150
 [[goal]]
 figure = "bench_latency_cycles"
 max = 400
+
+# outline of 62% utilization at RTL freeze: core 310.500 x 194.400 um,
+# die 314.820 x 198.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 62562
