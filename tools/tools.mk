@@ -1,5 +1,8 @@
 # Tools of the pnce flow
 
+# Programs of these tools, which no Debian package provides
+TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck
+
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
