@@ -267,7 +267,22 @@ idle-ratio:
 # Continuous integration and sign-off
 SIGNOFF_CONFIG := signoff/pnce.toml
 
-.PHONY: model-test unit-tests mutant-proofs bench slack-gate ci signoff
+.PHONY: model-test unit-tests mutant-proofs bench slack-gate ci signoff check-programs
+
+# Name every program that the build needs and this machine lacks
+PROGRAMS := bash python3 tclsh patch verilator yosys sby yices-smt2 openroad signoff $(TOOL_PROGRAMS)
+check-programs:
+	@missing=""; \
+	for program in $(PROGRAMS); do \
+	    command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	test -d $(PLATFORM_DIR) || missing="$$missing $(PLATFORM_DIR)"; \
+	if [ -n "$$missing" ]; then \
+	    echo "check-programs: missing:$$missing"; \
+	    echo "check-programs: install them, see tools/README.rst and README.md"; \
+	    exit 1; \
+	fi; \
+	echo "check-programs: all $(words $(PROGRAMS)) programs and the ASAP7 platform found"
 
 model-test:
 	python3 model/test_model.py
@@ -290,7 +305,7 @@ slack-gate: $(RESULTS)/5_route.def
 # The mutant proofs, function and mutants, the flow through detailed routing,
 # the constraints on the placed layout, equivalence of the routed netlist, and
 # the slack gate
-ci: model-test unit-tests mutant-proofs
+ci: check-programs model-test unit-tests mutant-proofs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 	bash tests/run_bench.sh chain
 	$(MAKE) flow-ci
