@@ -21,3 +21,7 @@ simulate_gates = $(call simulate,$(1),$(2)) -nospecify
 
 # The same, writing the toggle counts of scope $(4) from tick $(5) on into the SAIF file $(3)
 simulate_activity = $(call simulate_gates,$(1),$(2)) --activity $(3) --activity-scope $(4) --activity-from $(5)
+
+# Take the writer's own first line off a hand-off view, so that the committed
+# views name no tool
+drop_tool_header = sed -i '1{/generated-by: /d}' $(1)
