@@ -68,3 +68,8 @@ build = "cp build/pnce/checks/idle/load.txt build/pnce/checks/idle/idle.txt"
 command = "make idle-ratio"
 says = "idle power: FAIL"
 needs = ["build/pnce/checks/idle/load.txt", "build/pnce/checks/idle/idle.txt", "build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/eco/6_final.spef"]
+
+[[fault]]
+name = "committed_view_taller"
+build = "sed -i 's/SIZE 314.82 BY 198.72 ;/SIZE 314.82 BY 199.72 ;/' views/pnce.lef"
+fails = "rebuilt"

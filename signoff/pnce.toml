@@ -137,3 +137,16 @@ reason = "at two lanes, lanes 2 to 7 of the weight stream carry no subarray and 
 what = "unread_input"
 names = ["apb_paddr*", "apb_pwdata*"]
 reason = "the byte-offset address bits and the unused high bits of the narrow registers are ignored, as the register map specifies"
+
+# hand-off views that the chip reads, committed by make views
+[[rebuilt]]
+committed = "views/pnce.lef"
+built = "$build/handoff/pnce.lef"
+
+[[rebuilt]]
+committed = "views/pnce.sdc"
+built = "$build/handoff/pnce.sdc"
+
+[[rebuilt]]
+committed = "views/pnce*.lib"
+built = "$build/handoff/pnce*.lib"
