@@ -197,24 +197,41 @@ at freeze.
        comes back with the phase origin restarted and is taken up without the
        restart check, so each instance keeps a ``ref`` of the old origin. In
        the chain run ``+reset_point=late_east``, instances 0 and 1 rotate
-       symbol 3 by 0xff1d where the phase ramp gives about 0x02e8 (about 5
-       degrees off). From symbol 4 on, the chain's average carries the old
-       origin again and the weights are right, but only while every measuring
-       instance holds a ``ref`` of the old origin and their phases do not
-       straddle half a turn.
-     - Chain test ``+reset_point=late_east``, which checks the weights
-       against the model under the rule as specified. Pass. Clearing
-       ``ref_valid`` in the missing-total rule was tried in the model and the
-       RTL. It left symbols 3 and 4 unrotated (4 and 6 degrees off), so it
-       was not taken. Open.
+       symbol 3 by 0xff1d where the phase ramp gives about 0x02e8, 974 of a
+       65,536 turn (5.3 degrees) off. The error is the common phase gathered
+       since the chain's origin was set, so it grows with the time the chain
+       has run and has no bound once that nears half a turn (100 symbols at
+       0.005 turn per symbol).
+     - The specification (Chain phase origin) and the interface document
+       (Cascade, Reset of one instance) now state the recovery after a reset
+       of any one instance and bound the rotation error by eps + kS, with S
+       the largest phase step between symbols and k counted from the solver's
+       rules. The interface requires the east end to be reset alone only
+       inside a symbol, and all four instances together otherwise. Every chain
+       run measures the rotation of every weight symbol against the ramp and
+       checks it against the bound that the model gives for that instance and
+       symbol, besides the bit-exact check. Pass in all six chain runs, and a
+       copy of the vectors with the recovery term left out of the bound fails
+       at symbols 2 and 3. The hidden restart itself stays, because the RTL is
+       frozen, so it is still weak. The reset of a middle instance while a
+       total passes it is not run.
    * - After a west time-out, an instance further east takes the late west
        sum only if its own local sum became ready at least three cycles
        after the instance that timed out (five at the east end). Otherwise it
        times out as well, so the chain's outcome depends on the skew between
        carriers.
-     - The ``+reset_point=late`` chain run starts the instances east of
-       instance 1 at least 32 cycles after it. The specification does not
-       bound this skew. Open.
+     - The interface document (Cascade, Timing and skew) now gives the cycle
+       of every sum and total from the cycles in which the local sums are
+       ready, so the outcome follows from the skew, and bounds the skew at
+       151 cycles, within which every instance takes the total after any west
+       time-out. The reference model predicts the outcome from the same
+       skews. The runs ``+skew=take``, ``+skew=bound`` and ``+skew=beyond``
+       set the local sums three and two cycles apart for the late sum, and
+       151 and 152 cycles apart for the total, and pass against the model,
+       with the west end timing out on the total only beyond the bound. The
+       outcome still varies with a few cycles of skew, but each outcome is
+       specified and the weights stay within the rotation bound, so this is
+       no longer weak.
    * - Four mutants of the mutation check survive the bench. Two are
        equivalent at their own module, and so at the ports: the load
        condition of the solver's ``phase_base`` stuck at 1, and bit 1 of the

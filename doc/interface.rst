@@ -396,7 +396,7 @@ registered at the pins. The tag is the symbol number of a good symbol, or
 ``s_axis_tuser[3:0]`` of the tlast beat of a discarded one. An instance has at
 most one exchange open at a time, because its solver takes one symbol at a
 time. The neighbors' symbols must be aligned within 128 cycles for the latency
-target.
+target, and their local sums within the bound that Timing and skew gives.
 
 Running sum
 ~~~~~~~~~~~
@@ -458,6 +458,110 @@ another tag, or one that arrives while no symbol waits (after a time-out, for
 example), is dropped and counted as a dropped tag. On a time-out the instance
 counts a total time-out and closes the symbol by the missing-total rule of the
 specification (Solver).
+
+Timing and skew
+~~~~~~~~~~~~~~~
+
+The local sum of a symbol is ready 111 cycles after the cycle in which the
+symbol's last beat is taken, or 132 cycles after it for a good DMRS symbol.
+With c the cycle in which an instance's local sum of tag t is ready, and every
+pulse counted in the cycle in which it is on the pins:
+
+* a west end sends its sum east in cycle c + 2;
+* a west sum that arrives in cycle p is used when p <= c + 159, and the
+  combined sum leaves in cycle max(c, p) + 2;
+* a middle instance or an east end without such a west sum times out and
+  sends its own sum alone in cycle c + 162, and a west sum of tag t that
+  arrives later is held and then dropped;
+* an east end or a single instance sends its total west two cycles after the
+  cycle in which it would send the sum east by these rules, and the total
+  leaves each instance to the west two cycles after it arrives;
+* a total of tag t that arrives in cycle q is taken when q <= c + 319.
+
+After a west time-out, an instance h hops east of the one that timed out
+takes the late sum only if its own local sum was ready at least 2h + 1 cycles
+later than that instance's, and if every instance between them took it.
+Otherwise it times out as well and sends its own sum alone, which restarts the
+rule from there.
+
+The integration must keep the local sums of each tag within 151 cycles of each
+other at the four instances. Within that skew, every west sum arrives in time
+when no sum is lost, and after a west time-out anywhere in the chain every
+instance that is not in reset still takes the total. The *pnce specification*
+derives the bound (Cascade timing). Last beats of a symbol within 130 cycles of
+each other meet it, whatever the DMRS positions.
+
+Reset of one instance
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one instance changes the weights of the others only through the
+cascade. The table gives, for each instance, the symbols whose rotation
+differs from normal operation and a bound on the rotation error. The error
+is phi_s less the change of the oscillator's common phase since the DMRS
+symbol whose estimates the instance holds. Normal operation keeps it within
+eps, which depends on noise and on the subarrays' own phases, in every symbol
+that the chain measures. S is the largest change of the common phase between
+consecutive symbols, r is the symbol whose exchange the reset disturbs, and d
+is the instance's own latest DMRS symbol. A symbol that no instance measures
+adds S for each symbol since the last measured one, in normal operation as
+well, and the bounds below leave that out. The *pnce specification* derives
+them (Chain phase origin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Reset
+     - Instances
+     - Symbols
+     - Rotation error
+   * - Any one instance
+     - the reset instance
+     - from the reset to its next good DMRS symbol
+     - zero weights
+   * -
+     - the reset instance, when the total of that DMRS symbol has D_t = 0 and
+       anchor_t = 1
+     - from the DMRS symbol to its first measured symbol, which re-acquires
+       ``ref``
+     - eps + (t - d)S
+   * - Another instance than the east end, while the total of symbol r
+       passes it
+     - every instance west of it, which times out on the total
+     - r only
+     - eps + S
+   * - The east end, inside symbol r, released in time for its local sum of r
+       to meet the skew bound
+     - every other instance, which sees the restart of the origin
+     - r and the symbols after it up to the first one that it measures with
+       D_t > 0, or its next DMRS symbol
+     - eps + (t - d)S, and eps from then on
+   * - The east end, so that every other instance times out on the total of
+       r (a reset between its last beat of r and its total, for example)
+     - every other instance
+     - r
+     - eps + S
+   * -
+     - every other instance
+     - r+1, and the symbols after it up to the first one at which only
+       instances with a ``ref`` from before r measure
+     - eps + (r + 1 - o)S with ``ref``, where o is the first symbol after the
+       east end's previous reset, and eps + (t - d)S without
+   * -
+     - every instance, once one of them takes a good DMRS symbol at r+1
+     - every later symbol until all ``ref`` values are on one origin again,
+       with no fixed end
+     - eps + (r + 1 - o)S
+
+In the last two cases o is in general the symbol at which the chain started,
+so the bound grows with the time that it has run. Once (r + 1 - o)S comes near
+half a turn there is no bound, and with S at 0.005 turn that takes 100
+symbols. The integration must therefore reset the east end alone only inside a
+symbol: assert ``rst_n`` after the east end has taken the symbol's first beat,
+and release it in time for the east end's local sum of that symbol to meet the
+skew bound. Where a reset of the east end can fall at any other time, reset
+all four instances together. They then start from zero weights and one new
+origin, as at power-up.
 
 
 Registers

@@ -479,18 +479,90 @@ the next PTRS symbol that the chain measures.
 
 The anchor bit keeps a DMRS symbol from recording a wrong ``ref``. It is the
 OR of anchor_own over the chain, and anchor_own is 1 in an instance that holds
-a ``ref`` from an earlier symbol and is able to measure this one. If a DMRS symbol's total has D_t = 0, nobody
-measured the phase of this symbol, so theta is only the previous symbol's
-phase. With anchor_t = 0 no carrier holds an older ``ref`` either, the origin
-is free, and recording ``ref := theta`` is correct. With anchor_t = 1 the
-recorded ``ref`` would be off by the drift since the last measurement, so
-``ref_valid`` is cleared and the instance re-acquires at the next measured
-symbol.
+a ``ref`` from an earlier symbol and is able to measure this one. If a DMRS
+symbol's total has D_t = 0, nobody measured the phase of this symbol, so theta
+is only the previous symbol's phase. With anchor_t = 0 no carrier holds an
+older ``ref`` either, the origin is free, and recording ``ref := theta`` is
+correct. With anchor_t = 1 the recorded ``ref`` would be off by the drift since
+the last measurement, so ``ref_valid`` is cleared and the instance re-acquires
+at the next measured symbol.
+
+Recovery after a reset
+~~~~~~~~~~~~~~~~~~~~~~
 
 An instance that was reset alone comes back with ``est_valid``, ``ref_valid``
-and ``tp_valid`` at 0. It contributes nothing, takes up P_t from the first
-total it receives, and takes up ``ref`` at its next DMRS symbol or, when the
-anchor bit forbids that, at the first measured symbol after it.
+and ``tp_valid`` at 0. Its weights are zero until its next good DMRS symbol. It
+contributes nothing, takes up P_t from the first total it receives, and takes
+up ``ref`` at that DMRS symbol or, when the anchor bit forbids that, at the
+first measured symbol after it.
+
+The other instances see the reset through the cascade, in one of three ways:
+
+* A reset of an instance other than the east end leaves the origin as it is.
+  If the reset falls between the instance's last beat of a symbol and its sum,
+  its east neighbor times out on the west sum, and the total of that symbol
+  averages fewer carriers. If a total passes the instance while it is in
+  reset, the instances west of it time out on that total and close the symbol
+  by the missing-total rule. They take up the next total as usual.
+* A reset of the east end after which the exchange of its symbol still
+  completes (a reset inside a symbol, for example) returns P_t = 0 to
+  instances that hold ``tp_valid`` = 1. They see the restart, drop ``ref``
+  and take it up again on the new origin, by rule 2 at the first measured
+  symbol or by rule 1 at a DMRS symbol.
+* A reset of the east end that makes every other instance time out on the
+  total of symbol r hides the restart. This happens when the reset falls after
+  the east end's last beat of r and before its total leaves, or when it holds
+  the east end back beyond the others' wait. The time-out clears
+  ``tp_valid``, so at r+1 the others take up P_t = 0 without the restart
+  check, and their ``ref`` stays on the old origin. Every ``tp_valid`` was 0
+  when the local sums of r+1 were formed, so its total has D_t = 0 and
+  anchor_t = 0, and theta is 0 at every instance. The old origin returns at
+  the first later symbol whose measuring instances all hold a ``ref`` of the
+  old origin, because their x_s carry it. An instance with a good DMRS symbol
+  at r+1 records ``ref`` := 0 on the new origin, and from then on both origins
+  are averaged until the instances' ``ref`` values agree again.
+
+The rotation error of subarray s in symbol t is phi_s less the change of the
+oscillator's common phase Phi since the DMRS symbol d whose estimates the
+instance holds, Phi(t) - Phi(d). In normal operation it stays within a small
+error eps that comes from noise and from each subarray's own phase, not from the
+solver. Apart from that noise, every phase that the solver keeps is a
+difference of Phi at two symbols. After symbol m, theta is Phi(m) - Phi(o),
+where o is the symbol of the chain's first exchange after the east end's last
+reset, and ``ref`` is Phi(d) - Phi(o). In normal operation
+phi_s = theta - ref + delta_s gives Phi(t) - Phi(d), and the origin cancels. A
+rule that uses the phase of an older symbol leaves a term Phi(a) - Phi(b), and
+so does a ``ref`` on another origin than theta. With S the largest change of
+Phi between consecutive symbols, such a term is at most S times the number of
+symbols it spans, so the rotation error is at most eps + kS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Rotation of symbol t
+     - k
+   * - theta of symbol t and ``ref`` on the same origin
+     - 0
+   * - theta of an older symbol m, after a missing total or a total with
+       D_t = 0
+     - t - m
+   * - phi_s = 0 because ``ref_valid`` is 0
+     - t - d
+   * - ``ref`` on the origin o, theta on the origin that the east end
+       restarted at symbol r+1 without the restart check
+     - r + 1 - o, plus the above
+   * - ``ref`` values of both origins averaged
+     - a weighted share of r + 1 - o
+
+The last two rows grow with the time the chain has run since o. Once
+(r + 1 - o)S comes near half a turn, the x_s of the old origin wrap and the
+error has no bound. The *pnce interface* document gives the outcome of each
+reset at the ports (Cascade, Reset of one instance) and the integration rule
+that keeps the hidden restart from happening. The reference model follows
+every phase of the solver as such a weighted sum of Phi beside its value, and
+the chain vectors carry the bound eps + kS of every instance and symbol, with S
+taken from the phase ramp.
 
 
 Cascade timing
@@ -506,11 +578,20 @@ cycles as well. Both are within the three cycles per hop that the requirements
 allow (R4).
 
 The waits are bounded, so that a neighbor that stops (after a reset in
-mid-exchange, for example) never hangs the chain. The neighbors' symbols must
-be aligned within 128 cycles. ``WEST_WAIT`` (160 cycles) covers that skew plus
-two cycles for each of up to three hops from the west. ``TOTAL_WAIT``
-(320 cycles) covers the 128-cycle skew, a west time-out of 160 cycles further
-up the chain and the round trip of about 30 cycles, which add up to 318.
+mid-exchange, for example) never hangs the chain. The skew that they allow is
+measured between the cycles in which the instances' local sums of one tag are
+ready (c_0 to c_3, west to east). In normal operation a sum that instance j
+sends in cycle c_j + 2 reaches the east end's west input in cycle
+c_j + 6 - 2j, which must be no later than c_3 + 159, the last cycle that
+``WEST_WAIT`` (160 cycles) covers. Instance j may therefore lag the east end by
+up to 153 + 2j cycles, and the west end by up to 153. After a west time-out
+anywhere in the chain, the east end sends its total by cycle c_3 + 164, and it
+reaches the west end's east input after two more hops, in cycle c_3 + 168. ``TOTAL_WAIT`` (320 cycles)
+takes it up to cycle c_0 + 319, so the east end may lag the west end by up to
+151 cycles. The interface requires the local sums within 151 cycles of each
+other. A good DMRS symbol's local sum is ready 21 cycles later than that of
+other symbols, so last beats within 130 cycles meet the bound whatever the
+DMRS positions, and so do the 128 cycles that the latency target asks for.
 
 
 Lanes and output order

@@ -625,6 +625,15 @@ def case_negative_mean(writer, seed, lanes):
 
 # Chain of four
 
+from pnce_model import (  # noqa: E402
+    PhaseTrack, cascade_timed, included_members, step_count, sum_delay, terms_sum, unpack_fields,
+)
+
+# Rotation error of the chain stimulus outside any recovery, in 1/65536 of a turn. It covers the subarrays'
+# own phase jitter, the PTRS noise and the rounding of the weights.
+ROTATION_EPSILON = 256
+
+
 def case_chain4(writer, seed, lanes):
     run_chain(writer, case_rng(seed, writer.name), lanes, reset_instance=3, reset_symbol=2, late=False)
 
@@ -640,17 +649,77 @@ def case_chain4_late_east(writer, seed, lanes):
     run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=3, reset_symbol=2, late=True)
 
 
-def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
+# The skew cases reset instance 1 after its last beat of symbol 2, so instance 2 times out on the west sum and
+# sends its own sum alone 162 cycles after its local sum. The tuples give the cycles in which the local sums of
+# symbol 2 are ready, and the bench delays each carrier's input to match. The ends take DMRS in the same symbols,
+# whose local sums come 21 cycles later, so that the spread of the local sums is the same in every symbol.
+SKEW_DMRS_MASKS = (0x0011, 0x0002, 0x0004, 0x0011)
+
+
+def case_chain4_skew_take(writer, seed, lanes):
+    # The east end is three cycles behind instance 2 and takes the late sum in the last cycle of its wait.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
+              ready=(0, 60, 148, 151), dmrs_masks=SKEW_DMRS_MASKS)
+
+
+def case_chain4_skew_bound(writer, seed, lanes):
+    # The east end is two cycles behind instance 2 and times out as well. Its total reaches the west end in the
+    # last cycle of that instance's wait, 151 cycles of skew being the bound.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
+              ready=(0, 60, 149, 151), dmrs_masks=SKEW_DMRS_MASKS)
+
+
+def case_chain4_skew_beyond(writer, seed, lanes):
+    # One cycle more skew than the bound, so the west end times out on the total.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
+              ready=(0, 61, 150, 152), dmrs_masks=SKEW_DMRS_MASKS)
+
+
+def input_skews(ready, kinds):
+    """Delay each carrier's input so that its local sum is ready in the given cycle."""
+    skews = [cycle - sum_delay(kind) for cycle, kind in zip(ready, kinds)]
+    lowest = min(skews)
+    return [skew - lowest for skew in skews]
+
+
+def beat_weights(beats, lanes):
+    """Split one symbol's output beats into the 1,584 weights of each subarray."""
+    weights = [[] for _ in range(SUBARRAYS)]
+    for number, (_, _, _, data) in enumerate(beats):
+        fields = unpack_fields(data)
+        for lane in range(lanes):
+            subarray = (number // SUBCARRIERS) * lanes + lane
+            if subarray < SUBARRAYS:
+                weights[subarray].append(fields[lane])
+    return weights
+
+
+def measured_rotation(weights, reference):
+    """Angle of sum(w * conj(r)) for each subarray, in 1/65536 of a turn, as the bench measures it."""
+    angles = []
+    for ours, theirs in zip(weights, reference):
+        real = sum(w[0] * r[0] + w[1] * r[1] for w, r in zip(ours, theirs))
+        imag = sum(w[1] * r[0] - w[0] * r[1] for w, r in zip(ours, theirs))
+        angles.append(math.atan2(imag, real) / (2 * math.pi) * 65536.0)
+    return angles
+
+
+def turn_difference(value):
+    return (value + 32768.0) % 65536.0 - 32768.0
+
+
+def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None,
+              dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011)):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
     positions = [POSITION_WEST, POSITION_MIDDLE, POSITION_MIDDLE, POSITION_EAST]
-    dmrs_masks = [0x0012, 0x0002, 0x0004, 0x0011]
     ptrs_mask = 0x003F
     symbols = list(range(6))
     slot = 17
     reset_beat = 1584
 
     instances = [Instance(lanes) for _ in range(count)]
+    tracks = [PhaseTrack() for _ in range(count)]
     carriers = [Carrier(rng) for _ in range(count)]
     config_lines = [[] for _ in range(count)]
     in_lines = [[] for _ in range(count)]
@@ -658,7 +727,11 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
     out_reset_lines = [[] for _ in range(count)]
     casc_lines = [[] for _ in range(count)]
     expect_lines = [[] for _ in range(count)]
+    timing_lines = [[] for _ in range(count)]
     total_lines = []
+    rotations = []
+    held_drop = [0] * count
+    reference = [None] * count
 
     # Configure every instance
     for index, instance in enumerate(instances):
@@ -666,6 +739,11 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
         for addr, data in base_writes(rng, positions[index], dmrs_masks[index], ptrs_mask, offset=offset):
             instance.apb_write(addr, data)
             config_lines[index].append('%03x %03x %08x' % (0, addr, data))
+
+    # Delay the inputs for the local sums of the reset symbol
+    skews = None
+    if ready is not None:
+        skews = input_skews(ready, [instance.cfg.kind(symbols[reset_symbol]) for instance in instances])
 
     for time, symbol_number in enumerate(symbols):
         lost = late and time == reset_symbol
@@ -678,49 +756,82 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
             beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time)
             in_lines[index].extend(in_line(beat) for beat in beats)
             reset = reset_beat if (not late and index == reset_instance and time == reset_symbol) else None
+            if reset is not None:
+                tracks[index].reset()
+                reference[index] = None
             symbol = instance.accept_symbol(beats, reset)
             symbols_in.append(symbol)
             locals_in.append(instance.local(symbol))
+            tracks[index].measure(time, locals_in[index], instance.state)
         if len({symbol.tag for symbol in symbols_in}) != 1:
             raise ValueError('chain symbols must carry one tag')
 
         # Run the exchange along the chain
         members = [(symbols_in[i].cfg.position, locals_in[i], instances[i].state) for i in range(count)]
-        events = [(WEST_OK, WEST_OK)] * count
+        if skews is not None:
+            cycles = [skews[i] + sum_delay(locals_in[i].kind, locals_in[i].good) for i in range(count)]
+            if lost:
+                cycles[reset_instance] = None
+            exchange = cascade_timed(members, cycles)
+            for index, cycle in enumerate(cycles):
+                if cycle is not None:
+                    timing_lines[index].append('ready_%d %d' % (time, cycle))
+        else:
+            events = [(WEST_OK, WEST_OK)] * count
 
-        # Lose the sum of the reset instance. Its east neighbour times out and sends its own sum alone, and the
-        # instances further east are late enough to take that sum within their own wait.
-        if lost and not east_lost:
-            events[reset_instance + 1] = (WEST_NONE, WEST_OK)
+            # Lose the sum of the reset instance. Its east neighbour times out and sends its own sum alone, and the
+            # instances further east are late enough to take that sum within their own wait.
+            if lost and not east_lost:
+                events[reset_instance + 1] = (WEST_NONE, WEST_OK)
 
-        # Lose the total of a reset east end, so that every instance west of it times out
-        if east_lost:
-            events[reset_instance - 1] = (WEST_OK, WEST_NONE)
-        exchange = cascade_exchange(members, events)
+            # Lose the total of a reset east end, so that every instance west of it times out
+            if east_lost:
+                events[reset_instance - 1] = (WEST_OK, WEST_NONE)
+            exchange = cascade_exchange(members, events)
+            for result in exchange:
+                result.lost = False
+                result.late_west = 0
+            exchange[-1].lost = east_lost
+
+            # A west end's total comes back after the release, when no symbol waits for it, so it is dropped and
+            # counted. An east end holds the west sum when the reset falls and sends no total.
+            if lost and not east_lost:
+                exchange[reset_instance].tag_drop += 1
         total = exchange[-1].total
         if not east_lost:
             total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
                                              hex_signed(total[2], 4)))
         for index in range(count):
-            west = WEST_NONE if lost and not east_lost and index == reset_instance + 1 else WEST_OK
-            total_mode = WEST_NONE if east_lost and index < reset_instance else WEST_OK
+            result = exchange[index]
+            west = WEST_NONE if result.west_timeout else WEST_OK
+            total_mode = WEST_NONE if result.total_timeout or (east_lost and index < reset_instance) else WEST_OK
             plan = SymbolPlan(slot, symbol_number, west=west, total=total_mode)
             casc_lines[index].append(casc_line(positions[index], plan, exchange, members, index, None))
+
+        # Collect the common-phase terms of the total before any instance moves on
+        east_state = instances[-1].state
+        total_phase = tracks[-1].theta_prev if east_state.tp_valid else {}
+        total_num = terms_sum(*[(1, tracks[i].num) for i in included_members(exchange)])
+        total_den = total[1] if total is not None and not east_lost else 0
 
         # Close every instance
         for index, instance in enumerate(instances):
             result = exchange[index]
 
-            # Clear the reset instance before its sum leaves. A west end's total comes back after the release, when
-            # no symbol waits for it, so it is dropped and counted. An east end holds the west sum when the reset
-            # falls and sends no total, so it counts nothing.
+            # Clear the reset instance before its sum leaves
             if lost and index == reset_instance:
                 instance.reset_compute()
-                if not east_lost:
-                    instance.counters.tag_drop += 1
+                tracks[index].reset()
+                reference[index] = None
+                held_drop[index] = 0
+                instance.counters.tag_drop += result.tag_drop
                 expect_lines[index].append('sym %d tag %x slot %d kind %s status reset' % (
                     time, symbols_in[index].tag, slot, symbols_in[index].kind))
                 continue
+
+            # Count a late west sum when the next local sum is ready
+            instance.counters.tag_drop += held_drop[index]
+            held_drop[index] = result.late_west
             instance.counters.west_timeout += result.west_timeout
             instance.counters.total_timeout += result.total_timeout
             instance.counters.tag_drop += result.tag_drop
@@ -728,6 +839,28 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
             after = index == reset_instance and time >= reset_symbol
             (out_reset_lines if after else out_lines)[index].extend(out_line(beat) for beat in beats_out)
             expect_lines[index].append(symbol_summary(time, symbols_in[index], instance))
+            errors = tracks[index].finish(symbols_in[index].result, instance.state, total_num, total_phase, total_den)
+            if errors is not None:
+                weights = beat_weights(beats_out, lanes)
+                if tracks[index].estimate == time:
+                    reference[index] = weights
+                rotations.append((index, time, symbols_in[index].tag, tracks[index].estimate,
+                                  max(step_count(terms) for terms in errors),
+                                  measured_rotation(weights, reference[index])))
+
+    # Bound every rotation by the steps of the ramp that its error terms span
+    ramp = [int(round(radio.common[time] * 65536)) & 0xFFFF for time in range(len(symbols))]
+    step = max(abs(turn_difference(ramp[time + 1] - ramp[time])) for time in range(len(symbols) - 1))
+    rotation_lines = []
+    for index, time, tag, estimate, steps, angles in rotations:
+        ideal = (ramp[time] - ramp[estimate]) & 0xFFFF
+        bound = ROTATION_EPSILON + int(math.ceil(steps * step))
+        worst = max(abs(turn_difference(angle - ideal)) for angle in angles)
+        if worst > bound:
+            raise ValueError('instance %d symbol %d: rotation off by %.0f, beyond the bound %d' % (index, time, worst,
+                                                                                                 bound))
+        rotation_lines.append('%x %x %x %04x %04x %04x' % (index, tag, symbols[estimate], ideal, bound,
+                                                            int(math.ceil(worst))))
 
     for index in range(count):
         writer.write('config%d.hex' % index, config_lines[index])
@@ -737,6 +870,7 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
         if index == reset_instance:
             writer.write('out%d_reset.hex' % index, out_reset_lines[index])
     writer.write('totals.hex', total_lines)
+    writer.write('rotation.hex', rotation_lines)
 
     summary = [
         'lanes %d' % lanes,
@@ -744,16 +878,21 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late):
         'symbols %d' % len(symbols),
         'reset_instance %d' % reset_instance,
         'reset_symbol %d' % reset_symbol,
+        'phase_step %d' % int(math.ceil(step)),
+        'rotation_epsilon %d' % ROTATION_EPSILON,
     ]
     if late:
         summary.append('reset_after_last 1')
     for index, instance in enumerate(instances):
         summary.append('%d.position %d' % (index, positions[index]))
+        if skews is not None:
+            summary.append('%d.skew %d' % (index, skews[index]))
         summary.append('%d.beats_in %d' % (index, len(in_lines[index])))
         summary.append('%d.beats_out %d' % (index, len(out_lines[index])))
         if index == reset_instance:
             summary.append('%d.beats_out_reset %d' % (index, len(out_reset_lines[index])))
         summary += ['%d.%s' % (index, line) for line in counter_lines(instance)]
+        summary += ['%d.%s' % (index, line) for line in timing_lines[index]]
         summary += ['%d.%s' % (index, line) for line in expect_lines[index]]
     summary += ramp_lines(radio, len(symbols))
     writer.write('expect.txt', summary)
@@ -773,6 +912,9 @@ CASES = [
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
     ('chain4_late_east', case_chain4_late_east),
+    ('chain4_skew_take', case_chain4_skew_take),
+    ('chain4_skew_bound', case_chain4_skew_bound),
+    ('chain4_skew_beyond', case_chain4_skew_beyond),
 ]
 
 

@@ -678,6 +678,191 @@ def cascade_exchange(members, events=None):
     return results
 
 
+# Cascade timing
+
+WEST_WAIT = 160
+TOTAL_WAIT = 320
+
+# Cycles from the handshake of a symbol's last beat to the cycle in which its local sum is ready
+SUM_DELAY = 111
+SUM_DELAY_DMRS = 132
+
+
+def sum_delay(kind, good=1):
+    return SUM_DELAY_DMRS if kind == 'dmrs' and good else SUM_DELAY
+
+
+def cascade_timed(members, ready):
+    """Run one tag through a chain whose local sums are ready in the given cycles.
+
+    members is as for cascade_exchange. ready gives, per member, the cycle in which its local sum is ready, or
+    None for a member in reset, which sends no sum. Such a member is taken to be out of reset again when the
+    total passes, so it forwards the total and counts it as dropped, and a west sum sent to it is taken to
+    arrive before its reset, which clears it. A pulse is timed by the cycle in which it is on the pins.
+    Returns one Exchange per member with the fields of cascade_exchange and the cycles of its pulses.
+    """
+    count = len(members)
+    results = [Exchange() for _ in range(count)]
+    previous = None
+    total = None
+    closing = None
+    for index, (position, local, state) in enumerate(members):
+        result = results[index]
+        result.west_timeout = 0
+        result.tag_drop = 0
+        result.total_timeout = 0
+        result.late_west = 0
+        result.own = (local.num, local.den, local.anchor)
+        result.west_in = None
+        result.east_sum = result.own
+        result.sent = None
+        result.total_cycle = None
+        result.lost = ready[index] is None
+        if result.lost:
+            previous = None
+            continue
+
+        # Take the west sum if its pulse comes within the wait, else send the own sum alone
+        cycle = ready[index]
+        combined = result.own
+        if position in (POSITION_WEST, POSITION_SINGLE):
+            sent = cycle + 2
+        elif previous is not None and previous[1] <= cycle + WEST_WAIT - 1:
+            result.west_in = previous[0]
+            combined = (previous[0][0] + local.num, previous[0][1] + local.den, previous[0][2] | local.anchor)
+            sent = max(cycle, previous[1]) + 2
+        else:
+            result.west_timeout = 1
+            result.late_west = int(previous is not None)
+            sent = cycle + WEST_WAIT + 2
+        combined = (signed(combined[0], 40), combined[1] & 0xFFFFFF, combined[2])
+        result.sent = sent
+        if position in (POSITION_EAST, POSITION_SINGLE):
+            total = (combined[0], combined[1], state.theta_prev if state.tp_valid else 0, combined[2])
+            closing = index
+        else:
+            result.east_sum = combined
+            previous = (combined, sent)
+    if members[-1][0] not in (POSITION_EAST, POSITION_SINGLE):
+        raise ValueError('a chain must end with an east end or a single instance')
+
+    # Return the total, two cycles a hop, and take it within the wait
+    for index, result in enumerate(results):
+        result.total = None
+        result.total_out = total
+        if total is None:
+            result.total_timeout = int(not result.lost)
+            continue
+        result.total_cycle = results[closing].sent + 1 + 2 * (closing - index)
+        if result.lost:
+            result.tag_drop += 1
+        elif result.total_cycle <= ready[index] + TOTAL_WAIT:
+            result.total = total
+        else:
+            result.total_timeout = 1
+            result.tag_drop += 1
+    return results
+
+
+def included_members(exchange):
+    """Indices of the members whose own sums reached the chain's total."""
+    index = len(exchange) - 1
+    if exchange[index].lost:
+        return []
+    included = [index]
+    while exchange[index].west_in is not None:
+        index -= 1
+        included.append(index)
+    return included
+
+
+# Common-phase content of solver values
+# A phase is kept as a weighted sum of the oscillator's common phase at each symbol, {symbol: weight}. Every value
+# that the solver forms is a difference, so the weights add up to zero, and its error against the ramp spans at most
+# step_count() phase steps.
+
+def terms_sum(*parts):
+    combined = {}
+    for scale, terms in parts:
+        for symbol, weight in terms.items():
+            combined[symbol] = combined.get(symbol, 0.0) + scale * weight
+    return {symbol: weight for symbol, weight in combined.items() if abs(weight) > 1e-9}
+
+
+def span(later, earlier):
+    return terms_sum((1, {later: 1.0}), (-1, {earlier: 1.0}))
+
+
+def step_count(terms):
+    if not terms:
+        return 0.0
+    count = 0.0
+    partial = 0.0
+    for symbol in range(min(terms), max(terms)):
+        partial += terms.get(symbol, 0.0)
+        count += abs(partial)
+    return count
+
+
+class PhaseTrack:
+    """Follows theta_prev and ref of one instance as common-phase terms, beside the solver's own values."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.theta_prev = {}
+        self.ref = {}
+        self.estimate = None
+
+    def measure(self, time, local, state):
+        """Form the terms of x_s and of the own num, before the exchange."""
+        self.time = time
+        self.local = local
+        self.ref_valid = state.ref_valid
+        self.arg = span(time, self.estimate) if local.contributing else {}
+        self.x = terms_sum((1, self.arg), (1, self.ref), (-1, self.theta_prev)) if local.contributing else {}
+        self.num = terms_sum((sum(local.a), self.x)) if local.contributing else {}
+
+    def finish(self, result, state, total_num, total_phase, total_den):
+        """Close the symbol; return the error terms of each subarray's rotation, or None without weights."""
+        local = self.local
+        time = self.time
+        dmrs = local.kind == 'dmrs' and local.good
+        if dmrs:
+            self.estimate = time
+
+        # Take up theta as the solver does
+        if result.timeout:
+            theta = self.theta_prev
+            mean = {}
+        else:
+            mean = terms_sum((1.0 / total_den, total_num)) if total_den else {}
+            theta = terms_sum((1, total_phase), (1, mean))
+        if dmrs:
+            if state.ref_valid:
+                self.ref = theta
+            phi = [{}] * SUBARRAYS
+        elif result.timeout:
+            phi = [terms_sum((1, self.theta_prev), (-1, self.ref)) if self.ref_valid else {}] * SUBARRAYS
+        elif state.ref_valid and not (self.ref_valid and not result.origin_restart):
+            self.ref = terms_sum((1, theta), (-1, span(time, self.estimate)))
+            phi = [terms_sum((1, theta), (-1, self.ref))] * SUBARRAYS
+        elif state.ref_valid:
+            phi = []
+            for g in local.g:
+                delta = terms_sum((g / 65536.0, self.x), (-g / 65536.0, mean)) if local.contributing else {}
+                phi.append(terms_sum((1, theta), (1, delta), (-1, self.ref)))
+        else:
+            phi = [{}] * SUBARRAYS
+        if not result.timeout:
+            self.theta_prev = theta
+        if not local.good or not local.est_valid:
+            return None
+        ideal = span(time, self.estimate)
+        return [terms_sum((1, p), (-1, ideal)) for p in phi]
+
+
 class Neighbour:
     """A chain member seen only through its correlations."""
 

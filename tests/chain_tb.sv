@@ -11,10 +11,15 @@ module chain_tb;
   localparam int EAST_LEAD = 32;
   localparam int EAST_LAG = 64;
   localparam int RESET_EDGES = 3;
+  localparam int SUBARRAYS = 8;
+  localparam int SUBCARRIERS = 1584;
+  localparam real PI = 3.14159265358979;
 
   real period_ns = 0.678;
   string folder = "tests/cases/chain4";
   string reset_point = "middle";
+  string skew_name = "";
+  bit  preset_skew = 0;
   bit  late = 0;
   int  seed = 1;
   int  reset_instance = -1;
@@ -70,6 +75,25 @@ module chain_tb;
   // Cycle in which a west sum of each tag last reached the carrier
   int west_cycle [CARRIERS][int];
   int reset_west = -1;
+
+  // Cycle in which each symbol's local sum was ready
+  int ready_cycle [CARRIERS][int];
+
+  // Rotation of the weights against the phase ramp, one line per carrier and symbol
+  int      lanes = 0;
+  int      rotation_instance [$];
+  int      rotation_tag [$];
+  int      rotation_reference [$];
+  int      rotation_ideal [$];
+  int      rotation_bound [$];
+  int      rotation_model [$];
+  bit      rotation_done [$];
+  bit      rotation_cut [$];
+  longint  rotation_real [CARRIERS][SUBARRAYS];
+  longint  rotation_imag [CARRIERS][SUBARRAYS];
+  shortint reference_i [CARRIERS][SUBARRAYS][SUBCARRIERS];
+  shortint reference_q [CARRIERS][SUBARRAYS][SUBCARRIERS];
+  int      reference_tag [CARRIERS];
 
   // Clocks
   initial begin
@@ -247,6 +271,90 @@ module chain_tb;
       end
     end
 
+    // Time the local sum of each symbol
+    // The local sum has no port, so this reads the solver's output inside the instance.
+    always @(posedge clk) begin
+      if (stage >= 2 && rst_n[i] === 1'b1 && dut.loc_valid === 1'b1)
+        foreach (agent.tlast_tag[k])
+          if (agent.tlast_tag[k] == dut.loc_tag) begin
+            ready_cycle[i][k] = agent.cycle;
+            $display("carrier %0d: local sum of symbol %0d ready %0d cycles after its last beat", i, k,
+                     agent.cycle - agent.tlast_cycle[k]);
+          end
+    end
+
+    // Measure the rotation of each symbol's weights against the DMRS symbol they were estimated in
+    int rotation_beat = 0;
+    int rotation_line = -1;
+    bit rotation_open = 0;
+    bit rotation_store = 0;
+    bit rotation_reset = 0;
+
+    always @(posedge clk) begin
+      int subarray;
+      int subcarrier;
+      shortint weight_i;
+      shortint weight_q;
+
+      // Let a reset cut the weights of the symbols taken before it
+      if (rst_n[i] !== 1'b1) begin
+        if (stage >= 2 && !rotation_reset)
+          foreach (rotation_tag[k])
+            if (rotation_instance[k] == i && !rotation_done[k])
+              foreach (agent.tlast_tag[n])
+                if (int'(agent.tlast_tag[n]) == rotation_tag[k])
+                  rotation_cut[k] = 1;
+        rotation_reset = 1;
+        rotation_open = 0;
+        reference_tag[i] = -1;
+      end else if (stage >= 2 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        if (!rotation_open) begin
+          rotation_open = 1;
+          rotation_beat = 0;
+          rotation_line = find_rotation(i, int'(m_axis_tuser));
+          rotation_store = rotation_line >= 0 && rotation_reference[rotation_line] == rotation_tag[rotation_line];
+          for (int s = 0; s < SUBARRAYS; s++) begin
+            rotation_real[i][s] = 0;
+            rotation_imag[i][s] = 0;
+          end
+          if (rotation_line >= 0 && !rotation_store && reference_tag[i] != rotation_reference[rotation_line])
+            agent.fail($sformatf("no weights of symbol %0d to measure the rotation of symbol %0d against",
+                                 rotation_reference[rotation_line], rotation_tag[rotation_line]));
+        end
+        if (rotation_line >= 0 && lanes > 0) begin
+          for (int j = 0; j < lanes; j++) begin
+            subarray = (rotation_beat / SUBCARRIERS) * lanes + j;
+            subcarrier = rotation_beat % SUBCARRIERS;
+            if (subarray < SUBARRAYS) begin
+              weight_i = m_axis_tdata[32 * j + 16 +: 16];
+              weight_q = m_axis_tdata[32 * j +: 16];
+              if (rotation_store) begin
+                reference_i[i][subarray][subcarrier] = weight_i;
+                reference_q[i][subarray][subcarrier] = weight_q;
+              end else begin
+                rotation_real[i][subarray] += longint'(weight_i) * reference_i[i][subarray][subcarrier] +
+                                              longint'(weight_q) * reference_q[i][subarray][subcarrier];
+                rotation_imag[i][subarray] += longint'(weight_q) * reference_i[i][subarray][subcarrier] -
+                                              longint'(weight_i) * reference_q[i][subarray][subcarrier];
+              end
+            end
+          end
+        end
+        rotation_beat++;
+        if (m_axis_tlast === 1'b1) begin
+          rotation_open = 0;
+          if (rotation_line >= 0 && rotation_store) begin
+            reference_tag[i] = rotation_tag[rotation_line];
+            rotation_done[rotation_line] = 1;
+          end else if (rotation_line >= 0 && reference_tag[i] == rotation_reference[rotation_line]) begin
+            close_rotation(i, rotation_line);
+          end
+        end
+      end
+      if (rst_n[i] === 1'b1)
+        rotation_reset = 0;
+    end
+
     // Configure, stream and check one carrier
     initial begin
       int idle;
@@ -300,8 +408,8 @@ module chain_tb;
         if (reset_gap < 4 * RESET_EDGES) begin
           agent.fail($sformatf("no room for a reset between the last beat and the sum (%0d cycles)", reset_gap));
           broken = 1;
-        end else if (i == CARRIERS - 1) begin
-          // Reset the east end only once it holds the west sum, so that the reset clears that sum
+        end else if (i > 0) begin
+          // Reset an instance with a west neighbour only once it holds the west sum, so that the reset clears it
           while (!west_cycle[i].exists(int'(agent.tlast_tag[reset_symbol])) && !broken)
             @(posedge clk);
           reset_west = west_cycle[i][int'(agent.tlast_tag[reset_symbol])];
@@ -445,9 +553,128 @@ module chain_tb;
       carrier[0].agent.fail($sformatf("carrier %0d sent the sum of symbol %0d after %0d cycles, rst_n came after %0d",
                                       reset_instance, reset_symbol, sum_gap[reset_instance][reset_symbol],
                                       reset_cycle - reset_last_cycle));
-    if (reset_instance == CARRIERS - 1 && (reset_west < 0 || reset_west >= reset_cycle))
+    if (reset_instance > 0 && (reset_west < 0 || reset_west >= reset_cycle))
       carrier[0].agent.fail($sformatf("rst_n at cycle %0d, before the west sum of symbol %0d arrived", reset_cycle,
                                       reset_symbol));
+  endfunction
+
+  // Read the rotation that the model allows each carrier's symbols
+  task automatic read_rotation();
+    int descriptor;
+    string line;
+    int fields [6];
+    descriptor = $fopen({folder, "/rotation.hex"}, "r");
+    if (descriptor == 0) begin
+      carrier[0].agent.fail("cannot open rotation.hex");
+      return;
+    end
+    while ($fgets(line, descriptor) > 0) begin
+      if (carrier[0].agent.skip_line(line))
+        continue;
+      if ($sscanf(line, "%h %h %h %h %h %h", fields[0], fields[1], fields[2], fields[3], fields[4],
+                  fields[5]) != 6) begin
+        carrier[0].agent.fail($sformatf("rotation.hex: cannot read %s", line));
+        continue;
+      end
+      rotation_instance.push_back(fields[0]);
+      rotation_tag.push_back(fields[1]);
+      rotation_reference.push_back(fields[2]);
+      rotation_ideal.push_back(fields[3]);
+      rotation_bound.push_back(fields[4]);
+      rotation_model.push_back(fields[5]);
+      rotation_done.push_back(0);
+      rotation_cut.push_back(0);
+    end
+    $fclose(descriptor);
+    if (rotation_tag.size() == 0)
+      carrier[0].agent.fail("rotation.hex holds no symbol");
+  endtask
+
+  function automatic int find_rotation(int index, int tag);
+    foreach (rotation_tag[k])
+      if (rotation_instance[k] == index && rotation_tag[k] == tag)
+        return k;
+    return -1;
+  endfunction
+
+  // Compare the worst subarray's rotation with the ramp
+  function automatic void close_rotation(int index, int line);
+    real angle;
+    real error;
+    real worst;
+    int  worst_subarray;
+    worst = -1.0;
+    worst_subarray = 0;
+    for (int s = 0; s < SUBARRAYS; s++) begin
+      angle = $atan2(real'(rotation_imag[index][s]), real'(rotation_real[index][s])) / (2.0 * PI) * 65536.0;
+      error = angle - real'(rotation_ideal[line]);
+      error = error - 65536.0 * $floor((error + 32768.0) / 65536.0);
+      if (error < 0.0)
+        error = -error;
+      if (error > worst) begin
+        worst = error;
+        worst_subarray = s;
+      end
+    end
+    rotation_done[line] = 1;
+    $display("carrier %0d: symbol %0d rotated %0.0f off the ramp at worst (subarray %0d), %0d allowed, model %0d",
+             index, rotation_tag[line], worst, worst_subarray, rotation_bound[line], rotation_model[line]);
+    if (worst > real'(rotation_bound[line]))
+      carrier[0].agent.fail($sformatf("carrier %0d: symbol %0d rotated %0.0f off the ramp (subarray %0d), %s %0d",
+                                      index, rotation_tag[line], worst, worst_subarray, "beyond the bound",
+                                      rotation_bound[line]));
+  endfunction
+
+  function automatic void check_rotations_done();
+    int checked;
+    int cut;
+    checked = 0;
+    cut = 0;
+    foreach (rotation_done[k])
+      if (rotation_done[k])
+        checked++;
+      else if (rotation_cut[k])
+        cut++;
+      else
+        carrier[0].agent.fail($sformatf("carrier %0d: rotation of symbol %0d never measured", rotation_instance[k],
+                                        rotation_tag[k]));
+    $display("%0d of %0d rotations measured against the ramp, %0d cut short by a reset", checked, rotation_done.size(),
+             cut);
+  endfunction
+
+  // Compare the spread of the local sums with the skews that the model assumed
+  function automatic void check_ready(int symbols);
+    string key;
+    int first;
+    int model_first;
+    int seen_first;
+    string text;
+    for (int k = 0; k < symbols; k++) begin
+      first = -1;
+      text = "";
+      for (int c = 0; c < CARRIERS; c++) begin
+        key = $sformatf("%0d.ready_%0d", c, k);
+        if (!carrier[0].agent.expect_value.exists(key)) begin
+          text = {text, " -"};
+          continue;
+        end
+        if (!ready_cycle[c].exists(k)) begin
+          carrier[0].agent.fail($sformatf("carrier %0d: no local sum of symbol %0d seen", c, k));
+          continue;
+        end
+        if (first < 0) begin
+          first = c;
+          model_first = int'(carrier[0].agent.expect_value[key]);
+          seen_first = ready_cycle[c][k];
+        end
+        text = {text, $sformatf(" %0d", ready_cycle[c][k] - seen_first)};
+        if (ready_cycle[c][k] - seen_first != int'(carrier[0].agent.expect_value[key]) - model_first)
+          carrier[0].agent.fail($sformatf("carrier %0d: local sum of symbol %0d ready %0d cycles after %s %0d's, %s %0d",
+                                          c, k, ready_cycle[c][k] - seen_first, "carrier", first, "model",
+                                          int'(carrier[0].agent.expect_value[key]) - model_first));
+      end
+      $display("symbol %0d: local sums ready at%s cycles", k, text);
+    end
   endfunction
 
   // Worst first-weight latency, from the latest carrier's last beat
@@ -491,14 +718,21 @@ module chain_tb;
     int latest_skew;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_point=%s", reset_point));
-    late = reset_point == "late" || reset_point == "late_east";
-    if (!late && reset_point != "middle") begin
+    void'($value$plusargs("skew=%s", skew_name));
+    late = reset_point == "late" || reset_point == "late_east" || skew_name != "";
+    if (reset_point != "middle" && reset_point != "late" && reset_point != "late_east") begin
       $display("ERROR +reset_point=%s, expected middle, late or late_east", reset_point);
+      broken = 1;
+    end
+    if (skew_name != "" && reset_point != "middle") begin
+      $display("ERROR +skew=%s sets its own reset point, so +reset_point is not taken with it", skew_name);
       broken = 1;
     end
     if ($value$plusargs("cases=%s", folder))
       folder = {folder, "/chain4"};
-    if (late)
+    if (skew_name != "")
+      folder = {folder, "_skew_", skew_name};
+    else if (late)
       folder = {folder, "_", reset_point};
     for (int c = 0; c < CARRIERS; c++)
       rst_n[c] = 1;
@@ -520,18 +754,34 @@ module chain_tb;
       $display("ERROR %s holds no vectors for a reset at the %s point", folder, reset_point);
       broken = 1;
     end
+    if (carrier[0].agent.expect_value.exists("lanes"))
+      lanes = int'(carrier[0].agent.expect_value["lanes"]);
+    if (lanes < 1 || lanes > SUBARRAYS) begin
+      $display("ERROR %s/expect.txt gives no lane count", folder);
+      broken = 1;
+    end
+
+    // Take the skews of the vectors where they give them
+    preset_skew = carrier[0].agent.expect_value.exists("0.skew");
+    if (skew_name != "" && !preset_skew) begin
+      $display("ERROR %s/expect.txt gives no skews", folder);
+      broken = 1;
+    end
+    if (preset_skew)
+      for (int c = 0; c < CARRIERS; c++)
+        skew[c] = int'(carrier[0].agent.expect_value[$sformatf("%0d.skew", c)]);
 
     // Let the carriers east of the reset one lag its east neighbour
     // That neighbour sends its sum only after a west time-out, and the carriers east of it must take that sum
     // within their own wait. The vectors assume they do.
-    if (late && reset_instance < CARRIERS - 1) begin
+    if (late && !preset_skew && reset_instance < CARRIERS - 1) begin
       skew[reset_instance + 1] = carrier[0].agent.random_range(0, MAX_SKEW - EAST_LEAD);
       for (int c = reset_instance + 2; c < CARRIERS; c++)
         skew[c] = carrier[0].agent.random_range(skew[reset_instance + 1] + EAST_LEAD, MAX_SKEW);
     end
 
     // Let a reset east end lag the others, so that the west sum reaches it before its own sum is ready
-    if (late && reset_instance == CARRIERS - 1) begin
+    if (late && !preset_skew && reset_instance == CARRIERS - 1) begin
       latest_skew = 0;
       for (int c = 0; c < CARRIERS - 1; c++) begin
         skew[c] = carrier[0].agent.random_range(0, MAX_SKEW - EAST_LAG);
@@ -540,10 +790,12 @@ module chain_tb;
       end
       skew[CARRIERS - 1] = carrier[0].agent.random_range(latest_skew + EAST_LAG, MAX_SKEW);
     end
-    $display("chain, seed %0d, reset %s, skew %0d %0d %0d %0d cycles", seed, reset_point, skew[0], skew[1],
-             skew[2], skew[3]);
+    $display("chain, seed %0d, %s, skew %0d %0d %0d %0d cycles", seed, folder, skew[0], skew[1], skew[2], skew[3]);
 
     read_totals();
+    read_rotation();
+    for (int c = 0; c < CARRIERS; c++)
+      reference_tag[c] = -1;
 
     // Reset every carrier together
     #0.5;
@@ -568,6 +820,10 @@ module chain_tb;
       check_reset_point();
     if (!broken && totals_seen != total_lines)
       carrier[0].agent.fail($sformatf("%0d chain totals seen, %0d expected", totals_seen, total_lines));
+    if (!broken) begin
+      check_ready(tlast_cycles[0].size());
+      check_rotations_done();
+    end
     if (!broken)
       $display("FIGURE latency_cycles %0d", chain_latency());
     total = carrier[0].agent.errors + carrier[1].agent.errors + carrier[2].agent.errors + carrier[3].agent.errors;

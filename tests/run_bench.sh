@@ -30,7 +30,7 @@ test=idle_gaps seed=5
 test=reset_compute seed=7
 test=reset_apb seed=11
 test=reset_both seed=13"
-chain_runs="seed=1 reset_point=late reset_point=late_east"
+chain_runs="seed=1 reset_point=late reset_point=late_east skew=take skew=bound skew=beyond"
 
 # The clock-gate cell comes from the PDK unless a model stands in tb/
 cell_models=""
