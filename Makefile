@@ -325,3 +325,75 @@ signoff:
 
 # Hand-off views for the chip
 include flow/handoff.mk
+
+# Figures of the integration notes, on the final layout and its views
+INTEGRATION := $(BUILD)/integration
+INTEGRATION_FIGURES ?= clock-corners abutment-skew view-figures scan-summary power-feeds corner-power stall-profile
+POWER_CORNERS ?= SS TT FF
+
+.PHONY: integration-figures clock-corners abutment-skew view-figures scan-summary power-feeds corner-power stall-profile
+
+# Run every figure's target, even after a failure, and count the results
+integration-figures:
+	@passed=0; failed=0; \
+	for target in $(INTEGRATION_FIGURES); do \
+	    echo "integration-figures: $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "integration-figures: $$target FAILED"; \
+	    fi; \
+	done; \
+	echo "integration-figures: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Insertion delay of clk at SS, TT and FF on the final layout
+clock-corners:
+	mkdir -p $(INTEGRATION)
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/clock_corners.tcl > $(INTEGRATION)/clock_corners.log 2>&1 \
+	    || { tail -20 $(INTEGRATION)/clock_corners.log; exit 1; }
+	grep '^clock_corners:' $(INTEGRATION)/clock_corners.log
+
+# Clock skew that two abutted instances of the SS and FF views tolerate
+abutment-skew:
+	mkdir -p $(INTEGRATION)
+	VIEW_DIR=$(VIEW_DIR) WORK=$(INTEGRATION) FINAL_NETLIST=$(HANDOFF_NETLIST) \
+	    $(LAYOUT_TOOL) scripts/abutment_skew.tcl > $(INTEGRATION)/abutment_skew.log 2>&1 \
+	    || { grep -e '^abutment_skew:' -e '^Error' $(INTEGRATION)/abutment_skew.log; exit 1; }
+	grep '^abutment_skew:' $(INTEGRATION)/abutment_skew.log
+
+# Pins, blockages, power pins and clock arcs of the views
+view-figures:
+	python3 scripts/view_figures.py $(VIEW_DIR)
+
+# Length and clock of each scan chain, and the shift clocks
+scan-summary:
+	mkdir -p $(INTEGRATION)
+	LAYOUT_DEF=$(FINAL_DEF) STITCH_LOG=$(STITCH_LOG) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/scan_summary.tcl > $(INTEGRATION)/scan_summary.log 2>&1 \
+	    || { tail -20 $(INTEGRATION)/scan_summary.log; exit 1; }
+	grep '^scan_summary:' $(INTEGRATION)/scan_summary.log
+
+# Feed points of the chip's M8 straps that the drop analysis assumes
+power-feeds:
+	mkdir -p $(INTEGRATION)
+	python3 scripts/power_sources.py $(FINAL_DEF) $(INTEGRATION)/power_sources.toml
+
+# Power of the workload's windows at each corner, one session a corner, from
+# the toggle counts that idle-activity wrote
+corner-power:
+	test -s $(IDLE)/load.txt && test -s $(IDLE)/idle.txt
+	mkdir -p $(INTEGRATION)
+	for corner in $(POWER_CORNERS); do \
+	    CORNER=$$corner LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) \
+	        FLOW_HOME=$(FLOW_HOME) LOAD_ACTIVITY=$(IDLE)/load.txt IDLE_ACTIVITY=$(IDLE)/idle.txt \
+	        $(LAYOUT_TOOL) scripts/corner_power.tcl > $(INTEGRATION)/power_$$corner.log 2>&1 \
+	        || { tail -20 $(INTEGRATION)/power_$$corner.log; exit 1; }; \
+	    grep '^corner_power: ..' $(INTEGRATION)/power_$$corner.log | grep -v 'nets annotated'; \
+	done
+
+# Stall profile of s_axis_tready in the testbench's workload
+stall-profile:
+	STALL_BUILD=$(INTEGRATION)/stalls scripts/stall_profile.sh
