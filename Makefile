@@ -397,3 +397,26 @@ corner-power:
 # Stall profile of s_axis_tready in the testbench's workload
 stall-profile:
 	STALL_BUILD=$(INTEGRATION)/stalls scripts/stall_profile.sh
+
+# Pictures of the final layout by unit, its clock tree and the global-route congestion
+PICTURES ?= $(BUILD)/pictures
+
+.PHONY: layout-pictures unit-regions
+
+layout-pictures: $(ECO)/6_final.gds $(RESULTS)/5_1_grt.odb
+	mkdir -p $(PICTURES)
+	LAYOUT_DEF=$(FINAL_DEF) PICTURE_DIR=$(PICTURES) $(VIEWER) -gui flow/picture_units.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/units.log
+	python3 flow/paint_units.py $(PICTURES) runs/pnce_units.png runs/pnce_units_small.png 480
+	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/runs/pnce_clock.png $(VIEWER) -gui flow/picture_clock.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/clock.log
+	LAYOUT_DEF=$(RESULTS)/5_1_grt.def LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc PICTURE_DIR=$(PICTURES) \
+	    FLOW_CONGESTION=$(REPORTS)/congestion_post_recover_power.rpt IMAGE=$(CURDIR)/runs/pnce_congestion.png \
+	    $(VIEWER) -gui flow/picture_congestion.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/congestion.log
+
+# Each unit's placed region against the floorplan
+unit-regions: $(ECO)/6_final.gds
+	mkdir -p $(PICTURES)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_NETLIST=$(FINAL_NETLIST) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/unit_regions.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/unit_regions.log
