@@ -208,14 +208,39 @@ Unit                This layout     Plain placement              Plain placement
 The x of each centroid is given in um. Slice 0 stays about 20 um east of
 channel 0 in both trials, for the reason above.
 
+Trial of the spine region in the flow
+-------------------------------------
+
+The region above was then taken through the whole flow, from placement to
+the ECO, in a copy of the repository at commit ``ac3e39e`` (4 threads), as an
+inclusive region so that buffers added later may also stand on the spine.
+It held 19,667 cells. The flow's own timing of the routed stage and the
+clock report of the final layout, against the same figures of the layout of
+commit ``dcdad80``:
+
+==================================  ================  ===================
+Figure                              Without region    Spine region
+==================================  ================  ===================
+Setup WNS, SS (routed stage)        +7.0 ps           -21.4 ps (288 ends)
+Hold WNS, FF (routed stage)         +9.0 ps           +5.5 ps
+Insertion delay, SS                 328.3 ps          429.1 ps (missed)
+Skew over registers and SRAMs, SS   26.5 ps           91.1 ps (missed)
+Skew over cascade edges, SS         13.2 ps           21.1 ps (missed)
+Cascade add, SS (DR6)               +55.7 ps          +67.8 ps
+==================================  ================  ===================
+
+Packed onto the spine at 46% of its area before any repair, the solver and
+its neighbours left the clock tree a dense column to serve beside sparse
+channels, and both the tree and the setup paths out of the spine got
+longer. The region is therefore not taken. The four units stay where the
+timing-driven placer puts them, which meets every timing target, and
+``make unit-regions`` keeps failing on them as a listed finding. A region
+that holds only the reference generator and control, or a softer density
+weight over the spine, was not tried.
+
 Not done
 --------
 
-* The proposed region was not taken through the flow, so its effect on
-  timing, hold repair, the router's overflow and detailed routing is
-  unknown. Cells that repair adds later belong to no group, so the region
-  keeps them off the spine, and the solver's hold buffers would sit
-  outside it. That must be checked in the first run with the region.
 * The trial was global placement alone, without timing-driven weights, the
   scan and cascade-buffer hooks, resizing or detailed placement.
 * Units are found by instance name alone. The 5,763 top-level cells and the
