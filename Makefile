@@ -64,7 +64,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_ini
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
 PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/cascade_buffers.tcl flow/cascade_buffers_fix.tcl
-CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl
+CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl
 GRT_FILES := flow/global_route.tcl
 ROUTE_FILES := flow/fill.tcl
 
@@ -420,3 +420,22 @@ unit-regions: $(ECO)/6_final.gds
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_NETLIST=$(FINAL_NETLIST) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/unit_regions.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/unit_regions.log
+
+# Cells added after synthesis and hold buffers by path class, on the final layout
+.PHONY: hold-classes path-report
+hold-classes:
+	mkdir -p $(CHECKS)/hold
+	FINAL_DEF=$(FINAL_DEF) BASE_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	    PARASITICS=$(FINAL_SPEF) WORK_DIR=$(CHECKS)/hold FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/hold_classes.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECKS)/hold/hold_classes.log
+
+# Worst setup paths at SS and hold paths at FF, on sign-off's extraction
+SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/$(DESIGN)/parasitics
+path-report:
+	mkdir -p $(CHECKS)/paths
+	for corner in SS FF; do \
+	    LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(SIGNOFF_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=func \
+	        FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) scripts/path_report.tcl 2>&1 \
+	        | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECKS)/paths/path_report_$$corner.log || exit 1; \
+	done

@@ -5,16 +5,16 @@ pnce,bench_latency_cycles,223
 pnce,bench_load_end_ns,66609
 pnce,bench_load_start_ns,3636
 pnce,bench_symbol_cycles,7223
-pnce,cell_area_um2,16305.2
+pnce,cell_area_um2,16163.9
 pnce,core_area_um2,60361.2
 pnce,die_area_um2,62561
 pnce,excepted_endpoints,1862
 pnce,exceptions,12
-pnce,hold_slack_ns,0.012247
+pnce,hold_slack_ns,0.01243
 pnce,max_delays_ns,10.678
 pnce,period_ns,0.678
-pnce,power_mw,87.7782
-pnce,setup_slack_ns,0.006479
+pnce,power_mw,87.5985
+pnce,setup_slack_ns,0.009485
 pnce,synth_cells,95670
 pnce,timed_endpoints,76535
-pnce,wire_length_um,930673
+pnce,wire_length_um,928672
