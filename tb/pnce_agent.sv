@@ -507,6 +507,7 @@ module pnce_agent #(
   // APB master
   logic apb_abort = 0;
   int   apb_waits = 0;
+  bit   input_resync = 1;
 
   initial begin
     apb_psel = 0;
@@ -561,9 +562,17 @@ module pnce_agent #(
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit aborted);
     logic [31:0] rdata;
     logic slverr;
+    bit resync_before;
+
+    // Setting ENABLE from 0 ends resync when the transfer arrives, and no beat is taken before it does
+    resync_before = input_resync;
+    if ({address[11:2], 2'b00} == 12'h004 && data[0] && !shadow[1][0])
+      input_resync = 0;
     apb_access(1, address, data, rdata, slverr, aborted);
-    if (aborted)
+    if (aborted) begin
+      input_resync = resync_before;
       return;
+    end
     if (slverr !== !register_writable(address))
       fail($sformatf("write 0x%03h: pslverr %b", address, slverr));
     if (register_writable(address))
@@ -842,7 +851,72 @@ module pnce_agent #(
     return beats_in_output_symbol;
   endfunction
 
+  // Weight beats owed to earlier symbols
+  // A good symbol, exactly 3,168 beats and not discarded in resync, owes ceil(8/LANES) x 1,584 weight beats from
+  // its last beat on. That last beat must not be taken while more than 128 beats of earlier symbols are owed.
+  localparam int TAIL_BEATS = 128;
+
+  int owed_beats = 0;
+  int owed_cycle = 0;
+  int owed_hold = -1;
+  int owed_worst = -1;
+  int good_lasts = 0;
+  int symbol_beats = 0;
+  bit symbol_discarded = 0;
+  bit lanes_missing = 0;
+
+  function automatic int weight_beats();
+    int lanes;
+    lanes = expect_value.exists("lanes") ? int'(expect_value["lanes"]) : 0;
+    if (lanes < 1 || lanes > 8) begin
+      if (!lanes_missing)
+        fail("expect.txt gives no lane count, so the weight beats owed are unknown");
+      lanes_missing = 1;
+      return 0;
+    end
+    return (8 + lanes - 1) / lanes * 1584;
+  endfunction
+
+  function automatic void owed_restart();
+    owed_beats = 0;
+    symbol_beats = 0;
+    input_resync = 1;
+  endfunction
+
+  // Count one edge, weight beats first, since a beat that leaves at this edge is no longer owed
+  function automatic void owed_count();
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (owed_beats == 0)
+        fail("weight beat while no accepted symbol owes one");
+      else
+        owed_beats--;
+      owed_cycle = cycle;
+    end
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (symbol_beats == 0)
+        symbol_discarded = input_resync;
+      symbol_beats++;
+      if (s_axis_tlast) begin
+        if (symbol_beats == BEATS_PER_SYMBOL && !symbol_discarded) begin
+          if (owed_beats > TAIL_BEATS) begin
+            errors++;
+            $error("last beat of symbol %0d taken with %0d weight beats of earlier symbols owed, more than %0d",
+                   s_axis_tuser[3:0], owed_beats, TAIL_BEATS);
+          end
+          if (owed_beats > owed_worst)
+            owed_worst = owed_beats;
+          good_lasts++;
+          owed_beats += weight_beats();
+        end
+        symbol_beats = 0;
+        input_resync = 0;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
+    if (rst_n === 1'b1)
+      owed_count();
     if (sink_check && rst_n === 1'b1) begin
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid unknown");
@@ -865,7 +939,9 @@ module pnce_agent #(
         last_output_cycle = cycle;
       end
     end
-    if (ready_percent >= 100)
+    if (owed_hold >= 0 && owed_beats <= owed_hold)
+      m_axis_tready <= 0;
+    else if (ready_percent >= 100)
       m_axis_tready <= 1;
     else
       m_axis_tready <= (random_range(0, 99) < ready_percent);
@@ -1132,6 +1208,7 @@ module pnce_agent #(
   // Forget everything in flight at a reset of the compute side
   function automatic void compute_reset(bit switch_stream);
     cascade_clear();
+    owed_restart();
     resync_pending = 1;
     if (switch_stream)
       sink_restart(1);

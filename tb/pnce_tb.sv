@@ -6,6 +6,8 @@ module pnce_tb;
   localparam real RESET_NS = 40.0;
   localparam int STALL_LIMIT = 40000;
   localparam int IDLE_CYCLES = 4096;
+  localparam int TAKE_CYCLES = 32;
+  localparam int HOLD_CYCLES = 300;
 
   real   period_ns = 0.678;
   real   pclk_phase_ns = 0.0;
@@ -381,14 +383,103 @@ module pnce_tb;
     $display("FIGURE idle_end_ns %0d", int'($floor($realtime)));
   endtask
 
-  // Random gaps on both streams
+  // Offer a symbol's last beat with a set number of weight beats owed
+  // The sink stalls m_axis_tready once exactly owed beats of the previous symbol are left, and only then does the
+  // source offer the last beat. At 128 owed it must be taken at once. Above, it must wait while the sink stays
+  // stalled, and be taken at once when one more weight beat leaves.
+  task automatic last_beat_at(int symbol, int owed);
+    int last_index;
+    int waited;
+    int offered;
+    last_index = symbol + 1 < agent.symbol_first.size() ? agent.symbol_first[symbol + 1] - 1 : agent.in_data.size() - 1;
+    agent.source_start(last_index);
+    wait_beats(last_index);
+    if (broken)
+      return;
+    if (agent.owed_beats <= owed) begin
+      agent.fail($sformatf("only %0d weight beats owed when symbol %0d is short of its last beat", agent.owed_beats,
+                           symbol));
+      broken = 1;
+      return;
+    end
+
+    // Stall the sink at the count
+    agent.owed_hold = owed;
+    waited = 0;
+    while (!broken && !(agent.owed_beats == owed && m_axis_tready === 1'b0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        agent.fail($sformatf("weight beats owed stayed at %0d, never fell to %0d", agent.owed_beats, owed));
+        broken = 1;
+      end
+    end
+    repeat (2) @(posedge clk);
+
+    // Offer the last beat
+    offered = agent.cycle;
+    agent.source_start(last_index + 1);
+    if (owed > agent.TAIL_BEATS) begin
+      repeat (HOLD_CYCLES) @(posedge clk);
+      if (agent.source_index > last_index) begin
+        agent.fail($sformatf("last beat of symbol %0d taken with %0d weight beats owed", symbol, owed));
+        broken = 1;
+        return;
+      end
+      $display("last beat of symbol %0d offered with %0d weight beats owed: held for %0d cycles", symbol, owed,
+               HOLD_CYCLES);
+      agent.owed_hold = agent.TAIL_BEATS;
+      waited = 0;
+      while (!broken && agent.owed_beats > agent.TAIL_BEATS && waited <= TAKE_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      offered = agent.owed_cycle;
+    end
+    waited = 0;
+    while (!broken && agent.source_index <= last_index && waited <= TAKE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (agent.source_index <= last_index) begin
+      agent.fail($sformatf("last beat of symbol %0d not taken %0d cycles after %0d weight beats were owed", symbol,
+                           TAKE_CYCLES, agent.TAIL_BEATS));
+      broken = 1;
+    end else begin
+      $display("last beat of symbol %0d taken at cycle +%0d from %0d weight beats owed", symbol,
+               agent.last_handshake_cycle - offered, agent.TAIL_BEATS);
+    end
+    agent.owed_hold = -1;
+  endtask
+
+  // The last-beat throttle at its bound, on symbols 3 to 5 of the workload (PTRS, plain, PTRS)
+  task automatic run_last_beat();
+    agent.valid_percent = 100;
+    agent.ready_percent = 100;
+    agent.case_restart();
+    agent.load_case({cases, "/workload"});
+    agent.trim_case(6);
+    trimmed = 1;
+    full_reset(100.0);
+    agent.apply_config(0);
+    agent.sink_check = 1;
+    agent.cascade_check = 1;
+    last_beat_at(4, agent.TAIL_BEATS);
+    last_beat_at(5, agent.TAIL_BEATS + 1);
+    if (broken)
+      return;
+    finish_case(0, 1);
+  endtask
+
+  // Random gaps on both streams, then the last-beat throttle at its bound
   task automatic run_backpressure();
-    watchdog_ns = 120000.0;
+    watchdog_ns = 150000.0;
     power_on(100.0);
     agent.valid_percent = agent.random_range(60, 95);
     agent.ready_percent = agent.random_range(30, 90);
     $display("source offers %0d%% of cycles, sink ready %0d%%", agent.valid_percent, agent.ready_percent);
     run_case("workload", 7);
+    run_last_beat();
   endtask
 
   // Idle gaps before symbols
@@ -819,6 +910,7 @@ module pnce_tb;
     endcase
     $display("%0d weight beats and %0d input beats in the last case, %0d errors", agent.sink_index,
              agent.accepted_beats, agent.errors);
+    $display("%0d good last beats taken, at most %0d weight beats owed at one", agent.good_lasts, agent.owed_worst);
     if (agent.errors == 0 && !broken)
       $display("BENCH PASS");
     else
