@@ -41,6 +41,11 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `new machine <signoff_5.rst>`_             sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `lock and faults <signoff_6.rst>`_         sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
 `ten faults <signoff_7.rst>`_              sign-off        +6.5      0.000        +12.2 ps  n/a         0      16,305
+`spine region <placement_1.rst>`_          detailed route  -21.4     -2.172       +5.5 ps   n/a         0      n/a
+`hold repair <hold_repair_1.rst>`_         clock tree      +13.0     0.000        -22.4 ps  n/a         n/a    n/a
+`hold repair <hold_repair_1.rst>`_         global route    +10.7     0.000        +10.0 ps  n/a         n/a    n/a
+`hold repair <hold_repair_1.rst>`_         detailed route  +5.2      0.000        +6.7 ps   n/a         0      n/a
+`hold repair <hold_repair_1.rst>`_         ECO             n/a       n/a          +12.6 ps  n/a         0      16,164
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage: the own checks (``own_checks_1.rst`` to

@@ -203,12 +203,42 @@ later turn out to need no delay. The 5 ps margin saves another 627 buffers,
 but it is not proposed: sign-off has not seen it, and the stages after
 global route need room for their estimate error.
 
+The fix in the layout
+---------------------
+
+Runs B and D were taken into the flow at commit ``1d65344`` and through
+detailed routing and the ECO. ``make hold-classes`` on that final layout:
+
+=================================  ============  =======  ==========  ============
+Final layout                       Hold buffers  Cells    Area (um2)  Leakage (uW)
+=================================  ============  =======  ==========  ============
+commit ``dcdad80``                 11,721        114,571  16,305.2    236.5
+commit ``1d65344``                 10,033        112,795  16,163.9    219.7
+saved                              1,688         1,776    141.3       16.8
+=================================  ============  =======  ==========  ============
+
+.. code-block:: text
+
+   Class                  Buffers   ECO     Area  Endpoints Below 0   Worst  Built
+   SRAM inputs               6572    33    581.0      2208    1997   -21.2   26.0
+   input ports                531     9     45.5       385       4    -2.8   27.6
+   register to register       101    41      6.8     17483       -    10.1   20.1
+   scan enable                  1     0      0.1     17662       -    25.5   46.6
+   scan shift                2828   643    213.4     17873     133   -16.1   12.6
+
+The SRAM class fell from 7,740 to 6,572 buffers, and its worst pin before
+repair from -26.2 to -21.2 ps. Sign-off's slack of the new layout, from a
+run of the slack, clocks, electrical, power, placement and routing checks,
+is +9.5 ps setup at SS and +12.4 ps hold at FF, against +6.5 and +12.2 ps.
+The scan shift class gained 643 ECO buffers, since the global-route round
+now leaves its links nearer the margin. The surplus on the SRAM pins (a
+median of 45 ps where 10 ps was asked) remains, and its main cause is still
+not found.
+
 Not done
 --------
 
-The fixes were run to global route only. Detailed routing, the ECO and
-sign-off of the changed flow were not run, so the class split of the fixed
-layout and its final hold and setup are unknown. The SRAM hold requirement
+The SRAM hold requirement
 comes from a placeholder model, so the SRAM figures are estimates. The slack
 before repair is an estimate for the joined nets, which were estimated from
 placement, and it is timed in the layout mode only.

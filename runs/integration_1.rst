@@ -2,7 +2,7 @@ Figures of the integration notes
 ================================
 
 The figures of the integration notes were measured on the layout of commit
-``dcdad80``: its final DEF, SPEF and netlist after the ECO, the stitch log of
+``f94b5ca`` (the layout of ``1d65344``, with hold repaired after global route): its final DEF, SPEF and netlist after the ECO, the stitch log of
 its placement and the hand-off views that ``make handoff`` wrote from it.
 ``make idle-activity`` ran the workload on the final netlist once more for
 the toggle counts, and the testbench ran the workload in RTL for the stall
@@ -19,21 +19,21 @@ clock_report``:
 
 .. code-block:: text
 
-   clock_corners: SS insertion delay 328.3 ps (earliest 301.7 ps, skew 26.5 ps)
-   clock_corners: TT insertion delay 247.5 ps (earliest 224.8 ps, skew 22.7 ps)
-   clock_corners: FF insertion delay 205.1 ps (earliest 180.6 ps, skew 24.5 ps)
+   clock_corners: SS insertion delay 331.1 ps (earliest 296.8 ps, skew 34.2 ps)
+   clock_corners: TT insertion delay 247.5 ps (earliest 220.9 ps, skew 26.6 ps)
+   clock_corners: FF insertion delay 202.5 ps (earliest 178.0 ps, skew 24.5 ps)
 
 ``scripts/view_figures.py`` reads the clock-tree arcs of ``clk`` from the
 three functional views:
 
 .. code-block:: text
 
-   pnce_SS.lib clk rise, min_clock_tree_path 259.7 ps at 0 ps to 297.42 ps at 319.249 ps;
-       max_clock_tree_path 301.34 ps at 0 ps to 338.94 ps at 319.249 ps
-   pnce_TT.lib clk rise, min_clock_tree_path 195.83 ps at 0 ps to 221.71 ps at 319.192 ps;
-       max_clock_tree_path 228.65 ps at 0 ps to 254.44 ps at 319.192 ps
-   pnce_FF.lib clk rise, min_clock_tree_path 159.1 ps at 0 ps to 177.21 ps at 319.106 ps;
-       max_clock_tree_path 190.18 ps at 0 ps to 208.18 ps at 319.106 ps
+   pnce_SS.lib clk rise, min_clock_tree_path 260.41 ps at 0 ps to 298.11 ps at 319.263 ps;
+       max_clock_tree_path 303.94 ps at 0 ps to 341.51 ps at 319.263 ps
+   pnce_TT.lib clk rise, min_clock_tree_path 196.43 ps at 0 ps to 222.29 ps at 319.207 ps;
+       max_clock_tree_path 228.61 ps at 0 ps to 254.41 ps at 319.207 ps
+   pnce_FF.lib clk rise, min_clock_tree_path 159.26 ps at 0 ps to 177.34 ps at 319.122 ps;
+       max_clock_tree_path 187.64 ps at 0 ps to 205.62 ps at 319.122 ps
 
 ``scripts/abutment_skew.tcl`` joins two instances of the SS and FF views as
 ``make abutment-sta`` does, with a clock pin for each, takes the bounds from
@@ -42,13 +42,13 @@ instance's clock:
 
 .. code-block:: text
 
-   abutment_skew: equal arrival, sum setup   slack   50.7 ps
-   abutment_skew: equal arrival, sum hold    slack  145.5 ps
-   abutment_skew: equal arrival, total setup slack   56.1 ps
-   abutment_skew: equal arrival, total hold  slack  153.7 ps
-   abutment_skew: east clock later by at most 56.1 ps, limited by the total setup at SS
+   abutment_skew: equal arrival, sum setup   slack   65.2 ps
+   abutment_skew: equal arrival, sum hold    slack  146.2 ps
+   abutment_skew: equal arrival, total setup slack   42.4 ps
+   abutment_skew: equal arrival, total hold  slack  160.2 ps
+   abutment_skew: east clock later by at most 42.4 ps, limited by the total setup at SS
        (worst slack 0.0 ps at the bound, -1.0 ps 1 ps beyond)
-   abutment_skew: west clock later by at most 50.7 ps, limited by the sum setup at SS
+   abutment_skew: west clock later by at most 65.2 ps, limited by the sum setup at SS
        (worst slack 0.0 ps at the bound, -1.0 ps 1 ps beyond)
 
 Sample source
@@ -83,15 +83,15 @@ figure:
 
 .. code-block:: text
 
-   corner_power: SS load, standard cells 36.88 mW of which leakage 1.249 mW, SRAM model 4.09 mW
-   corner_power: SS idle, standard cells 5.89 mW of which leakage 1.674 mW, SRAM model 2.06 mW
-   corner_power: SS full load 76.9 mW (standard cells 36.9 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 5.89 mW
-   corner_power: TT load, standard cells 44.87 mW of which leakage 0.177 mW, SRAM model 4.09 mW
-   corner_power: TT idle, standard cells 5.54 mW of which leakage 0.235 mW, SRAM model 2.06 mW
-   corner_power: TT full load 84.9 mW (standard cells 44.9 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 5.54 mW
-   corner_power: FF load, standard cells 57.58 mW of which leakage 0.111 mW, SRAM model 4.09 mW
-   corner_power: FF idle, standard cells 6.97 mW of which leakage 0.147 mW, SRAM model 2.06 mW
-   corner_power: FF full load 97.6 mW (standard cells 57.6 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 6.97 mW
+   corner_power: SS load, standard cells 36.65 mW of which leakage 1.172 mW, SRAM model 4.09 mW
+   corner_power: SS idle, standard cells 5.78 mW of which leakage 1.574 mW, SRAM model 2.06 mW
+   corner_power: SS full load 76.6 mW (standard cells 36.6 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 5.78 mW
+   corner_power: TT load, standard cells 44.69 mW of which leakage 0.164 mW, SRAM model 4.09 mW
+   corner_power: TT idle, standard cells 5.51 mW of which leakage 0.219 mW, SRAM model 2.06 mW
+   corner_power: TT full load 84.7 mW (standard cells 44.7 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 5.51 mW
+   corner_power: FF load, standard cells 57.37 mW of which leakage 0.103 mW, SRAM model 4.09 mW
+   corner_power: FF idle, standard cells 6.95 mW of which leakage 0.137 mW, SRAM model 2.06 mW
+   corner_power: FF full load 97.4 mW (standard cells 57.4 mW, 16 SRAMs at 2.5 mW assumed), idle standard cells 6.95 mW
 
 At TT the standard cells come within 0.2% of ``make idle-power`` (44.802 and
 5.534 mW in ``own_checks_3.rst``). That check reads the typical libraries by a

@@ -178,3 +178,50 @@ The hold buffers were removed in a scratch session only, with their joined
 nets estimated, so the gains above are estimates until a layout with them
 out is routed and signed off. The flop change in the CORDIC stage was not
 timed.
+
+The final layout
+----------------
+
+After hold repair moved to global route (commit ``1d65344``), the port
+paths into ``u_axis_in`` lost their surplus hold buffers, and the worst port
+endpoint now has +19.9 ps. ``make path-report`` on the new layout, with the
+extraction of a sign-off run of its slack check (worst +9.5 ps setup at SS,
++12.4 ps hold at FF):
+
+.. code-block:: text
+
+         Slack Launch   ClkQ  Cells  Wires Depth Bufs   Dist  Units
+     1     9.5  313.5   95.0  597.0    1.6    16    2   14.5  u_axis_in -> g_slice[0]  held_data[17] -> odd_z[16]
+     2    13.3  314.5  109.8  603.9    2.6    15    3    3.9  g_lane[1] -> g_lane[1]   phasor_cos[13] -> k1_nibbles[74]
+     3    13.5  314.5  109.8  615.7    3.2    15    2    9.2  g_lane[1] -> g_lane[1]   phasor_cos[13] -> k1_nibbles[78]
+     4    15.2  313.5   95.0  590.8    1.6    16    2   13.7  u_axis_in -> g_slice[4]  held_data[17] -> odd_z[16]
+     5    16.3  314.5  109.8  612.5    3.3    15    2    9.6  g_lane[1] -> g_lane[1]   phasor_cos[13] -> k1_nibbles[79]
+     6    18.2  318.5   77.3  571.6   12.3    20    4   56.7  g_slice[6] -> g_slice[6] m2_power -> u_acc_p.carry_middle
+     7    18.6  316.7  114.5  605.2    1.8    13    1    4.0  g_slice[0] -> g_slice[0] partial_high[16] -> mac[33]
+     8    19.0  313.5   95.0  570.3    1.6    16    3   13.7  u_axis_in -> g_slice[0]  held_data[17] -> odd_z[14]
+     9    19.2  327.2   62.5  604.5    2.8    16    2    6.8  g_slice[2] -> g_slice[2] operand_b[3] -> partial_low[13]
+    10    19.2  313.5   95.0  586.8    1.6    16    3   13.8  u_axis_in -> g_slice[4]  held_data[17] -> odd_z[17]
+
+   Setup slack at SS (func): endpoints by slack
+     below 0              0
+     0 to 10              1
+     10 to 20            12
+     20 to 50          1262
+     50 to 100         2986
+     100 and more     34365
+
+The ten worst hold endpoints at FF are again direct QN to SI links inside
+one unit, from +12.4 to +12.9 ps, with depth 0 and under 0.3 ps of wire.
+
+The worst class is now the input register's held sample into the odd-group
+sum of slices 0 and 4 (``odd_z``), partly synthesized at the top level. It
+is pure logic: 16 cells, under 2 ps of wire over 14.5 um. The launch flop is
+an RVT ``SDFHx1`` (95 ps from clock to QN), and five RVT ``AO32`` and
+``AO21`` cells in the carry chain take 40 to 51 ps each, where their SLVT
+twins take about 25 to 30 ps. Swapping those six cells to SLVT would gain
+about 60 ps at a few nW of leakage, well inside the 28% SLVT share (12.5%
+today); a prefix form of that sum, as the RTL's own adder module gives,
+would shorten it further. The next class, the lane's ``phasor_cos`` into
+the nibble products, starts at a drive-1 flop with 110 ps to its output and
+fans out to the multiplier; a stronger or duplicated launch flop is where
+30 ps would come from. Neither change was made or timed.
