@@ -254,3 +254,22 @@ at freeze.
        mutants. The port-level argument for ``read_arrived`` is by hand and
        not proved. The sign-off's mutation check, whose own proof stops after
        about a minute, still counts all four as survivors.
+   * - Four units sit away from the floorplan's intent in the final layout:
+       the reference generator and the solver off the spine, and slices 0
+       and 1 one channel east of their SRAMs. The flow gives the standard
+       cells no placement region, and the timing-driven placer pulls them
+       toward their lanes and the cascade.
+     - ``make unit-regions`` reports each unit against its intended region
+       and fails on these four. A region that held the solver, reference
+       generator, control and APB to the spine was taken through the flow and
+       missed setup (-21.4 ps at SS) and the clock tree's insertion and skew
+       bounds, so it was not taken (the run record of the placement by
+       unit). The placement stands because it meets every timing target.
+       Still weak.
+   * - The SRAM inputs keep a median hold slack of about 45 ps as built,
+       where the flow asks 10 ps above the uncertainty, so about a third of
+       their 6,572 hold buffers may be surplus.
+     - Repairing hold only after global route and letting each SRAM gate
+       drive its macro removed 1,688 hold buffers (the run record of hold
+       repair by path class). The cause of the remaining surplus was not
+       found. Still weak.
