@@ -232,28 +232,36 @@ at freeze.
        outcome still varies with a few cycles of skew, but each outcome is
        specified and the weights stay within the rotation bound, so this is
        no longer weak.
-   * - Four mutants of the mutation check survive the bench. Two are
-       equivalent at their own module, and so at the ports: the load
-       condition of the solver's ``phase_base`` stuck at 1, and bit 1 of the
-       output stage's next ``wake_count`` inverted. The reset value of
-       ``read_arrived`` in slice 0 is not equivalent at the slice. A
-       ``beat_end`` in the first cycle after the release starts a correlation
-       run on stale data, and the slice's ``done`` differs six cycles later.
-       At the ports this cannot show, because after a compute reset no beat
-       is accepted until the configuration has been resent through the
-       ``pclk`` crossing, about 29 ``clk`` cycles after the release at the
-       earliest, and the stray run ends within 17. The fourth, bit 2 of the
-       control block's ``limit_reg`` stuck at 1, changes only
-       ``s_axis_tready`` timing and ``STALLS`` (51,880 against 51,896 stall
-       cycles in the workload), which the specification leaves free.
-     - ``make mutant-proofs`` proves the first two in CI. The proof of each
-       mutant runs on its module with both copies started from one arbitrary
-       state, the reset held in the first cycle and every reset at least four
-       cycles long, and undefined bits taken as 0 in both copies. It fails,
-       with a counterexample, on the ``read_arrived`` and ``limit_reg``
-       mutants. The port-level argument for ``read_arrived`` is by hand and
-       not proved. The sign-off's mutation check, whose own proof stops after
-       about a minute, still counts all four as survivors.
+   * - Four mutants of the mutation check survive the bench. Three change
+       nothing at the ports. The load condition of the solver's
+       ``phase_base`` stuck at 1 and bit 1 of the output stage's next
+       ``wake_count`` inverted are equivalent at their own module. The
+       inverted reset value of ``read_arrived`` in slice 0 starts a stray
+       correlation run on stale data after a compute reset, which ends within
+       18 open cycles of the input gate. No beat and no hand-over reaches a
+       slice in the first 21 open cycles after that reset, because the
+       configuration must first be resent through the ``pclk`` crossing, and
+       the next symbol's first beat clears the sums before the solver reads
+       them. The fourth, bit 2 of the control block's ``limit_reg`` stuck at
+       1, leaves the last-beat limit alone (3,167 has bit 2 set) and raises
+       the DMRS write limit by four beats. A word is written only after the
+       odd subcarrier two groups on, so the same words are written and only
+       ``s_axis_tready`` timing and ``STALLS`` change (51,880 against 51,896
+       stall cycles in the workload), which the specification leaves free.
+     - ``make mutant-proofs`` proves the first three in CI. For
+       ``read_arrived`` it proves equivalence at the slice while no
+       ``beat_valid``, ``beat_start``, ``beat_end`` or ``corr_take`` comes in
+       the first 20 open cycles after a reset, with the sums compared once a
+       ``beat_start`` has cleared them, and then on the whole design, with
+       both clocks and the specification's reset rules in functional mode,
+       that these inputs stay quiet that long and that ``sym_valid`` waits
+       for that ``beat_start``. That the solver reads the sums only from its
+       hand-over on is by inspection. Every bench run checks that no last
+       beat is taken with more than 128 weight beats owed, and
+       ``+test=backpressure`` offers a last beat at 128 and at 129. Neither
+       catches the ``limit_reg`` mutant, which stays open. Sign-off's mutation
+       check, whose own proof stops after about a minute, still counts all
+       four as survivors, 26 of 30 caught (``runs/mutant_proofs_2.rst``).
    * - Four units sit away from the floorplan's intent in the final layout:
        the reference generator and the solver off the spine, and slices 0
        and 1 one channel east of their SRAMs. The flow gives the standard

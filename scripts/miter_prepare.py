@@ -15,6 +15,12 @@ parser.add_argument("--gated-input", action="append", default=[],
 parser.add_argument("--lemmas", help="Verilog file of a checker module that reads internal nets by name")
 parser.add_argument("--apart", action="append", default=[],
                     help="flop of the original copy that may differ from its mutant partner")
+parser.add_argument("--late", action="append", default=[],
+                    help="output that the harness compares only from a point of its own")
+parser.add_argument("--share", action="append", default=[],
+                    help="cell type whose mutant copy takes the original's result while both have the same inputs")
+parser.add_argument("--probes", help="harness that reads internal nets as outputs named probe_ and the net's name "
+                    "in words (probe_gate_g_mac_0_mac for gate.g_mac[0].mac)")
 arguments = parser.parse_args()
 
 design = json.load(open(arguments.source))
@@ -268,6 +274,81 @@ add_cell("$start_same$eq", "$eq", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": pair
          {"A": "input", "B": "input", "Y": "output"}, {"A": gold_bits, "B": gate_bits, "Y": same})
 ports["start_same"] = {"direction": "output", "bits": same}
 module["netnames"]["start_same"] = {"hide_name": 0, "bits": same, "attributes": {}}
+
+# Compare the late outputs apart from the others
+# early_trigger tells whether any other output differs and late_trigger whether a late one does.
+if arguments.late:
+    outputs = sorted(name[len("gold_"):] for name in ports
+                     if name.startswith("gold_") and "gate_" + name[len("gold_"):] in ports)
+    missing = sorted(set(arguments.late) - set(outputs))
+    if missing:
+        sys.exit("miter_prepare: no output %s to compare late" % ", ".join(missing))
+    groups = (("early", [name for name in outputs if name not in arguments.late]), ("late", arguments.late))
+    for group, names in groups:
+        differences = []
+        for name in names:
+            gold = ports["gold_" + name]["bits"]
+            gate = ports["gate_" + name]["bits"]
+            differ = new_bits(1)
+            add_cell("$%s_ne$%s" % (group, name), "$ne",
+                     {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(gold), "B_WIDTH": len(gate), "Y_WIDTH": 1},
+                     {"A": "input", "B": "input", "Y": "output"}, {"A": gold, "B": gate, "Y": differ})
+            differences += differ
+        trigger = new_bits(1)
+        if differences:
+            add_cell("$%s_trigger$or" % group, "$reduce_or", {"A_SIGNED": 0, "A_WIDTH": len(differences), "Y_WIDTH": 1},
+                     {"A": "input", "Y": "output"}, {"A": differences, "Y": trigger})
+        else:
+            trigger = ["0"]
+        ports[group + "_trigger"] = {"direction": "output", "bits": trigger}
+        module["netnames"][group + "_trigger"] = {"hide_name": 0, "bits": trigger, "attributes": {}}
+
+# Share the results of costly cells
+# With equal inputs a cell of the mutant gives the original's result, which it selects here. The function is
+# the same, but a solver then need not prove two multipliers equal.
+shared = 0
+for name, cell in list(cells.items()):
+    if cell["type"] not in arguments.share or "gate." not in name:
+        continue
+    partner = cells.get(name.replace("gate.", "gold.", 1))
+    if partner is None or partner["type"] != cell["type"]:
+        continue
+    matches = []
+    for port, direction in sorted(cell["port_directions"].items()):
+        if direction != "input":
+            continue
+        gold_bits = partner["connections"][port]
+        gate_bits = cell["connections"][port]
+        match = new_bits(1)
+        add_cell("%s$share_eq$%s" % (name, port), "$eq", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(gate_bits),
+                                                        "B_WIDTH": len(gold_bits), "Y_WIDTH": 1},
+                 {"A": "input", "B": "input", "Y": "output"}, {"A": gate_bits, "B": gold_bits, "Y": match})
+        matches += match
+    same_inputs = new_bits(1)
+    add_cell(name + "$share_and", "$reduce_and", {"A_SIGNED": 0, "A_WIDTH": len(matches), "Y_WIDTH": 1},
+             {"A": "input", "Y": "output"}, {"A": matches, "Y": same_inputs})
+    result = cell["connections"]["Y"]
+    own = new_bits(len(result))
+    cell["connections"]["Y"] = own
+    add_cell(name + "$share_mux", "$mux", {"WIDTH": len(result)},
+             {"A": "input", "B": "input", "S": "input", "Y": "output"},
+             {"A": own, "B": partner["connections"]["Y"], "S": same_inputs, "Y": result})
+    shared += 1
+if arguments.share:
+    print("miter_prepare: %d cells of the mutant share their result" % shared)
+
+# Bring the nets that the harness probes out
+if arguments.probes:
+    wanted = set(re.findall(r"\bprobe_\w+", open(arguments.probes).read()))
+    probed = len(wanted)
+    for name, net in list(module["netnames"].items()):
+        port = "probe_" + re.sub(r"\W+", "_", name).strip("_")
+        if port in wanted and name.startswith(("gold.", "gate.")):
+            ports[port] = {"direction": "output", "bits": net["bits"]}
+            wanted.discard(port)
+    if wanted:
+        sys.exit("miter_prepare: the harness probes %s, which the miter does not have" % ", ".join(sorted(wanted)))
+    print("miter_prepare: %d nets probed" % probed)
 
 # Connect the checker to the nets that it names
 if arguments.lemmas:

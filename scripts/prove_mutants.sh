@@ -7,11 +7,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${PROVE_BUILD:-$root/build/pnce/mutant-proofs}
 seconds=${PROVE_SECONDS:-300}
 
-# The two survivors that are equivalent at their own module. The reset value of read_arrived
-# (read_arrived_reset) differs at the slice's outputs, and the limit bit (dmrs_limit_bit2) at the
-# control block's, so neither is in the default set.
+# The survivors that hold. Two are equivalent at their own module. The reset value of read_arrived
+# (read_arrived_reset) is equivalent at the slice only while no input event comes early after a reset, which a
+# second proof then shows on the whole design. The limit bit (dmrs_limit_bit2) changes s_axis_tready timing at
+# the ports, so it is not in the default set.
 if [ $# -eq 0 ]; then
-    set -- phase_base_reload wake_count_bit1
+    set -- phase_base_reload wake_count_bit1 read_arrived_reset
 fi
 
 # Module settings as pnce instances them
@@ -27,7 +28,36 @@ declare -A gated_inputs=(
 declare -A apart=(
     [phase_base_reload]="--apart gold.phase_base"
     [wake_count_bit1]="--apart gold.wake_count"
+    [read_arrived_reset]="$(printf -- '--apart gold.%s ' read_arrived corr_active corr_port corr_step stored0 stored1 \
+        operand_b g_mac m0_valid m0_power m0_negate_i m0_negate_q m1_valid m1_power m1_negate_i m1_negate_q \
+        m2_valid m2_power m2_negate_i m2_negate_q acc_fold \
+        u_acc_{i,q,p}.{low,middle,high,carry_low,carry_middle})"
 )
+
+# Outputs that a harness of the mutant's own compares late
+declare -A late=(
+    [read_arrived_reset]="--late corr_i --late corr_q --late corr_p"
+)
+
+# Cells whose mutant copy takes the original's result while both have the same inputs
+declare -A share=(
+    [read_arrived_reset]="--share \$mul"
+)
+
+# Induction depth where the harness states invariants that make a short one enough
+declare -A depth=(
+    [read_arrived_reset]=4
+)
+
+# Open cycles after a reset in which the mutant's harness assumes no input event, which its window proof then
+# shows on the whole design
+declare -A quiet=(
+    [read_arrived_reset]=20
+)
+
+# Units that the window proof cuts out, their outputs free
+window_cut="pnce_slice pnce_solver pnce_refgen pnce_cascade pnce_lane pnce_axis_out pnce_sram pnce_clock_gate"
+window_seconds=${PROVE_WINDOW_SECONDS:-1200}
 
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 failures=0
@@ -64,10 +94,16 @@ for name in "$@"; do
     fi
 
     # Read each copy with its submodules flattened
-    # The clock gate cell stays a black box here and becomes a load enable before the proof.
+    # The clock gate cell stays a black box here and becomes a load enable before the proof. The window proof
+    # cuts out the SRAM macro as well.
     cat > "$work/boxes.v" <<'EOF'
 (* blackbox *)
 module ICGx2_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk,
+                        input ce_in);
 endmodule
 EOF
     failed=0
@@ -112,14 +148,20 @@ EOF
     if [ -f "$lemma_file" ]; then
         lemma_option="--lemmas $lemma_file"
     fi
-    if ! python3 "$root/scripts/miter_prepare.py" ${gated_inputs[$module]:-} ${apart[$name]:-} $lemma_option \
-            "$work/miter.json" "$work/shared.json" | sed "s/^miter_prepare: /prove_mutants: $name ... /"; then
+    harness_file=$root/tests/mutants/${name}_harness.sv
+    probe_option=""
+    if [ -f "$harness_file" ]; then
+        probe_option="--probes $harness_file"
+    fi
+    if ! python3 "$root/scripts/miter_prepare.py" ${gated_inputs[$module]:-} ${apart[$name]:-} ${late[$name]:-} \
+            ${share[$name]:-} $lemma_option $probe_option "$work/miter.json" "$work/shared.json" |
+            sed "s/^miter_prepare: /prove_mutants: $name ... /"; then
         report "FAIL, the miter cannot be prepared"
         failures=$((failures + 1))
         continue
     fi
 
-    # Write the harness
+    # Write the harness, unless the mutant has its own
     # The reset is held in the first cycle, and every reset lasts at least RESET cycles, far below the
     # 59-cycle minimum of rst_n. The gated clock of a slice runs in every cycle that follows a reset cycle,
     # because the input root gate opens from a reset register. Outputs are compared from the first edge on.
@@ -129,7 +171,11 @@ EOF
         gate_port=", .in_gclk_enable(gate_open)"
         gate_rule="if (rst_prev) assume (gate_open);"
     fi
-    cat > "$work/prove.sv" <<EOF
+    if [ -f "$harness_file" ]; then
+        report "harness ${harness_file#$root/}${quiet[$name]:+, quiet for ${quiet[$name]} open cycles after a reset}"
+        cp "$harness_file" "$work/prove.sv"
+    else
+        cat > "$work/prove.sv" <<EOF
 module prove (
     input clk,
     input rst,
@@ -171,6 +217,7 @@ module prove (
     end
 endmodule
 EOF
+    fi
 
     # Build one model, or with a lemma file two: the lemmas on the original copy, then the outputs
     models="prove"
@@ -185,6 +232,7 @@ EOF
         if ! yosys -q -l "$work/$model.log" -p "
                 read_json $work/shared.json
                 read_verilog -formal -sv ${!defines} $work/prove.sv ${lemma_option:+$lemma_file}
+                ${quiet[$name]:+chparam -set QUIET ${quiet[$name]} prove}
                 hierarchy -top prove
                 proc
                 flatten
@@ -232,7 +280,7 @@ EOF
         cat > "$work/prove.sby" <<EOF
 [options]
 mode prove
-depth 40
+depth ${depth[$name]:-40}
 timeout $seconds
 
 [engines]
@@ -266,27 +314,88 @@ EOF
         report "${label/#prove/result}: ${verdict:-none}${engine:+ by $engine}"
     done <<< "$verdicts"
 
+    equivalent=0
     if [ "$passed" -eq "$tasks" ]; then
-        report "proved in $elapsed s"
+        equivalent=1
     elif echo "$verdicts" | grep -q " FAIL$"; then
         place=$(sed -n 's/.*summary: *failed assertion [^ ]* at \([^ ]*\).*/\1/p' "$work/sby.log" | head -1)
         trace=$(sed -n 's/.*counterexample trace[^:]*: \(.*\)$/\1/p' "$work/sby.log" | head -1)
-        output_line=$(grep -n 'assert (!trigger)' "$work/prove.sv" | cut -d: -f1)
-        case "$place" in
-            *prove.sv:$output_line.*)
-                report "FAIL, not equivalent, found in $elapsed s"
-                python3 "$root/scripts/miter_trace.py" "$work/$trace" | sed "s/^/prove_mutants: $name ... /"
-                ;;
-            *)
-                report "FAIL, the assertion at ${place##*/} fails from reset, found in $elapsed s"
-                ;;
-        esac
+        output_lines=$(grep -n 'assert (!\(early_\|late_\)\{0,1\}trigger)' "$work/prove.sv" | cut -d: -f1)
+        place_line=${place##*prove.sv:}
+        if [ "$place_line" != "$place" ] && echo "$output_lines" | grep -qx "${place_line%%.*}"; then
+            report "FAIL, not equivalent, found in $elapsed s"
+            python3 "$root/scripts/miter_trace.py" "$work/$trace" | sed "s/^/prove_mutants: $name ... /"
+        else
+            report "FAIL, the assertion at ${place##*/} fails from reset, found in $elapsed s"
+        fi
         report "counterexample $work/$trace"
         failures=$((failures + 1))
     else
         step=$(sed -n 's/.*summary: *failed assertion [^ ]* at \([^ ]*\).*/\1/p' "$work/sby.log" | head -1)
         report "FAIL, undecided after $elapsed s, limit $seconds s${step:+, induction fails at ${step##*/}}"
         failures=$((failures + 1))
+    fi
+
+    # Prove on the unmutated design that the slice harness's assumptions hold
+    # Both clocks run as they are, at 678 ps and 10 ns, and the units that cannot reach the slice's inputs in
+    # the window are cut out.
+    window_file=$root/tests/mutants/${name}_window.sv
+    clocks_file=$root/tests/mutants/${name}_clocks.v
+    if [ "$equivalent" -eq 1 ] && [ -f "$window_file" ]; then
+        report "window ${window_file#$root/} on the whole design, limit $window_seconds s"
+        cut_options=""
+        for unit in $window_cut; do
+            cut_options="$cut_options --blackboxed-module $unit"
+        done
+        if ! (cd "$work/gold" && yosys -q -l ../window_read.log -p "
+                read_verilog -lib ../boxes.v
+                read_slang --top prove_window -G QUIET=${quiet[$name]} --single-unit --ignore-timing $cut_options \
+                    $files $window_file
+                read_verilog -formal $clocks_file
+                hierarchy -top prove_clocks
+                proc
+                flatten
+                cutpoint -blackbox
+                setundef -undriven -anyseq
+                opt_clean
+                write_rtlil ../window.il") > /dev/null; then
+            report "FAIL, the window proof does not read (see $work/window_read.log)"
+            failures=$((failures + 1))
+            continue
+        fi
+        cat > "$work/window.sby" <<EOF
+[options]
+mode prove
+multiclock on
+timeout $window_seconds
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil window.il
+prep -top prove_clocks
+
+[files]
+window.il
+EOF
+        window_start=$(date +%s)
+        (cd "$work" && timeout $((window_seconds + 60)) sby -f window.sby > window_sby.log 2>&1)
+        window_elapsed=$(( $(date +%s) - window_start ))
+        verdict=$(sed -n 's/.*\[window\] DONE (\([A-Z]*\), rc=.*/\1/p' "$work/window_sby.log")
+        report "window: ${verdict:-none} after $window_elapsed s"
+        if [ "$verdict" = FAIL ]; then
+            place=$(sed -n 's/.*summary: *failed assertion [^ ]* at \([^ ]*\) step \([0-9]*\).*/\1 fails in step \2/p' \
+                "$work/window_sby.log" | head -1)
+            report "FAIL, the assertion at ${place##*/}, counterexample $work/window/engine_0/trace.vcd"
+        fi
+        if [ "$verdict" != PASS ]; then
+            equivalent=0
+            failures=$((failures + 1))
+        fi
+    fi
+    if [ "$equivalent" -eq 1 ]; then
+        report "proved in $(( $(date +%s) - start )) s"
     fi
 done
 
