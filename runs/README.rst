@@ -48,6 +48,8 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `hold repair <hold_repair_1.rst>`_         ECO             n/a       n/a          +12.6 ps  n/a         0      16,164
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
-Records without a layout stage: the own checks (``own_checks_1.rst`` to
-``own_checks_3.rst``) and the proofs of the surviving mutants
-(``mutant_proofs_1.rst``).
+Records without a layout stage of their own: the own checks
+(``own_checks_1.rst`` to ``own_checks_3.rst``), the proofs of the surviving
+mutants (``mutant_proofs_1.rst``, ``mutant_proofs_2.rst``), the worst paths
+(``paths_1.rst``), the figures of the integration notes
+(``integration_1.rst``) and the release run (``release_1_0.rst``).
