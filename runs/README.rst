@@ -46,6 +46,7 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `hold repair <hold_repair_1.rst>`_         global route    +10.7     0.000        +10.0 ps  n/a         n/a    n/a
 `hold repair <hold_repair_1.rst>`_         detailed route  +5.2      0.000        +6.7 ps   n/a         0      n/a
 `hold repair <hold_repair_1.rst>`_         ECO             n/a       n/a          +12.6 ps  n/a         0      16,164
+`release 1.0 <release_1_0.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,164
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks

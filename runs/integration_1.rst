@@ -134,8 +134,8 @@ own tree or derate. The power at SS and FF reuses the toggle counts of the
 TT cell models that the simulation runs, and the leakage is that of the
 standard cells only. The stall profile is that of one workload with a source
 back to back, not of a source at the radio's rate, whose buffer is derived
-from the longest stall. The drop figure (0.58%, 4.1 mV) is the sign-off's of
-``signoff_7.rst``, not measured again.
+from the longest stall. The drop figure (0.58%, 4.03 mV) is the release
+sign-off's (``release_1_0.rst``), not measured by these scripts.
 
 The targets, run with ``BUILD`` in a folder of its own and ``FINAL_DEF``,
 ``FINAL_SPEF``, ``FINAL_NETLIST``, ``HANDOFF_SOURCE``, ``VIEW_DIR`` and
