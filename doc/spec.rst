@@ -1138,7 +1138,8 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        then two slots whose DMRS estimates differ
      - pass
    * - ``+test=backpressure +seed=3``
-     - Random gaps in ``s_axis_tvalid`` and ``m_axis_tready``
+     - Random gaps in ``s_axis_tvalid`` and ``m_axis_tready``, then a last
+       beat offered with exactly 128 and with 129 weight beats owed
      - pass
    * - ``+test=idle_gaps +seed=5``
      - Gaps of 0 to 31 cycles before each symbol, one of 300 cycles that
@@ -1176,6 +1177,18 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        run fails if the reset falls outside that window or a total for that
        tag leaves.
      - pass, latency 214
+   * - Chain test, ``+skew=take``, ``+skew=bound``, ``+skew=beyond``
+     - A reset of instance 1 after its last beat of symbol 2, with the local
+       sums of that symbol set so that the east end takes the late west sum
+       in the last cycle of its wait, misses it by one cycle, and, in the
+       last run, lies one cycle beyond the 151-cycle skew bound. The outcome
+       of every instance is checked against the model.
+     - pass
+
+Every run also checks that no last beat is taken while more than 128 weight
+beats of earlier symbols are owed, and every chain run checks the rotation of
+each instance's weights against the bound of the *pnce interface* document
+(Cascade, Reset of one instance).
 
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
 ``clk`` period, over twelve beat, idle and exchange situations and over every
