@@ -91,6 +91,18 @@ flow wrote, so the layout repeats. The GDS stream carries the time it was
 written, so its bytes differ between runs. The netlist (22 MB) is not
 committed, since the repository holds no netlists.
 
+CI (``.ci/run`` in a clean clone, with an empty home folder) passed on
+commit ``f6cb0bb``, whose RTL, constraints, flow and views are those of
+``f94b5ca``, with all three mutant proofs, the six chain runs, the flow
+through detailed routing, equivalence and the slack gate:
+
+.. code-block:: text
+
+   prove_mutants: read_arrived_reset ... proved in 213 s
+   prove_mutants: all 3 proved
+   flow-ci: routed without a router violation
+   check_slack: fast hold WNS 6.7 ps, met
+
 What was not run or stays open
 ------------------------------
 
