@@ -25,3 +25,8 @@ simulate_activity = $(call simulate_gates,$(1),$(2)) --activity $(3) --activity-
 # Take the writer's own first line off a hand-off view, so that the committed
 # views name no tool
 drop_tool_header = sed -i '1{/generated-by: /d}' $(1)
+
+# Points that differ between two synthesized netlists, with registers paired
+# by name: $(call netlist_points,BEFORE,AFTER,RUN_DIR,LIST) writes their names
+netlist_points = python3 tools/netlist_points.py --before $(1) --after $(2) --top $(DESIGN) --run-dir $(3) --out $(4) \
+    $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(THREADS) --wall 900
