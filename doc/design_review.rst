@@ -180,11 +180,146 @@ The other runs, ``+test=channels``, ``+test=corner_values`` and
 ``+test=apb_change``, check the arithmetic and the configuration rules and
 cover no review case. They pass as well.
 
+Review of release 1.1
+---------------------
+
+Release 1.1 changes how the chain sees a restart of its phase origin, so the
+change was reviewed like the plan, by working the reset cases through the
+specification's sections (Solver, Chain phase origin, Cascade timing), the
+interface's sections (Cascade, Resets) and the RTL patch. A first version
+marked the east end's first total after its reset. Its review found R1, and
+the change was reworked. The reworked change was reviewed again (R2 to R8).
+The chain runs named below are the patched chain test's (the *pnce
+specification*, Verification), run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a new-origin mark on the east end's first total after its reset, an
+       east end held in reset longer than the others' wait sends that first total
+       after they have timed out on it. They drop it, take the next, unmarked
+       total with ``tp_valid`` = 0 and keep a ``ref`` of the old origin, so the
+       hidden restart of release 1.0 returns with an error that grows with uptime.
+       The same happens to the west end when it alone has missed a total by skew
+       and the east end is then reset inside the next symbol, because the total of
+       the new origin has D_t > 0 and the mark cannot be read.
+     - high
+     - The mark was dropped. An instance that takes a total with ``tp_valid`` = 0
+       drops its ``ref``, and middle instances forward totals in reset, so within
+       the skew bound a total is only missed after an east-end reset.
+     - Chain runs ``+reset_point=held_east`` (the east end held over the totals of
+       symbols 2 and 3) and ``+skew=beyond_east`` (the second sequence), pass. Both
+       fail on the release 1.0 RTL. The sequence in which the first total after the
+       release itself comes late is not run; it takes the same rule.
+   * - R2
+     - A middle instance reset while the running sum of symbol r passes it loses
+       the sum of the instances west of it with its anchor bit. An instance that
+       takes a good DMRS symbol at r then sees D_t = 0 and anchor_t = 0 and records
+       ``ref`` without the drift since the chain's last measured symbol m. The
+       chain averages that ``ref`` with the others' until all have been recorded
+       again, so every instance is off by up to (r - m)S for several symbols, where
+       the first text stated eps.
+     - medium
+     - No change to the RTL, since release 1.0 does the same. The specification
+       (Recovery after a reset) and the interface (Cascade, Reset of one instance)
+       now give the bound eps + (r - m)S, shrinking as the instances record new
+       ``ref`` values.
+     - Chain run ``+reset_point=middle_sum``, pass, but in it no instance takes a
+       DMRS symbol at r, so the stale ``ref`` is not run. Listed as a weakness.
+   * - R3
+     - The interface row for an east end held back gave eps + S at r only. Every
+       symbol whose total does not come closes by the missing-total rule, with
+       eps + (t - r + 1)S.
+     - low
+     - The row now runs from r up to the first total that the instance takes
+       after the reset.
+     - ``+reset_point=held_east``, whose bounds come from the model, pass
+   * - R4
+     - ``presetn`` alone at the east end, or a write of ``POSITION``, makes it a
+       middle instance for a while. The others time out and, in release 1.1, drop
+       ``ref`` at the first total that they take, although the origin restarts only
+       if the east end timed out meanwhile. The text said that only a reset of the
+       east end makes an instance miss a total.
+     - low
+     - The specification and the Resets table of the interface name these causes
+       and their outcome, which stays within the rows for an east-end reset.
+     - Not run. No chain run resets the APB side.
+   * - R5
+     - The return path's valids have no reset any more. At power-up they settle
+       about ten ``clk`` edges after ``rst_n`` asserts, an east end can send a
+       total one edge later than the text said, and a single instance forwards its
+       own east input in reset, so that input must be tied low as well.
+     - low
+     - The interface asks for at least 16 ``clk`` edges of ``rst_n`` at power-up
+       (40 ns give 59), names the fourth edge for a total at an east end, and has
+       both chain ends and a single instance tie their unused valid inputs low.
+     - The four-state check of the control outputs after reset on the patched
+       RTL, pass (``make eco-own-checks``). Every chain run starts from random
+       register values.
+   * - R6
+     - A release 1.0 instance in a release 1.1 chain neither forwards totals in
+       reset nor drops ``ref`` after a missed total, so the hidden restart returns
+       for it and, through the chain's average, for the others.
+     - low
+     - The interface requires every instance of a chain to be of the same
+       release.
+     - The patched chain runs ``+reset_point=late_east`` and
+       ``+reset_point=middle_total`` fail on the release 1.0 RTL, which shows the
+       difference. Mixed chains are not run.
+   * - R7
+     - An instance that holds a ``ref`` but discards symbol t sends
+       anchor_own = 0. If the carriers that take a DMRS symbol at t are the only
+       others, D_t = 0 and anchor_t = 0, and they record ``ref`` without the drift
+       since the last measured symbol, with no reset at all.
+     - medium
+     - No change to the RTL, since release 1.0 does the same. The specification
+       (Chain phase origin) now states the offset and its bound.
+     - Not run. Listed as a weakness.
+   * - R8
+     - ``s_axis_tready`` is low through a reset and the resend, and the input
+       then discards beats to the next tlast, so the reset instance's next local
+       sum can fall outside the skew bound, which the row for a middle instance
+       assumes.
+     - low
+     - The interface asks the source of a reset instance to bring its symbols
+       back within the skew bound, and the row names that condition.
+     - Every chain run keeps the bound after its resets, and
+       ``+reset_point=held_east`` drops the beats that fall due while the east end
+       is held, as the radio would.
+   * - R9
+     - ``presetn`` alone at a middle instance leaves ``ENABLE`` at 0, so it sends
+       no sums and every total averages only the instances east of it until it is
+       enabled again. The Resets table called this unaffected.
+     - low
+     - The Resets table now says so.
+     - Not run
+
+The reworked change came out right in these cases, which the chain runs
+cover, all passing on the patched RTL: the east end reset inside a symbol
+(``+seed=1``), after its last beat (``+reset_point=late_east``) and held
+over two totals (``+reset_point=held_east``), a middle instance while a sum
+and while a total passes (``+reset_point=middle_sum`` and
+``+reset_point=middle_total``), the east end and then a middle instance
+while the first total of the new origin passes it
+(``+reset_point=east_then_middle``), a middle instance and then the east end
+(``+reset_point=middle_then_east``), and all four instances together
+(``+reset_point=all``). In each, every instance's rotation error stays within
+the bound that the model gives, and no bound depends on the time since the
+chain started.
+
 Known weaknesses
 ----------------
 
 These were found while testing the as-built RTL. None has a fix in the RTL
-at freeze.
+at freeze. The first is fixed in release 1.1, whose review and tests added the
+last three.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +347,14 @@ at freeze.
        checks it against the bound that the model gives for that instance and
        symbol, besides the bit-exact check. Pass in all six chain runs, and a
        copy of the vectors with the recovery term left out of the bound fails
-       at symbols 2 and 3. The hidden restart itself stays, because the RTL is
-       frozen, so it is still weak. The reset of a middle instance while a
-       total passes it is not run.
+       at symbols 2 and 3. Release 1.0 keeps the hidden restart, because its
+       RTL is frozen. Release 1.1 fixes it (Review of release 1.1): an
+       instance that takes a total after missing one drops its ``ref``, and
+       a middle instance forwards totals while it is in reset. In the patched
+       ``+reset_point=late_east`` every instance is within the bound from its
+       first measured symbol after the restart on, and no bound depends on
+       the time since the chain started. Fixed in release 1.1, weak in
+       release 1.0.
    * - After a west time-out, an instance further east takes the late west
        sum only if its own local sum became ready at least three cycles
        after the instance that timed out (five at the east end). Otherwise it
@@ -281,3 +421,24 @@ at freeze.
        drive its macro removed 1,688 hold buffers (the run record of hold
        repair by path class). The cause of the remaining surplus was not
        found. Still weak.
+   * - After an east-end restart whose total has D_t = 0, every instance
+       drops its ``ref`` and rotates by 0 until an instance takes a DMRS
+       symbol and the chain measures the next symbol, so the error is
+       eps + (t - d)S for that stretch. In the patched
+       ``+reset_point=late_east`` instance 1 is 1,026 of a 65,536 turn off at
+       symbol 4, where release 1.0 was about 100 off in that symbol.
+     - Release 1.1. Bounded by the spacing of the DMRS symbols and within the
+       interface's bound, and it does not grow with the time the chain has
+       run. Still weak.
+   * - In release 1.1 any missed total, after a wrong tag or a skew beyond
+       the bound as well, drops that instance's ``ref``, also when the origin
+       did not move.
+     - Rule 2 takes it up again at the next symbol that the chain measures,
+       within the bound eps + (t - d)S (``+skew=beyond``). Still weak.
+   * - A middle instance reset while a running sum passes it loses that sum's
+       anchor bit, and a DMRS symbol at another instance in the same symbol
+       may record a ``ref`` off by the drift since the chain's last
+       measurement (R2). A carrier that discards a symbol sends no anchor
+       either (R7).
+     - Both in releases 1.0 and 1.1, with the bound that the specification
+       now gives. Not run. Still weak.

@@ -451,7 +451,13 @@ Total
 
 Every pulse on ``casc_e_total_*`` is registered at the east edge and appears
 unchanged on ``casc_w_total_*`` two cycles later, whatever its tag, in the
-middle and west-end positions. A symbol waits for its total from the moment
+middle and west-end positions, also while the instance is in reset. Every
+instance acts as a middle one from its reset until its configuration has been
+resent, so tie ``casc_e_total_valid`` of the east end and of a single instance
+low, and ``casc_w_sum_valid`` of the west end and of a single instance. All
+instances of a chain must be of the same release, because a release 1.0
+instance neither forwards totals in reset nor drops its ``ref`` after a
+missed total. A symbol waits for its total from the moment
 its local sum is ready. The instance takes the total whose tag equals that
 symbol's tag if it arrives within ``TOTAL_WAIT`` = 320 cycles. A total with
 another tag, or one that arrives while no symbol waits (after a time-out, for
@@ -525,43 +531,50 @@ them (Chain phase origin).
      - from the DMRS symbol to its first measured symbol, which re-acquires
        ``ref``
      - eps + (t - d)S
-   * - Another instance than the east end, while the total of symbol r
-       passes it
-     - every instance west of it, which times out on the total
-     - r only
-     - eps + S
-   * - The east end, inside symbol r, released in time for its local sum of r
-       to meet the skew bound
-     - every other instance, which sees the restart of the origin
-     - r and the symbols after it up to the first one that it measures with
-       D_t > 0, or its next DMRS symbol
-     - eps + (t - d)S, and eps from then on
+   * - Another instance than the east end, while a total passes it, with its
+       local sum of the next symbol ready within the skew bound
+     - every other instance
+     - none
+     - eps
+   * - Another instance than the east end, while the running sum of r passes
+       it
+     - every instance that takes a good DMRS symbol at r, and through the
+       chain's average every other instance
+     - from r on, shrinking as the instances record new ``ref`` values
+     - eps + (r - m)S, where m is the last symbol before r that the chain
+       measured
    * - The east end, so that every other instance times out on the total of
-       r (a reset between its last beat of r and its total, for example)
+       r (a reset between its last beat of r and its total, or one that holds
+       it back beyond the others' wait)
      - every other instance
-     - r
-     - eps + S
-   * -
-     - every other instance
-     - r+1, and the symbols after it up to the first one at which only
-       instances with a ``ref`` from before r measure
-     - eps + (r + 1 - o)S with ``ref``, where o is the first symbol after the
-       east end's previous reset, and eps + (t - d)S without
-   * -
-     - every instance, once one of them takes a good DMRS symbol at r+1
-     - every later symbol until all ``ref`` values are on one origin again,
-       with no fixed end
-     - eps + (r + 1 - o)S
+     - from r up to the first total that it takes after the reset
+     - eps + (t - r + 1)S
+   * - The east end, at any time
+     - every other instance, which sees the restart of the origin at the
+       first total that it takes after the reset
+     - from that total up to the first symbol that it measures with D_t > 0,
+       or its next good DMRS symbol
+     - eps + (t - d)S, and eps from then on
 
-In the last two cases o is in general the symbol at which the chain started,
-so the bound grows with the time that it has run. Once (r + 1 - o)S comes near
-half a turn there is no bound, and with S at 0.005 turn that takes 100
-symbols. The integration must therefore reset the east end alone only inside a
-symbol: assert ``rst_n`` after the east end has taken the symbol's first beat,
-and release it in time for the east end's local sum of that symbol to meet the
-skew bound. Where a reset of the east end can fall at any other time, reset
-all four instances together. They then start from zero weights and one new
-origin, as at power-up.
+Any instance may be reset alone at any time. When several instances are reset,
+in the same symbol or in consecutive ones, each instance takes the rows of
+every reset. After a reset, the source of the reset instance must bring its
+symbols back within the skew bound of the others (Timing and skew), because
+the input holds ``s_axis_tready`` low through the reset and the resend and
+then discards beats up to the next tlast.
+
+Release 1.0 differs in two rows. A reset of another instance than the east end
+while the total of symbol r passes it makes every instance west of it time
+out on that total, with eps + S at r. An east-end reset that makes every other
+instance time out on the total of r hides the restart from them, and their
+error from the first total that they take on is eps + (r + 1 - o)S, where o
+is the first symbol after the east end's previous reset. With o the symbol at which the chain started, the
+bound grows with the time that it has run, and with S at 0.005 turn there is
+no bound after about 100 symbols. With release 1.0 you must therefore reset
+the east end alone only inside a symbol: assert ``rst_n`` after the east end
+has taken the symbol's first beat, and release it in time for its local sum
+of that symbol to meet the skew bound. Where a reset of the east end can fall
+at any other time, reset all four instances together.
 
 
 Registers
@@ -704,9 +717,12 @@ power-up, assert both together. The reset synchronizer's output drops
 ``s_axis_tready`` and ``m_axis_tvalid`` (for ``rst_n``) or ``apb_pready``
 (for ``presetn``) combinationally, so no transfer is accepted or offered while
 the logic behind the port is in reset. The compute side's registers, the
-cascade valids among them, return to their reset values at the third rising
+cascade's sum valids among them, return to their reset values at the third rising
 edge of ``clk`` after ``rst_n`` asserts, and leave reset after the fourth edge
-that follows its release. The APB side's registers reset at the first rising
+that follows its release. The return path of the cascade totals has no reset
+(Cascade, Total), so at power-up keep ``rst_n`` asserted for at least 16
+rising edges of a running ``clk``, which lets the returned totals of all four
+instances settle. The APB side's registers reset at the first rising
 edge of ``pclk`` after ``presetn`` asserts.
 
 .. list-table::
@@ -731,12 +747,19 @@ edge of ``pclk`` after ``presetn`` asserts.
    * - cascade
      - A pulse that arrives in the first two cycles after ``rst_n`` asserts
        can still be held or forwarded, and a pulse can leave until the third
-       edge. From that edge until the cascade leaves reset, no pulse leaves
-       and arriving pulses are ignored. After the release no symbol waits for
-       a west sum or a total.
-     - Unaffected, but ``POSITION`` returns to 0 (middle) in ``clk``, so at
-       a chain end the outcome of an exchange in flight is undefined, as for
-       any change of ``POSITION`` in flight.
+       edge (at an east end or a single instance, a total until the fourth).
+       From then until the cascade leaves reset, no sum leaves and arriving
+       sums are ignored, but totals that arrive at the east edge are
+       forwarded west as usual (release 1.0 ignores them too). After the
+       release no symbol waits for a west sum or a total.
+     - ``POSITION`` returns to 0 (middle) in ``clk``, so at a chain end the
+       outcome of an exchange in flight is undefined, as for any change of
+       ``POSITION`` in flight. At the east end, the others time out until
+       ``POSITION`` and ``ENABLE`` are written again and drop ``ref`` at the
+       first total that they take, and the origin restarts only if the east
+       end itself timed out meanwhile. A middle instance with ``ENABLE`` at 0
+       sends no sums, so until it is enabled again every total averages only
+       the instances east of it.
    * - APB
      - The reset reaches the APB side's synchronizer two ``clk`` cycles
        after ``rst_n`` asserts. ``apb_pready`` falls within three ``pclk``

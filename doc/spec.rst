@@ -21,6 +21,13 @@ The RTL is built with two rotation lanes (``LANES`` = 2). The RTL is frozen
 at commit ``02333bf`` (see Floorplan). A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Release 1.0 is the signed-off layout of that RTL. Release 1.1 changes how the
+chain detects a restart of its phase origin (Chain phase origin), as an ECO on
+the release 1.0 database with the same pins, outline and views. Its RTL,
+model and test changes are patches in ``eco/`` that the build applies to a
+copy of the sources, and ``rtl/`` stays as released. This specification
+describes release 1.1 and says where release 1.0 differs.
+
 
 Data flow
 ---------
@@ -326,13 +333,15 @@ The cascade returns, for the symbol's tag, the chain's total N_t and D_t, the
 phase P_t and the anchor bit anchor_t. The solver then proceeds in this
 order::
 
-   if tp_valid and P_t != theta_prev:  ref_valid := 0
+   if tp_valid = 0 or P_t != theta_prev:  ref_valid := 0
    mean    = 0                                          when D_t = 0
            = sat16(floor((N_t + floor(D_t/2)) / D_t))   otherwise
    theta   = (P_t + mean) mod 2^16
    delta_s = (g_s * (x_s - mean) + 32768) >>> 16        contributing symbol only, else 0
 
-The division is a floor division of the signed N_t. Then the rotation phi_s of
+Release 1.0 clears ``ref_valid`` here only when ``tp_valid`` is 1 and P_t
+differs from ``theta_prev``. The division is a floor division of the signed
+N_t. Then the rotation phi_s of
 the symbol's weights and the new ``ref`` are chosen by the first rule that
 applies:
 
@@ -351,8 +360,9 @@ Finally ``theta_prev := theta`` and ``tp_valid := 1``.
 When no total arrives in time, the missing-total rule applies instead. mean = 0,
 theta = theta_prev, delta_s = 0, and phi_s = theta_prev - ref if ``ref_valid``
 is 1, else 0. A good DMRS symbol clears ``ref_valid`` first, so its phi_s is 0.
-``theta_prev`` is left as it is and ``tp_valid := 0``, so the next returned
-phase is taken up without the restart check.
+``theta_prev`` is left as it is and ``tp_valid := 0``, so the next total that
+the instance takes restarts its ``ref`` (Chain phase origin). Release 1.0
+takes that total up without the restart check.
 
 A discarded symbol enters the solver with c_s = P_s = 0 and is otherwise
 treated like any other symbol. It emits no weights. A good symbol whose
@@ -477,15 +487,36 @@ differs from its own ``theta_prev``, the east end has restarted its origin
 because ``ref`` belongs to the old origin, and takes it up again by rule 2 at
 the next PTRS symbol that the chain measures.
 
+An instance also drops its ``ref`` when it takes a total while its
+``tp_valid`` is 0, that is, after it has missed a total. The totals pass a
+middle instance and a west end also while they are in reset (Cascade timing),
+so every instance that is not in reset takes the same totals. Within the skew
+bound, an instance that is not in reset therefore misses a total only when
+the east end did not send it in time, because the east end was reset, or
+because ``presetn`` or a write of ``POSITION`` took it out of its position for
+a while. In the last case the origin may be the old one, and the instances
+take up ``ref`` again by rule 2 at the first symbol that the east end
+measures. Its
+``theta_prev`` then belongs to the old origin and the next P_t to the new
+one, and no comparison could tell that from a normal step. An instance that
+takes the first total after the east end's reset with ``tp_valid`` = 1 sees
+the restart by the phase check. If P_t equals its ``theta_prev`` all the
+same, both origins give the previous symbol the same phase and its ``ref``
+stays right.
+
 The anchor bit keeps a DMRS symbol from recording a wrong ``ref``. It is the
 OR of anchor_own over the chain, and anchor_own is 1 in an instance that holds
 a ``ref`` from an earlier symbol and is able to measure this one. If a DMRS
 symbol's total has D_t = 0, nobody measured the phase of this symbol, so theta
-is only the previous symbol's phase. With anchor_t = 0 no carrier holds an
-older ``ref`` either, the origin is free, and recording ``ref := theta`` is
-correct. With anchor_t = 1 the recorded ``ref`` would be off by the drift since
-the last measurement, so ``ref_valid`` is cleared and the instance re-acquires
-at the next measured symbol.
+is only the previous symbol's phase. With anchor_t = 0 no carrier that could
+measure this symbol holds an older ``ref``, the origin is taken as free, and
+``ref := theta`` is recorded. With anchor_t = 1 the recorded ``ref`` would be
+off by the drift since the last measurement, so ``ref_valid`` is cleared and
+the instance re-acquires at the next measured symbol. A carrier that holds a
+``ref`` but discards this symbol sends anchor_own = 0, so the recorded ``ref``
+can then be off by the drift since the chain's last measured symbol m. The
+chain averages it with the others' ``ref`` values until they have all been
+recorded again, with k up to t - m in the meantime.
 
 Recovery after a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -496,31 +527,39 @@ contributes nothing, takes up P_t from the first total it receives, and takes
 up ``ref`` at that DMRS symbol or, when the anchor bit forbids that, at the
 first measured symbol after it.
 
-The other instances see the reset through the cascade, in one of three ways:
+The other instances see the reset through the cascade, in one of two ways:
 
 * A reset of an instance other than the east end leaves the origin as it is.
   If the reset falls between the instance's last beat of a symbol and its sum,
   its east neighbor times out on the west sum, and the total of that symbol
-  averages fewer carriers. If a total passes the instance while it is in
-  reset, the instances west of it time out on that total and close the symbol
-  by the missing-total rule. They take up the next total as usual.
-* A reset of the east end after which the exchange of its symbol still
-  completes (a reset inside a symbol, for example) returns P_t = 0 to
-  instances that hold ``tp_valid`` = 1. They see the restart, drop ``ref``
-  and take it up again on the new origin, by rule 2 at the first measured
-  symbol or by rule 1 at a DMRS symbol.
-* A reset of the east end that makes every other instance time out on the
-  total of symbol r hides the restart. This happens when the reset falls after
-  the east end's last beat of r and before its total leaves, or when it holds
-  the east end back beyond the others' wait. The time-out clears
-  ``tp_valid``, so at r+1 the others take up P_t = 0 without the restart
-  check, and their ``ref`` stays on the old origin. Every ``tp_valid`` was 0
-  when the local sums of r+1 were formed, so its total has D_t = 0 and
-  anchor_t = 0, and theta is 0 at every instance. The old origin returns at
-  the first later symbol whose measuring instances all hold a ``ref`` of the
-  old origin, because their x_s carry it. An instance with a good DMRS symbol
-  at r+1 records ``ref`` := 0 on the new origin, and from then on both origins
-  are averaged until the instances' ``ref`` values agree again.
+  averages fewer carriers. The anchor bit of the lost sum is lost with it, so
+  an instance that takes a good DMRS symbol r then may record ``ref`` without
+  the drift since m, the last symbol that the chain measured. The chain
+  averages that ``ref`` with the others', and the offset shrinks as the
+  instances record new ``ref`` values but has no fixed end (k = r - m). Totals
+  still pass the instance while it is in reset, so the instances west of it
+  take them as usual.
+* A reset of the east end restarts the origin at its first total after the
+  reset. When the reset falls inside a symbol and the exchange of that symbol
+  still completes, the others see P_t = 0 against their ``theta_prev``. When
+  it makes the others time out on the total of symbol r, they close r and
+  every later symbol whose total does not come in time by the missing-total
+  rule, and drop ``ref`` at the first total that they take. This happens when
+  the reset falls after the east end's last beat of r and before its total
+  leaves, or when it holds the east end back beyond the others' wait. Either
+  way every instance takes ``ref`` up again on the new origin, by rule 2 at
+  the first symbol that the chain measures with D_t > 0 or by rule 1 at its
+  next good DMRS symbol.
+
+Release 1.0 neither forwards totals in reset nor drops ``ref`` after a missed
+total. There,
+a middle instance that is in reset while a total passes makes the instances
+west of it close that symbol by the missing-total rule. An east-end reset
+that makes every other instance time out hides the restart. The time-out
+clears ``tp_valid``, so at r+1 the others take up P_t = 0 without the restart
+check and keep a ``ref`` of the old origin. That ``ref`` stays until all
+measuring instances hold one of the new origin, and an instance that records
+a new ``ref`` at a DMRS symbol at r+1 makes the chain average both origins.
 
 The rotation error of subarray s in symbol t is phi_s less the change of the
 oscillator's common phase Phi since the DMRS symbol d whose estimates the
@@ -549,17 +588,13 @@ symbols it spans, so the rotation error is at most eps + kS:
      - t - m
    * - phi_s = 0 because ``ref_valid`` is 0
      - t - d
-   * - ``ref`` on the origin o, theta on the origin that the east end
-       restarted at symbol r+1 without the restart check
-     - r + 1 - o, plus the above
-   * - ``ref`` values of both origins averaged
-     - a weighted share of r + 1 - o
 
-The last two rows grow with the time the chain has run since o. Once
-(r + 1 - o)S comes near half a turn, the x_s of the old origin wrap and the
-error has no bound. The *pnce interface* document gives the outcome of each
-reset at the ports (Cascade, Reset of one instance) and the integration rule
-that keeps the hidden restart from happening. The reference model follows
+In release 1.0 the hidden restart adds k = r + 1 - o for a ``ref`` on the old
+origin o and theta on the new one, and a weighted share of it while the chain
+averages both origins. Both grow with the time the chain has run since o, and
+once (r + 1 - o)S comes near half a turn the x_s of the old origin wrap and
+the error has no bound. The *pnce interface* document gives the outcome of
+each reset at the ports (Cascade, Reset of one instance). The reference model follows
 every phase of the solver as such a weighted sum of Phi beside its value, and
 the chain vectors carry the bound eps + kS of every instance and symbol, with S
 taken from the phase ramp.
@@ -575,7 +610,8 @@ and the east output register form exactly one cycle, so one hop from an east
 output register to the neighbor's east output register takes two cycles. The
 total returns west through two registers per instance, so that hop takes two
 cycles as well. Both are within the three cycles per hop that the requirements
-allow (R4).
+allow (R4). A middle instance or a west end keeps forwarding totals while it
+is in reset.
 
 The waits are bounded, so that a neighbor that stops (after a reset in
 mid-exchange, for example) never hangs the chain. The skew that they allow is
@@ -1172,10 +1208,11 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        after its last beat of symbol 2 and after the west sum has reached
        it, but before its total leaves. It lags the others by at least 64
        cycles so that there is room. Every other instance times out on the
-       total and takes up the restarted origin without the restart check,
-       and the weights of every instance are checked against the model. The
-       run fails if the reset falls outside that window or a total for that
-       tag leaves.
+       total and drops its ``ref`` at the next total, the first of the new
+       origin (release 1.0 takes it up without the restart check), and the
+       weights of every instance are checked against the model. The run
+       fails if the reset falls outside that window or a total for that tag
+       leaves.
      - pass, latency 214
    * - Chain test, ``+skew=take``, ``+skew=bound``, ``+skew=beyond``
      - A reset of instance 1 after its last beat of symbol 2, with the local
@@ -1185,10 +1222,39 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        of every instance is checked against the model.
      - pass
 
+   * - Chain test, ``+skew=beyond_east``
+     - As ``+skew=beyond``, with the east end also reset inside symbol 3.
+       The west end, which missed the total of symbol 2, drops its ``ref``
+       on the total of the new origin, to which instance 2 contributes.
+       Release 1.1 only.
+     - pass
+   * - Chain test, ``+reset_point=held_east``
+     - Eight symbols with DMRS in different symbols per carrier. The east
+       end is reset after its last beat of symbol 2 and held into symbol 4,
+       and the beats that fall due meanwhile are dropped, so every other
+       instance times out on the totals of symbols 2 and 3. Release 1.1 only.
+     - pass
+   * - Chain test, ``+reset_point=middle_sum``, ``+reset_point=middle_total``
+     - The inputs of ``+reset_point=held_east``, with instance 2 reset after
+       its last beat of symbol 3, and while the total of symbol 3 passes it.
+       In the second, instances 0 and 1 take that total and keep their
+       ``ref``. Release 1.1 only.
+     - pass
+   * - Chain test, ``+reset_point=east_then_middle``,
+       ``+reset_point=middle_then_east``, ``+reset_point=all``
+     - The same inputs, with the east end reset after its last beat of
+       symbol 2 and instance 1 while the first total of the new origin
+       passes it, with instance 2 while the total of symbol 2 passes it and
+       the east end after its last beat of symbol 3, and with all four
+       instances reset together inside symbol 2. Release 1.1 only.
+     - pass
+
 Every run also checks that no last beat is taken while more than 128 weight
 beats of earlier symbols are owed, and every chain run checks the rotation of
 each instance's weights against the bound of the *pnce interface* document
-(Cascade, Reset of one instance).
+(Cascade, Reset of one instance). In release 1.1 each chain run also compares
+every instance's restart decision with the model, and the model stops if any
+bound depends on the time since the chain started.
 
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
 ``clk`` period, over twelve beat, idle and exchange situations and over every
