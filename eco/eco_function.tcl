@@ -265,6 +265,145 @@ foreach sink $sinks {
     $iterm_to_move connect [eco_net $id]
 }
 
+# Place each new cell at the mean of the cells that drive it and that it
+# drives, each weighted by one over the fanout of the net that joins them,
+# and the cells that it drives four times more. High-fanout nets such as the
+# reset and the configuration would otherwise pull a cone away from the port
+# or register on its critical path, and a cone's last cell belongs next to
+# the register that it feeds, so that the long wire stays on a buffer.
+proc pin_point {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set output [$iterm isOutputSignal]
+        set weight [expr {($output ? 4.0 : 1.0) / max(1, [llength [$net getITerms]] + [llength [$net getBTerms]] - 1)}]
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other isOutputSignal] != $output} {
+                lappend found [$other getInst] $weight
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend found $bterm $weight
+        }
+    }
+    return $found
+}
+
+proc place_created {created} {
+    set placed [dict create]
+    foreach inst $created {
+        dict set placed $inst ""
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        foreach inst $created {
+            set sum_x 0.0
+            set sum_y 0.0
+            set total 0.0
+            foreach {other weight} [neighbours $inst] {
+                if {[dict exists $placed $other]} {
+                    set point [dict get $placed $other]
+                } else {
+                    set point [pin_point $other]
+                }
+                if {$point ne ""} {
+                    lassign $point x y
+                    set sum_x [expr {$sum_x + $weight * $x}]
+                    set sum_y [expr {$sum_y + $weight * $y}]
+                    set total [expr {$total + $weight}]
+                }
+            }
+            if {$total > 0} {
+                dict set placed $inst [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
+            }
+        }
+    }
+    foreach inst $created {
+        lassign [dict get $placed $inst] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    return $placed
+}
+
+# Nets of a leaf's buffer tree, from the leaf's own net on
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [pin_point [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [pin_point $bterm]
+    }
+    return ""
+}
+
+# Place the new cells once, then take each leaf from the point of its buffer
+# tree nearest to the cell that reads it. Repair buffers that carried a leaf
+# toward the old cone then stay in use, as on the port paths of the cascade.
+place_created $created
+set reattached 0
+dict for {id leaf} $leaves {
+    if {![dict exists $nets $id]} {
+        continue
+    }
+    set root [dict get $nets $id]
+    set tree [tree_nets $root]
+    if {[llength $tree] < 2} {
+        continue
+    }
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $created $inst] < 0 || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [pin_point $inst] x y
+        set best $root
+        set best_distance ""
+        foreach net $tree {
+            set point [driver_point $net]
+            if {$point eq ""} {
+                continue
+            }
+            lassign $point net_x net_y
+            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best ne $root} {
+            $iterm disconnect
+            $iterm connect $best
+            incr reattached
+        }
+    }
+}
+puts "ECO logic: $reattached leaf inputs taken from a buffer of their leaf"
+
 # Remove the cells that now drive nothing, from the old inputs back. Registers,
 # clock cells and macros stay.
 proc has_load {net} {
@@ -329,66 +468,8 @@ while {[llength $pending] > 0} {
 }
 puts "ECO logic: [llength $created] cells created, [llength $swept] cells that drove nothing else removed"
 
-# Place each new cell at the mean of the cells that drive it and that it
-# drives, then legalize
-proc pin_point {object} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc neighbours {inst} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set output [$iterm isOutputSignal]
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst && [$other isOutputSignal] != $output} {
-                lappend found [$other getInst]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lappend found $bterm
-        }
-    }
-    return $found
-}
-
-set placed [dict create]
-foreach inst $created {
-    dict set placed $inst ""
-}
-for {set round 0} {$round < 20} {incr round} {
-    foreach inst $created {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach other [neighbours $inst] {
-            if {[dict exists $placed $other]} {
-                set point [dict get $placed $other]
-            } else {
-                set point [pin_point $other]
-            }
-            if {$point ne ""} {
-                lassign $point x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count > 0} {
-            dict set placed $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
-    }
-}
-foreach inst $created {
-    lassign [dict get $placed $inst] x y
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-}
+# Place the new cells again among the cells that are left, then legalize
+set placed [place_created $created]
 legalize $start
 set moved 0
 foreach inst $created {

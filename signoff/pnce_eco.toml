@@ -46,7 +46,6 @@ except = [
     "u_solver._08424_",
     "u_solver._09529_",
     "u_solver._09530_",
-    "rebuffer9588",
 ]
 reason = "the cells listed drove only the old next-state logic of total_valid, return_valid and restart, whose inputs now come from the new cones, so the ECO removes them; the list changes with the patch"
 
@@ -59,7 +58,7 @@ max = 65                       # the new cones alone, with no repair buffer
 
 [[goal]]
 figure = "cells_removed"
-max = 26                       # the old cones' 25 cells and one repair buffer that only they used
+max = 25                       # the old cones' 25 cells; repair buffers on their leaves stay in use
 
 [[goal]]
 figure = "nets_rerouted"
