@@ -305,13 +305,14 @@ slack-gate: $(RESULTS)/5_route.def
 # The mutant proofs, function and mutants, the flow through detailed routing,
 # the constraints on the placed layout, equivalence of the routed netlist, and
 # the slack gate, then the same for the ECO of release 1.1. The checks of
-# function and the layout run side by side.
-ci: check-programs model-test unit-tests
+# function and the layout run side by side, after the proofs, whose time
+# limit leaves no room for a loaded machine.
+ci: check-programs model-test unit-tests mutant-proofs
 	$(MAKE) eco-sources
 	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
 
 .PHONY: ci-function ci-layout
-ci-function: mutant-proofs
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 	bash tests/run_bench.sh chain
 	$(MAKE) -j1 eco-ci-function
