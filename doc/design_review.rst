@@ -318,8 +318,8 @@ Known weaknesses
 ----------------
 
 These were found while testing the as-built RTL. None has a fix in the RTL
-at freeze. The first is fixed in release 1.1, whose review and tests added the
-last three.
+at freeze. The first is fixed in release 1.1, whose review, tests and layout
+added the last four.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +442,10 @@ last three.
        either (R7).
      - Both in releases 1.0 and 1.1, with the bound that the specification
        now gives. Not run. Still weak.
+   * - The release 1.1 ECO lengthens the path from ``casc_e_total_valid`` to
+       ``total_valid`` by about 13 ps at SS, so the abutted total's setup
+       slack falls from +42.4 ps to +24.5 ps.
+     - Placing the new cones toward their loads and reusing the repair buffer
+       on the port's net recovered 10 ps of it (``runs/eco_1_1.rst``). The
+       integration notes give 24.5 ps as the skew that two abutted release
+       1.1 instances tolerate. Still weak.

@@ -47,6 +47,8 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `hold repair <hold_repair_1.rst>`_         detailed route  +5.2      0.000        +6.7 ps   n/a         0      n/a
 `hold repair <hold_repair_1.rst>`_         ECO             n/a       n/a          +12.6 ps  n/a         0      16,164
 `release 1.0 <release_1_0.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,164
+`release 1.1 ECO <eco_1_1.rst>`_           ECO             +5.2      0.000        +12.6 ps  n/a         0      16,166
+`release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks
