@@ -319,7 +319,7 @@ Known weaknesses
 
 These were found while testing the as-built RTL. None has a fix in the RTL
 at freeze. The first is fixed in release 1.1, whose review, tests and layout
-added the last four.
+added the last five.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +449,11 @@ added the last four.
        on the port's net recovered 10 ps of it (``runs/eco_1_1.rst``). The
        integration notes give 24.5 ps as the skew that two abutted release
        1.1 instances tolerate. Still weak.
+   * - The release 1.1 ECO meets its goals with no margin: 65 cells added
+       and 25 removed, the synthesized difference, and 200 nets routed again
+       against a goal of at most 200, which was set when a first version of
+       the stage routed 192. A change that makes the router move one more
+       neighbouring net fails the goal.
+     - The release run of release 1.1 passed the goals at these figures
+       (``runs/release_1_1.rst``), on a release 1.0 layout that rebuilt byte
+       for byte. Still weak.

@@ -1,5 +1,165 @@
-pnce 1.0 release notes
-======================
+pnce release notes
+==================
+
+Each release of ``pnce`` has its section here, the newest first, and a
+release record in ``runs/``.
+
+Release 1.1
+-----------
+
+Release 1.1 of ``pnce`` is a functional ECO on the routed release 1.0
+database. It fixes the chain's hidden restart of its phase origin: in
+release 1.0 a reset of the east end between its last beat and its total
+left every other instance on the old origin, with a rotation error that grew
+with the time the chain had run. In release 1.1 an instance that takes a
+total after missing one drops its ``ref``, and a middle instance or a west
+end forwards totals while it is in reset, so a reset of any one instance at
+any time keeps every rotation error within the bounds of the *pnce
+interface* document (Cascade, Reset of one instance), none of which grows
+with uptime. Its release run is ``runs/release_1_1.rst``, of commit
+``8f04980``, and every figure below comes from that run unless it names
+another record.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL change is the patch ``eco/1_rtl.patch``, with the model, bench and
+  chain-test changes in ``eco/2_model.patch`` and ``eco/3_tests.patch``. Make
+  applies them to a copy of the sources in the build folder; ``rtl/``,
+  ``tb/``, ``tests/``, ``model/``, ``constraints/`` and ``flow/`` are as
+  released in 1.0.
+* Three registers change: ``u_cascade.total_valid`` (no reset while it
+  forwards a total), ``u_cascade.return_valid`` (no reset) and
+  ``u_solver.restart`` (also set while ``tp_valid`` is 0).
+* The ECO stage (``make eco-layout``) implements their new cones on the
+  routed release 1.0 database that ``make`` rebuilds: 65 cells added, 25
+  removed, 200 nets routed again, no router violation. The outline, every
+  pin, the clock tree and the place of every other cell are unchanged, which
+  sign-off's frozen check confirms (``runs/eco_1_1.rst``).
+* The specification (Chain phase origin, Recovery after a reset) and the
+  interface (Cascade, Resets) give the new rule and say what release 1.0
+  does. The design review has a section of its own for the change (R1 to
+  R9).
+* The chain test has thirteen runs, seven of them new: the east end held
+  over two totals, a middle instance reset while a sum and while a total
+  passes, the east end and a middle instance in consecutive symbols in both
+  orders, all four together, and the carrier skew beyond its bound at the
+  east end.
+* The hand-off views of the release 1.1 layout are committed in
+  ``views/1.1/``, beside those of release 1.0. The LEF abstract is unchanged.
+
+For the chip
+~~~~~~~~~~~~
+
+The integration notes (Release 1.1) list what the chip changes: the files,
+the reset rule (any instance may now be reset alone at any time, and every
+instance of a chain must be of release 1.1), at least 16 ``clk`` edges of
+``rst_n`` at power-up, and one timing margin. The abutted total's setup
+slack at SS falls from +42.4 ps to +24.5 ps, so two abutted release 1.1
+instances tolerate 24.5 ps of clock skew between them, where release 1.0
+instances tolerated 42.4 ps.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Compute clock, setup at SS with 5% OCV
+     - 678 ps
+     - +9.5 ps slack
+     - +9.5 ps slack
+   * - Hold at FF
+     - >= 0
+     - +12.4 ps slack
+     - +12.4 ps slack
+   * - Clock insertion delay, skew at SS
+     - <= 380 ps, <= 60 ps
+     - 331.1 ps, 34.2 ps
+     - 331.1 ps, 34.2 ps
+   * - Abutted pair, setup at SS, sum and total
+     - >= 0
+     - +65.2 ps, +42.4 ps
+     - +66.8 ps, +24.5 ps
+   * - Abutted pair, hold at FF, sum and total
+     - >= 0
+     - +146.2 ps, +160.2 ps
+     - +146.2 ps, +160.2 ps
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.58% (estimate)
+     - 0.58% (estimate)
+   * - Full-load power, workload at TT
+     -
+     - 87.6 mW (estimate)
+     - 87.6 mW (estimate)
+   * - Idle standard-cell power
+     - <= 15% of full load
+     - 12.35%
+     - 12.35%
+   * - Cells, synthesized and in the layout
+     - about 80,000
+     - 95,670, 112,795
+     - 95,538, 112,835
+   * - Standard-cell area
+     -
+     - 16,164 um2
+     - 16,166 um2
+   * - Symbol rate (R2), first-weight latency (R3)
+     - <= 13,150, <= 400 cycles
+     - 7,223, 223 cycles
+     - 7,223, 223 cycles
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7%, 99.4%
+     - 99.7%, 99.4%
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - Cells added and removed, nets routed again (goals)
+     - 65, 25, 200
+     - n/a
+     - 65, 25, 200
+
+What is open or estimated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.0 below stand, except the hidden restart, which this
+release fixes. Release 1.1 adds:
+
+* The abutted pair's skew bound falls to 24.5 ps (above).
+* The ECO's goals stand at their maximum. The cells added and removed
+  (65 and 25) are the synthesized difference, and the goal on the nets that
+  the ECO routes again (at most 200) was set from a first version of the
+  stage, which routed 192, while the committed stage routes exactly 200.
+* After an east-end restart every instance rotates by 0 until the chain
+  measures the next symbol, an error of eps + (t - d)S for that stretch,
+  bounded by the spacing of the DMRS symbols and not by uptime. Any missed
+  total drops that instance's ``ref``, also when the origin did not move.
+* A middle instance reset while a sum passes, with a DMRS symbol at another
+  instance in that symbol, and a carrier that discards a symbol, can record
+  a ``ref`` off by the drift since the last measured symbol (R2 and R7).
+  Both are bounded in the specification and are not run, and neither is a
+  reset of the APB side alone (R4, R9) or a chain that mixes releases (R6).
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+In a clean checkout of ``8f04980``, with ``build/`` a link to a folder
+outside it, ``make signoff SIGNOFF_FLAGS="-j 4 --release"`` builds release
+1.0 to GDS, signs it off and runs the own checks, then runs the ECO on that
+database, writes the release 1.1 views, signs off ``signoff/pnce_eco.toml``
+and runs the own checks on the release 1.1 layout. The run took
+167 minutes on a machine with 15 cores and 48 GB.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``pnce``, the joint phase-noise and channel estimator of the
 5G millimeter-wave receiver, is the hard macro at commit ``f94b5ca``: one
@@ -9,7 +169,7 @@ at 1.475 GHz. Four instances abut in a row. Its release run is
 it names another record.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL, frozen at commit ``02333bf``, its bit-exact model and the
   vector generator, and the self-checking testbench with twelve runs and six
@@ -25,7 +185,7 @@ What the release contains
   identified by size and SHA-256 in the release record.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +244,7 @@ Figures
      - 26 of 30, 20 of 20
 
 Closure work since the first sign-off
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Hold is repaired once, after global route, and each SRAM's clock gate
   drives its macro. That removed 1,688 of 11,721 hold buffers and 1,776
@@ -98,7 +258,7 @@ Closure work since the first sign-off
   62,561 um2.
 
 What is open or estimated
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs have a typical-only timing view, derated by 10% at every corner,
   and count with an assumed 2.5 mW each. Every figure that includes them is
@@ -123,7 +283,7 @@ What is open or estimated
   specification allows to move.
 
 Rebuilding it
--------------
+~~~~~~~~~~~~~
 
 Install the programs that ``tools/README.rst`` lists, make ``build/`` a link
 to a folder outside the checkout, and run::

@@ -49,10 +49,12 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `release 1.0 <release_1_0.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,164
 `release 1.1 ECO <eco_1_1.rst>`_           ECO             +5.2      0.000        +12.6 ps  n/a         0      16,166
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
+`release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks
 (``own_checks_1.rst`` to ``own_checks_3.rst``), the proofs of the surviving
 mutants (``mutant_proofs_1.rst``, ``mutant_proofs_2.rst``), the worst paths
 (``paths_1.rst``), the figures of the integration notes
-(``integration_1.rst``) and the release run (``release_1_0.rst``).
+(``integration_1.rst``) and the release runs (``release_1_0.rst``, and
+``release_1_1.rst``, which also rebuilt and signed off release 1.0).

@@ -15,17 +15,24 @@ instances abut in a row.
 The placement coloured by unit (left, full size with its legend in
 `runs/pnce_units.png`) and the routed layout (right).
 
-**Status: release 1.0, signed off.** Release 1.0 is commit `f94b5ca`.
-`make signoff SIGNOFF_FLAGS="-j 4 --release"` in a clean checkout of that
-commit, with an empty build folder, built it to GDS and the ECO, gave
-SIGNOFF PASS in both modes with the release bars, nothing open, the locked
-limits compared, the record compared and eleven planted faults caught, and
-all nine of the project's own checks passed, in 83 minutes
-(`runs/release_1_0.rst`). Every figure below comes from that run unless its
-row names another record. Paths through the SRAMs rest on their typical-only
-timing view, derated by 10%, and the SRAMs count with an assumed 2.5 mW
-each, so every figure that includes them is an estimate. The release notes
-are in `doc/release_notes.rst`.
+**Status: release 1.1, signed off.** Release 1.1 is a functional ECO on
+the routed release 1.0 layout that fixes the chain's hidden restart of its
+phase origin after an east-end reset. Its release run is commit `8f04980`:
+`make signoff SIGNOFF_FLAGS="-j 4 --release"` in a clean checkout, with an
+empty build folder, rebuilt release 1.0 to GDS and gave SIGNOFF PASS for it
+(31 checks, the locked RTL and limits compared, eleven planted faults
+caught), ran the ECO on that database and gave SIGNOFF PASS for release 1.1
+(32 checks, the frozen check of pins, outline, clock tree and placement
+among them, four planted faults caught), each with the release bars and
+nothing open, and all nine of the project's own checks passed on both
+layouts, in 167 minutes (`runs/release_1_1.rst`). Every figure below comes
+from that run and is the same for both releases unless its row says
+otherwise. Release 1.0 is commit `f94b5ca` (`runs/release_1_0.rst`), and
+its DEF, SPEF, netlist and views rebuild byte for byte from the same
+checkout, with the same figures. Paths through the SRAMs rest on their
+typical-only timing view, derated by 10%, and the SRAMs count with an
+assumed 2.5 mW each, so every figure that includes them is an estimate. The
+release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -35,7 +42,7 @@ are in `doc/release_notes.rst`.
 | Hold at FF | >= 0 | +12.4 ps slack | sign-off |
 | Clock insertion delay | <= 380 ps | 331.1 ps SS, 202.5 ps FF | `make clock_report` |
 | Clock skew, registers and SRAMs | <= 60 ps | 34.2 ps SS, 24.5 ps FF | `make clock_report` |
-| Cascade edge registers | within 20 ps | 14.7 ps SS, 6.3 ps FF | `make clock_report` |
+| Cascade edge registers | within 20 ps | 14.7 ps SS, 6.3 ps FF (1.1: 6.4 ps FF) | `make clock_report` |
 | Cascade add, SS (DR6) | >= 0 | +77.6 ps | `make clock_report` |
 | SLVT share | <= 28% | 11.9% | `make slvt-share` |
 | Static IR drop per rail | <= 3% | 0.58% (estimate) | sign-off |
@@ -44,7 +51,7 @@ are in `doc/release_notes.rst`.
 | Utilization at RTL freeze | 62% | 61.9% | `make outline` |
 | Outline | 1.6:1, wider than tall | 1.584:1, die 314.820 x 198.720 um | `make outline` |
 | Die area (goal) | <= 62,562 um2 | 62,561 um2 | sign-off |
-| Cells | about 80,000 | 95,670 synthesized at two lanes, 112,795 in the layout | sign-off, `make hold-classes` |
+| Cells | about 80,000 | 95,670 synthesized at two lanes, 112,795 in the layout (1.1: 95,538 and 112,835) | sign-off |
 | Symbol rate (R2) | <= 13,150 cycles | 7,223 cycles | bench, workload |
 | First-weight latency (R3) | <= 400 cycles | 223 (one instance), 220 (four chained) | bench, chain test |
 | Scan chains | 16, full scan | 16 chains shift correctly | `make scan-sim` |
@@ -55,10 +62,10 @@ are in `doc/release_notes.rst`.
 
 | Criterion | Result | Run |
 |---|---|---|
-| E1, sign-off passes at the accepted lane count (two) | SIGNOFF PASS, release bars, nothing open, 31 checks | `runs/release_1_0.rst`, commit `f94b5ca` |
-| E2, the Liberty views and the LEF abstract agree with the routed block's STA within 10 ps on every port | 994 port bits at SS, TT and FF: worst 1.0 ps at the port budget, 4.6 ps at a heavy point; shift views 1.0 ps; committed views equal the rebuilt ones | `make check-views`, sign-off rebuilt; `runs/release_1_0.rst` |
-| E3, matched cascade pins, and STA of two abutted instances from the views meets setup and hold | 156 pin pairs; sum +65.2 ps setup (SS), +146.2 ps hold (FF); total +42.4 ps and +160.2 ps; abutted clocks may differ by 42.4 ps | `make cascade-pins`, `make abutment-sta`; `runs/release_1_0.rst`, `runs/integration_1.rst` |
-| E4, the sustained workload shows R2 and R3 with four instances chained, and the idle window gives the power ratio | 7,223 cycles per symbol, latency 223 (one instance) and 220 (four chained), idle 12.35% of full load | bench and chain test, `make idle-power`; `runs/release_1_0.rst` |
+| E1, sign-off passes at the accepted lane count (two) | SIGNOFF PASS, release bars, nothing open: release 1.0 31 checks, release 1.1 32 checks | `runs/release_1_1.rst`, commit `8f04980` |
+| E2, the Liberty views and the LEF abstract agree with the routed block's STA within 10 ps on every port | 994 port bits at SS, TT and FF: worst 1.0 ps at the port budget, 4.6 ps at a heavy point; shift views 1.0 ps; committed views of both releases equal the rebuilt ones | `make check-views`, sign-off rebuilt; `runs/release_1_1.rst` |
+| E3, matched cascade pins, and STA of two abutted instances from the views meets setup and hold | 156 pin pairs; release 1.0: sum +65.2 ps setup (SS), +146.2 ps hold (FF), total +42.4 ps and +160.2 ps, abutted clocks may differ by 42.4 ps; release 1.1: sum +66.8 ps, total +24.5 ps setup, holds unchanged, abutted clocks may differ by 24.5 ps | `make cascade-pins`, `make abutment-sta`; `runs/release_1_1.rst`, `runs/integration_1.rst` |
+| E4, the sustained workload shows R2 and R3 with four instances chained, and the idle window gives the power ratio | 7,223 cycles per symbol, latency 223 (one instance) and 220 (four chained), idle 12.35% of full load | bench and chain test, `make idle-power`; `runs/release_1_1.rst` |
 
 ## RTL freeze
 
@@ -85,12 +92,41 @@ outline, SLVT share, idle power, cascade pins, views and the abutted pair,
 equivalence of the routed netlist to the RTL, and the hand-off views,
 committed in `views/` and compared with the rebuilt ones at every sign-off.
 
+Closed in release 1.1: the fix of the hidden restart, as patches in `eco/`
+that make applies to a copy of the sources (`rtl/`, `tb/`, `tests/`,
+`model/`, `constraints/` and `flow/` stay as released in 1.0), specified in
+the specification and the interface, reviewed case by case (the design
+review's Review of release 1.1, R1 to R9), and tested by thirteen chain runs
+of the patched sources, seven of them new (the east end held over two
+totals, a middle instance reset while a sum and while a total passes, resets
+in consecutive symbols in both orders, all four together, and the skew
+beyond its bound at the east end); the ECO stage on the routed release 1.0
+database (three registers, 65 cells added, 25 removed, 200 nets routed
+again, no router violation, setup and hold as in release 1.0,
+`runs/eco_1_1.rst`); its sign-off with the frozen check; and its views,
+committed in `views/1.1/`. CI runs the ECO through detailed routing and its
+early check.
+
 Open, or known weak (details in `doc/design_review.rst`):
 
-- an east-end reset between its last beat and its total leaves the other
-  instances on the old phase origin; the rotation error that follows grows
-  with the time since the chain started, so the interface allows a reset of
-  the east end alone only inside a symbol;
+- release 1.0 keeps the hidden restart: an east-end reset between its
+  last beat and its total leaves the other instances on the old phase
+  origin, with a rotation error that grows with the time since the chain
+  started, so a chain of release 1.0 may reset its east end alone only
+  inside a symbol; release 1.1 fixes it;
+- release 1.1 lengthens the path from `casc_e_total_valid` by about 13 ps,
+  so two abutted release 1.1 instances tolerate 24.5 ps of clock skew
+  between them where release 1.0 tolerated 42.4 ps;
+- in release 1.1, after an east-end restart every instance rotates by 0
+  until the chain measures the next symbol (an error bounded by the spacing
+  of the DMRS symbols, not by uptime), and any missed total drops that
+  instance's `ref`, also when the origin did not move;
+- the reset cases R2 and R7 (a stale `ref` recorded while a middle instance
+  is reset or a carrier discards a symbol), resets of the APB side alone
+  and chains that mix releases are bounded or ruled out in the documents
+  but not run;
+- the ECO's goals on cells added and removed and on nets routed again stand
+  at their maximum (65, 25 and 200), so the ECO has no margin on them;
 - four mutants survive the bench in sign-off's mutation check: three are proved
   to change no output at the ports (`make mutant-proofs`), and one (bit 2 of
   the control block's limit register) changes only stall timing, which the
@@ -101,8 +137,8 @@ Open, or known weak (details in `doc/design_review.rst`):
   placer's choice stands (`runs/placement_1.rst`);
 - the SRAM inputs keep a median hold slack of about 45 ps where 10 ps is
   asked, and the cause of that surplus is not found (`runs/hold_repair_1.rst`);
-- the cell count (95,670) is above the planned 80,000, which the
-  specification allows to move;
+- the cell count (95,670, and 95,538 in release 1.1) is above the planned
+  80,000, which the specification allows to move;
 - one set of extraction rules serves every corner, and the functional views
   are checked at two operating points, the shift views at the budget only.
 
@@ -121,29 +157,38 @@ It runs the model's self-test, the unit testbenches, the mutant proofs,
 sign-off's function checks with mutants and coverage, the six chain runs,
 the flow at full size through detailed routing, sign-off's early constraint
 check on the placed layout, equivalence of the routed netlist and the slack
-gate. `make signoff` builds everything from a clean checkout to GDS and the
-ECO, writes the hand-off views, runs the whole sign-off and then `make
-own-checks`. The sign-off run also plants a fault in the input of every own
-check and in a committed view (`signoff/pnce.faults.toml`) and expects it to
-be caught. Make `build/` a link to a folder outside the checkout before you
-start, because a full build writes several gigabytes.
+gate; then, for release 1.1, sign-off's function checks and the thirteen
+chain runs of the patched sources, and the ECO stage on the release 1.0
+database through detailed routing with its early check. `make signoff`
+builds release 1.0 from a clean checkout to GDS, writes the hand-off views,
+runs the whole sign-off and then `make own-checks`, and does the same for
+the ECO of release 1.1 (`make eco-signoff`, with `signoff/pnce_eco.toml`).
+Each sign-off run also plants faults and expects each to be caught: release
+1.0's in the input of every own check and in a committed view
+(`signoff/pnce.faults.toml`), release 1.1's in its chain test, a pin and a
+committed view (`signoff/pnce_eco.faults.toml`). Make `build/` a link to a
+folder outside the checkout before you start, because a full build writes
+several gigabytes.
 
 `make handoff` writes the views for the chip and `make views` copies those
-that are committed into `views/` (see `doc/integration.rst`). `make
-layout-pictures`, `make unit-regions`, `make hold-classes`, `make
-path-report` and `make integration-figures` write the pictures and the
-figures of the run records.
+that are committed into `views/`; `make eco-handoff` and `make eco-views` do
+the same for release 1.1 into `views/1.1/` (see `doc/integration.rst`).
+`make eco-changes` draws the cells that the ECO changed
+(`runs/pnce_eco_1_1.png`). `make layout-pictures`, `make unit-regions`,
+`make hold-classes`, `make path-report` and `make integration-figures` write
+the pictures and the figures of the run records.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the design, one module per file |
 | `tb/`, `tests/` | the testbench, the chain test, unit testbenches, the generated vectors, the test faults and the mutants to prove |
 | `model/` | the bit-exact reference model and the vector generator |
+| `eco/` | release 1.1: the patches of the RTL, the model and the tests, the ECO stage and its make files |
 | `constraints/` | the SDC of both modes |
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO, hand-off and picture scripts |
 | `scripts/` | the own checks, the mutant proofs, the report scripts and the generators they use |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `views/` | the hand-off views that the chip reads, generated by `make handoff` |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
+| `views/` | the hand-off views that the chip reads, generated by `make handoff`; those of release 1.1 in `views/1.1/` |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the run table, a record of each decisive run, sign-off figures and the layout pictures |
