@@ -17,7 +17,7 @@ The placement coloured by unit (left, full size with its legend in
 
 **Status: release 1.1, signed off.** Release 1.1 is a functional ECO on
 the routed release 1.0 layout that fixes the chain's hidden restart of its
-phase origin after an east-end reset. Its release run is commit `8f04980`:
+phase origin after an east-end reset. Its release run is of commit `8f04980`:
 `make signoff SIGNOFF_FLAGS="-j 4 --release"` in a clean checkout, with an
 empty build folder, rebuilt release 1.0 to GDS and gave SIGNOFF PASS for it
 (31 checks, the locked RTL and limits compared, eleven planted faults
