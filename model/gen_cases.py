@@ -414,20 +414,20 @@ def casc_line(position, plan, exchange, members, index, dummy_rng):
         west_valid = 0
         west = (0, 0, 0)
 
-    # East part is the total less the device's own east sum
+    # East part is the total less the device's own east sum, all zero when the east end sends no total
+    total = exchange[-1].total_out
+    east_num, east_den, east_anchor, phase = 0, 0, 0, 0
     if position in (POSITION_WEST, POSITION_MIDDLE):
-        total = exchange[-1].total
-        east_num = total[0] - mine.east_sum[0]
-        east_den = total[1] - mine.east_sum[1]
-        east_anchor = 0
-        for _, local, _ in members[index + 1:]:
-            east_anchor |= local.anchor
-        phase = total[2]
+        if total is not None:
+            east_num = total[0] - mine.east_sum[0]
+            east_den = total[1] - mine.east_sum[1]
+            for _, local, _ in members[index + 1:]:
+                east_anchor |= local.anchor
+            phase = total[2]
         own = mine.east_sum + (0,)
     else:
         flags &= ~(FLAG_NO_TOTAL | FLAG_WRONG_TOTAL)
-        east_num, east_den, east_anchor, phase = 0, 0, 0, 0
-        own = mine.total[0], mine.total[1], mine.total[3], mine.total[2]
+        own = (total[0], total[1], total[3], total[2]) if total is not None else (0, 0, 0, 0)
     return '%d %s %d %s %s %x %s %s' % (
         west_valid, '%d %s %s' % (west[2], hex_signed(west[0], 10), hex_signed(west[1], 6)),
         east_anchor, '%s %s' % (hex_signed(east_num, 10), hex_signed(east_den, 6)), hex_signed(phase, 4),
@@ -626,27 +626,47 @@ def case_negative_mean(writer, seed, lanes):
 # Chain of four
 
 from pnce_model import (  # noqa: E402
-    PhaseTrack, cascade_timed, included_members, step_count, sum_delay, terms_sum, unpack_fields,
+    PhaseTrack, cascade_timed, included_members, origin_terms, solver_local, step_count, sum_delay, terms_sum,
+    unpack_fields,
 )
 
 # Rotation error of the chain stimulus outside any recovery, in 1/65536 of a turn. It covers the subarrays'
 # own phase jitter, the PTRS noise and the rounding of the weights.
 ROTATION_EPSILON = 256
 
+# Reset points of the chain cases, numbered as expect.txt gives them: rst_n at beat RESET_BEAT of the symbol,
+# after the last beat and before the sum leaves, or after the sum leaves and while the total passes
+RESET_INSIDE = 0
+RESET_SUM = 1
+RESET_TOTAL = 2
+RESET_BEAT = 1584
+
+
+class ChainReset:
+    """A reset of one chain instance. A reset with a release is held from the point in symbol into symbol
+    release, where rst_n rises at beat RESET_BEAT, and the instance drops every symbol in between."""
+
+    def __init__(self, instance, symbol, point, release=None):
+        self.instance = instance
+        self.symbol = symbol
+        self.point = point
+        self.release = release
+
 
 def case_chain4(writer, seed, lanes):
-    run_chain(writer, case_rng(seed, writer.name), lanes, reset_instance=3, reset_symbol=2, late=False)
+    run_chain(writer, case_rng(seed, writer.name), lanes, [ChainReset(3, 2, RESET_INSIDE)])
 
 
 def case_chain4_late(writer, seed, lanes):
     # Use the stimulus of chain4, so that only the reset differs. The lost sum changes the total of symbol 2 and
     # every phase after it, so none of the expected files of chain4 apply.
-    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=0, reset_symbol=2, late=True)
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(0, 2, RESET_SUM)])
 
 
 def case_chain4_late_east(writer, seed, lanes):
     # Reset the east end instead, so that no total of symbol 2 comes back and every other instance times out.
-    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=3, reset_symbol=2, late=True)
+    # Every instance drops its ref at the next total, the first of the east end's new origin.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(3, 2, RESET_SUM)])
 
 
 # The skew cases reset instance 1 after its last beat of symbol 2, so instance 2 times out on the west sum and
@@ -658,21 +678,74 @@ SKEW_DMRS_MASKS = (0x0011, 0x0002, 0x0004, 0x0011)
 
 def case_chain4_skew_take(writer, seed, lanes):
     # The east end is three cycles behind instance 2 and takes the late sum in the last cycle of its wait.
-    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
-              ready=(0, 60, 148, 151), dmrs_masks=SKEW_DMRS_MASKS)
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(1, 2, RESET_SUM)], ready=(0, 60, 148, 151),
+              dmrs_masks=SKEW_DMRS_MASKS)
 
 
 def case_chain4_skew_bound(writer, seed, lanes):
     # The east end is two cycles behind instance 2 and times out as well. Its total reaches the west end in the
     # last cycle of that instance's wait, 151 cycles of skew being the bound.
-    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
-              ready=(0, 60, 149, 151), dmrs_masks=SKEW_DMRS_MASKS)
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(1, 2, RESET_SUM)], ready=(0, 60, 149, 151),
+              dmrs_masks=SKEW_DMRS_MASKS)
 
 
 def case_chain4_skew_beyond(writer, seed, lanes):
     # One cycle more skew than the bound, so the west end times out on the total.
-    run_chain(writer, case_rng(seed, 'chain4'), lanes, reset_instance=1, reset_symbol=2, late=True,
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(1, 2, RESET_SUM)], ready=(0, 61, 150, 152),
+              dmrs_masks=SKEW_DMRS_MASKS)
+
+
+def case_chain4_skew_beyond_east(writer, seed, lanes):
+    # As chain4_skew_beyond, with the east end also reset inside symbol 3. The west end alone missed the total of
+    # 2, and instance 2 measures 3 with the old origin, so the first total of the new origin has D > 0 and only the
+    # missed total tells the west end to drop its ref.
+    run_chain(writer, case_rng(seed, 'chain4'), lanes, [ChainReset(1, 2, RESET_SUM), ChainReset(3, 3, RESET_INSIDE)],
               ready=(0, 61, 150, 152), dmrs_masks=SKEW_DMRS_MASKS)
+
+
+# The longer reset cases share one stimulus of eight symbols. Instances 1 to 3 take a second DMRS symbol at 6, so
+# that an instance whose estimates a reset cleared has weights again at the end.
+LONG_SYMBOLS = 8
+LONG_DMRS_MASKS = (0x0012, 0x0042, 0x0044, 0x0051)
+
+
+def run_long(writer, seed, lanes, resets):
+    run_chain(writer, case_rng(seed, 'chain4_long'), lanes, resets, dmrs_masks=LONG_DMRS_MASKS,
+              symbol_count=LONG_SYMBOLS)
+
+
+def case_chain4_held_east(writer, seed, lanes):
+    # Hold the east end in reset from its last beat of symbol 2 into symbol 4, so that every other instance times
+    # out on the totals of 2 and 3. The east end drops symbol 3, as a radio would go on sending it, and its first
+    # total, that of 4, starts the new origin.
+    run_long(writer, seed, lanes, [ChainReset(3, 2, RESET_SUM, release=4)])
+
+
+def case_chain4_middle_sum(writer, seed, lanes):
+    # Instance 2 loses the west sum of symbol 3 and its own, so the east end times out on the west sum.
+    run_long(writer, seed, lanes, [ChainReset(2, 3, RESET_SUM)])
+
+
+def case_chain4_middle_total(writer, seed, lanes):
+    # Instance 2 is in reset while the total of symbol 3 passes it. It forwards the total, so instances 0 and 1
+    # take it and keep their ref.
+    run_long(writer, seed, lanes, [ChainReset(2, 3, RESET_TOTAL)])
+
+
+def case_chain4_east_then_middle(writer, seed, lanes):
+    # The east end is reset after its last beat of symbol 2, and instance 1 while the total of 3, the first of the
+    # new origin, passes it.
+    run_long(writer, seed, lanes, [ChainReset(3, 2, RESET_SUM), ChainReset(1, 3, RESET_TOTAL)])
+
+
+def case_chain4_middle_then_east(writer, seed, lanes):
+    # Instance 2 is reset while the total of symbol 2 passes it, and the east end after its last beat of 3.
+    run_long(writer, seed, lanes, [ChainReset(2, 2, RESET_TOTAL), ChainReset(3, 3, RESET_SUM)])
+
+
+def case_chain4_all(writer, seed, lanes):
+    # Reset every instance together inside symbol 2, as at power-up.
+    run_long(writer, seed, lanes, [ChainReset(index, 2, RESET_INSIDE) for index in range(4)])
 
 
 def input_skews(ready, kinds):
@@ -708,15 +781,14 @@ def turn_difference(value):
     return (value + 32768.0) % 65536.0 - 32768.0
 
 
-def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None,
-              dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011)):
+def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011), symbol_count=6):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
+    east = count - 1
     positions = [POSITION_WEST, POSITION_MIDDLE, POSITION_MIDDLE, POSITION_EAST]
-    ptrs_mask = 0x003F
-    symbols = list(range(6))
+    ptrs_mask = (1 << symbol_count) - 1
+    symbols = list(range(symbol_count))
     slot = 17
-    reset_beat = 1584
 
     instances = [Instance(lanes) for _ in range(count)]
     tracks = [PhaseTrack() for _ in range(count)]
@@ -732,6 +804,18 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None
     rotations = []
     held_drop = [0] * count
     reference = [None] * count
+    first_reset = {}
+    for reset in resets:
+        first_reset[reset.instance] = min(first_reset.get(reset.instance, reset.symbol), reset.symbol)
+
+    def reset_at(index, time, point):
+        return any(r.instance == index and r.symbol == time and r.point == point for r in resets)
+
+    def held(index, time):
+        return any(r.instance == index and r.release is not None and r.symbol < time < r.release for r in resets)
+
+    def released(index, time):
+        return any(r.instance == index and r.release == time for r in resets)
 
     # Configure every instance
     for index, instance in enumerate(instances):
@@ -743,90 +827,104 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None
     # Delay the inputs for the local sums of the reset symbol
     skews = None
     if ready is not None:
-        skews = input_skews(ready, [instance.cfg.kind(symbols[reset_symbol]) for instance in instances])
+        kinds = [instance.cfg.kind(symbols[resets[0].symbol]) for instance in instances]
+        skews = input_skews(ready, kinds)
 
     for time, symbol_number in enumerate(symbols):
-        lost = late and time == reset_symbol
-        east_lost = lost and reset_instance == count - 1
 
-        # Accept one symbol on every instance
-        symbols_in = []
-        locals_in = []
+        # Accept one symbol on every instance that is out of reset
+        symbols_in = [None] * count
+        locals_in = [None] * count
         for index, instance in enumerate(instances):
             beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time)
             in_lines[index].extend(in_line(beat) for beat in beats)
-            reset = reset_beat if (not late and index == reset_instance and time == reset_symbol) else None
-            if reset is not None:
+            if held(index, time):
+                continue
+            inside = reset_at(index, time, RESET_INSIDE) or released(index, time)
+            if inside:
                 tracks[index].reset()
                 reference[index] = None
-            symbol = instance.accept_symbol(beats, reset)
-            symbols_in.append(symbol)
-            locals_in.append(instance.local(symbol))
+                held_drop[index] = 0
+            symbol = instance.accept_symbol(beats, RESET_BEAT if inside else None)
+            symbols_in[index] = symbol
+            locals_in[index] = instance.local(symbol)
             tracks[index].measure(time, locals_in[index], instance.state)
-        if len({symbol.tag for symbol in symbols_in}) != 1:
+        if len({symbol.tag for symbol in symbols_in if symbol is not None}) != 1:
             raise ValueError('chain symbols must carry one tag')
 
+        # Find the members that lose their sum, and those in reset while the total passes
+        # A member held in reset takes no symbol and stands in the chain with an empty sum.
+        absent = [symbol is None for symbol in symbols_in]
+        sum_lost = [absent[i] or reset_at(i, time, RESET_SUM) for i in range(count)]
+        in_reset = [i for i in range(count)
+                    if absent[i] or reset_at(i, time, RESET_TOTAL) or (i == east and sum_lost[i])]
+        for index in range(count):
+            if absent[index]:
+                locals_in[index] = solver_local([0] * SUBARRAYS, [0] * SUBARRAYS, [0] * SUBARRAYS,
+                                                instances[index].state, {'lambda': 0, 'weight_shift': 0}, 'plain',
+                                                0, 0)
+
         # Run the exchange along the chain
-        members = [(symbols_in[i].cfg.position, locals_in[i], instances[i].state) for i in range(count)]
+        members = [(positions[i], locals_in[i], instances[i].state) for i in range(count)]
         if skews is not None:
             cycles = [skews[i] + sum_delay(locals_in[i].kind, locals_in[i].good) for i in range(count)]
-            if lost:
-                cycles[reset_instance] = None
-            exchange = cascade_timed(members, cycles)
+            for index in range(count):
+                if sum_lost[index]:
+                    cycles[index] = None
+            exchange = cascade_timed(members, cycles, in_reset)
             for index, cycle in enumerate(cycles):
                 if cycle is not None:
                     timing_lines[index].append('ready_%d %d' % (time, cycle))
         else:
-            events = [(WEST_OK, WEST_OK)] * count
 
-            # Lose the sum of the reset instance. Its east neighbour times out and sends its own sum alone, and the
+            # Lose the sum of a reset instance. Its east neighbour times out and sends its own sum alone, and the
             # instances further east are late enough to take that sum within their own wait.
-            if lost and not east_lost:
-                events[reset_instance + 1] = (WEST_NONE, WEST_OK)
-
-            # Lose the total of a reset east end, so that every instance west of it times out
-            if east_lost:
-                events[reset_instance - 1] = (WEST_OK, WEST_NONE)
-            exchange = cascade_exchange(members, events)
-            for result in exchange:
-                result.lost = False
+            events = [(WEST_OK, WEST_OK)] * count
+            for index in range(east):
+                if sum_lost[index]:
+                    events[index + 1] = (WEST_NONE, WEST_OK)
+            exchange = cascade_exchange(members, events, in_reset)
+            for index, result in enumerate(exchange):
+                result.lost = sum_lost[index]
                 result.late_west = 0
-            exchange[-1].lost = east_lost
 
-            # A west end's total comes back after the release, when no symbol waits for it, so it is dropped and
-            # counted. An east end holds the west sum when the reset falls and sends no total.
-            if lost and not east_lost:
-                exchange[reset_instance].tag_drop += 1
-        total = exchange[-1].total
-        if not east_lost:
-            total_lines.append('%x %s %s' % (symbols_in[0].tag, sum_fields(total[0], total[1], total[3]),
+            # An instance reset before its sum is out of reset again when the total passes, so it drops and
+            # counts it. An east end holds the west sum when the reset falls and sends no total.
+            for index in range(east):
+                if sum_lost[index] and index not in in_reset and exchange[east].total_out is not None:
+                    exchange[index].tag_drop += 1
+        total = exchange[east].total_out
+        if total is not None:
+            total_lines.append('%x %s %s' % (symbols_in[east].tag, sum_fields(total[0], total[1], total[3]),
                                              hex_signed(total[2], 4)))
         for index in range(count):
             result = exchange[index]
             west = WEST_NONE if result.west_timeout else WEST_OK
-            total_mode = WEST_NONE if result.total_timeout or (east_lost and index < reset_instance) else WEST_OK
+            total_mode = WEST_NONE if result.total_timeout or (total is None and index != east) else WEST_OK
             plan = SymbolPlan(slot, symbol_number, west=west, total=total_mode)
             casc_lines[index].append(casc_line(positions[index], plan, exchange, members, index, None))
 
         # Collect the common-phase terms of the total before any instance moves on
-        east_state = instances[-1].state
-        total_phase = tracks[-1].theta_prev if east_state.tp_valid else {}
+        total_phase = tracks[east].sent_phase(time, instances[east].state)
         total_num = terms_sum(*[(1, tracks[i].num) for i in included_members(exchange)])
-        total_den = total[1] if total is not None and not east_lost else 0
+        total_den = total[1] if total is not None else 0
 
         # Close every instance
         for index, instance in enumerate(instances):
             result = exchange[index]
+            symbol = symbols_in[index]
+            if symbol is None:
+                continue
 
-            # Clear the reset instance before its sum leaves
-            if lost and index == reset_instance:
+            # Clear a reset instance before its sum leaves, or while the total passes
+            if reset_at(index, time, RESET_SUM) or reset_at(index, time, RESET_TOTAL):
                 instance.reset_compute()
                 tracks[index].reset()
                 reference[index] = None
                 held_drop[index] = 0
                 instance.counters.tag_drop += result.tag_drop
                 expect_lines[index].append('sym %d tag %x slot %d kind %s status reset' % (
-                    time, symbols_in[index].tag, slot, symbols_in[index].kind))
+                    time, symbol.tag, slot, symbol.kind))
                 continue
 
             # Count a late west sum when the next local sum is ready
@@ -835,16 +933,22 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None
             instance.counters.west_timeout += result.west_timeout
             instance.counters.total_timeout += result.total_timeout
             instance.counters.tag_drop += result.tag_drop
-            beats_out = instance.finish(symbols_in[index], locals_in[index], result.total, result.total is None)
-            after = index == reset_instance and time >= reset_symbol
+            beats_out = instance.finish(symbol, locals_in[index], result.total, result.total is None)
+            after = time >= first_reset.get(index, len(symbols))
             (out_reset_lines if after else out_lines)[index].extend(out_line(beat) for beat in beats_out)
-            expect_lines[index].append(symbol_summary(time, symbols_in[index], instance))
-            errors = tracks[index].finish(symbols_in[index].result, instance.state, total_num, total_phase, total_den)
+            expect_lines[index].append(symbol_summary(time, symbol, instance))
+            if result.total is not None:
+                expect_lines[index].append('restart_%d %d' % (symbol.tag, symbol.result.origin_restart))
+            errors = tracks[index].finish(symbol.result, instance.state, total_num, total_phase, total_den)
             if errors is not None:
+                origins = [origin_terms(terms) for terms in errors if origin_terms(terms)]
+                if origins:
+                    raise ValueError('instance %d symbol %d: rotation error holds the phase of an origin (%s), so '
+                                     'it grows with the time that the chain ran on it' % (index, time, origins[0]))
                 weights = beat_weights(beats_out, lanes)
                 if tracks[index].estimate == time:
                     reference[index] = weights
-                rotations.append((index, time, symbols_in[index].tag, tracks[index].estimate,
+                rotations.append((index, time, symbol.tag, tracks[index].estimate,
                                   max(step_count(terms) for terms in errors),
                                   measured_rotation(weights, reference[index])))
 
@@ -867,7 +971,7 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None
         writer.write('in%d.hex' % index, in_lines[index])
         writer.write('casc%d.hex' % index, casc_lines[index])
         writer.write('out%d.hex' % index, out_lines[index])
-        if index == reset_instance:
+        if index in first_reset:
             writer.write('out%d_reset.hex' % index, out_reset_lines[index])
     writer.write('totals.hex', total_lines)
     writer.write('rotation.hex', rotation_lines)
@@ -876,20 +980,27 @@ def run_chain(writer, rng, lanes, reset_instance, reset_symbol, late, ready=None
         'lanes %d' % lanes,
         'instances %d' % count,
         'symbols %d' % len(symbols),
-        'reset_instance %d' % reset_instance,
-        'reset_symbol %d' % reset_symbol,
+        'resets %d' % len(resets),
+    ]
+    for number, reset in enumerate(resets):
+        summary += [
+            'reset%d.instance %d' % (number, reset.instance),
+            'reset%d.symbol %d' % (number, reset.symbol),
+            'reset%d.point %d' % (number, reset.point),
+        ]
+        if reset.release is not None:
+            summary.append('reset%d.release %d' % (number, reset.release))
+    summary += [
         'phase_step %d' % int(math.ceil(step)),
         'rotation_epsilon %d' % ROTATION_EPSILON,
     ]
-    if late:
-        summary.append('reset_after_last 1')
     for index, instance in enumerate(instances):
         summary.append('%d.position %d' % (index, positions[index]))
         if skews is not None:
             summary.append('%d.skew %d' % (index, skews[index]))
         summary.append('%d.beats_in %d' % (index, len(in_lines[index])))
         summary.append('%d.beats_out %d' % (index, len(out_lines[index])))
-        if index == reset_instance:
+        if index in first_reset:
             summary.append('%d.beats_out_reset %d' % (index, len(out_reset_lines[index])))
         summary += ['%d.%s' % (index, line) for line in counter_lines(instance)]
         summary += ['%d.%s' % (index, line) for line in timing_lines[index]]
@@ -915,6 +1026,13 @@ CASES = [
     ('chain4_skew_take', case_chain4_skew_take),
     ('chain4_skew_bound', case_chain4_skew_bound),
     ('chain4_skew_beyond', case_chain4_skew_beyond),
+    ('chain4_skew_beyond_east', case_chain4_skew_beyond_east),
+    ('chain4_held_east', case_chain4_held_east),
+    ('chain4_middle_sum', case_chain4_middle_sum),
+    ('chain4_middle_total', case_chain4_middle_total),
+    ('chain4_east_then_middle', case_chain4_east_then_middle),
+    ('chain4_middle_then_east', case_chain4_middle_then_east),
+    ('chain4_all', case_chain4_all),
 ]
 
 

@@ -222,8 +222,8 @@ def solver_finish(total_num, total_den, total_phase, total_anchor, local, state,
     den = total_den & 0xFFFFFF
     phase = phase16(total_phase)
 
-    # Take up the chain phase, restarting the origin if it moved
-    result.origin_restart = int(bool(state.tp_valid) and phase != state.theta_prev)
+    # Take up the chain phase, restarting the origin if it moved or if the previous total was missed
+    result.origin_restart = int(not state.tp_valid or phase != state.theta_prev)
     if result.origin_restart:
         state.ref_valid = 0
 
@@ -612,12 +612,14 @@ class Exchange:
     pass
 
 
-def cascade_exchange(members, events=None):
+def cascade_exchange(members, events=None, in_reset=()):
     """Run one tag through a chain.
 
     members is a list of (position, local, state), west first. events gives, per member, the west mode and
     the total mode seen at its own edge (1 normal, 0 nothing arrives, 2 wrong tag then the right one,
-    3 wrong tag only). Returns one Exchange per member.
+    3 wrong tag only). in_reset lists the members that are in reset when the total passes them. Such a member
+    forwards the total and takes nothing, and an east end in reset sends no total. Returns one Exchange per
+    member.
     """
     count = len(members)
     if events is None:
@@ -652,7 +654,7 @@ def cascade_exchange(members, events=None):
             result.east_sum = None
             phase = state.theta_prev if state.tp_valid else 0
             east_end = index
-            total = (combined[0], combined[1], phase, combined[2])
+            total = None if index in in_reset else (combined[0], combined[1], phase, combined[2])
             break
         result.east_sum = combined
         previous = combined
@@ -666,6 +668,10 @@ def cascade_exchange(members, events=None):
     for index in range(east_end - 1, -1, -1):
         result = results[index]
         _, total_mode = events[index]
+        if index in in_reset:
+            result.total = None
+            result.total_out = carried
+            continue
         if total_mode in (WEST_WRONG_THEN_OK, WEST_WRONG):
             result.tag_drop += 1
         if carried is not None and total_mode in (WEST_OK, WEST_WRONG_THEN_OK):
@@ -692,14 +698,16 @@ def sum_delay(kind, good=1):
     return SUM_DELAY_DMRS if kind == 'dmrs' and good else SUM_DELAY
 
 
-def cascade_timed(members, ready):
+def cascade_timed(members, ready, in_reset=()):
     """Run one tag through a chain whose local sums are ready in the given cycles.
 
     members is as for cascade_exchange. ready gives, per member, the cycle in which its local sum is ready, or
-    None for a member in reset, which sends no sum. Such a member is taken to be out of reset again when the
-    total passes, so it forwards the total and counts it as dropped, and a west sum sent to it is taken to
-    arrive before its reset, which clears it. A pulse is timed by the cycle in which it is on the pins.
-    Returns one Exchange per member with the fields of cascade_exchange and the cycles of its pulses.
+    None for a member in reset, which sends no sum. A west sum sent to such a member is taken to arrive before
+    its reset, which clears it. The member is out of reset again when the total passes, so it forwards the
+    total and counts it as dropped, unless in_reset lists it. A member in in_reset is still in reset when the
+    total passes, forwards it and counts nothing, and an east end in reset sends no total. A pulse is timed by
+    the cycle in which it is on the pins. Returns one Exchange per member with the fields of cascade_exchange
+    and the cycles of its pulses.
     """
     count = len(members)
     results = [Exchange() for _ in range(count)]
@@ -738,7 +746,8 @@ def cascade_timed(members, ready):
         combined = (signed(combined[0], 40), combined[1] & 0xFFFFFF, combined[2])
         result.sent = sent
         if position in (POSITION_EAST, POSITION_SINGLE):
-            total = (combined[0], combined[1], state.theta_prev if state.tp_valid else 0, combined[2])
+            phase = state.theta_prev if state.tp_valid else 0
+            total = None if index in in_reset else (combined[0], combined[1], phase, combined[2])
             closing = index
         else:
             result.east_sum = combined
@@ -751,9 +760,11 @@ def cascade_timed(members, ready):
         result.total = None
         result.total_out = total
         if total is None:
-            result.total_timeout = int(not result.lost)
+            result.total_timeout = int(not result.lost and index not in in_reset)
             continue
         result.total_cycle = results[closing].sent + 1 + 2 * (closing - index)
+        if index in in_reset:
+            continue
         if result.lost:
             result.tag_drop += 1
         elif result.total_cycle <= ready[index] + TOTAL_WAIT:
@@ -779,7 +790,9 @@ def included_members(exchange):
 # Common-phase content of solver values
 # A phase is kept as a weighted sum of the oscillator's common phase at each symbol, {symbol: weight}. Every value
 # that the solver forms is a difference, so the weights add up to zero, and its error against the ramp spans at most
-# step_count() phase steps.
+# step_count() phase steps. The origin that an east end starts after its reset is a term ('origin', symbol) of its
+# own, which stands for the common phase of the symbol before. In every rotation it must cancel, or the error grows
+# with the time that the chain has run on an older origin.
 
 def terms_sum(*parts):
     combined = {}
@@ -793,7 +806,22 @@ def span(later, earlier):
     return terms_sum((1, {later: 1.0}), (-1, {earlier: 1.0}))
 
 
+def origin_phase(time):
+    """Terms of the phase 0 that an east end sends with the total of symbol time while its tp_valid is 0."""
+    return {time - 1: 1.0, ('origin', time): -1.0}
+
+
+def origin_terms(terms):
+    return {key: weight for key, weight in terms.items() if isinstance(key, tuple)}
+
+
+def on_symbols(terms):
+    """Put every origin term on the symbol whose phase it stands for."""
+    return terms_sum(*[(weight, {key[1] - 1 if isinstance(key, tuple) else key: 1.0}) for key, weight in terms.items()])
+
+
 def step_count(terms):
+    terms = on_symbols(terms)
     if not terms:
         return 0.0
     count = 0.0
@@ -814,6 +842,10 @@ class PhaseTrack:
         self.theta_prev = {}
         self.ref = {}
         self.estimate = None
+
+    def sent_phase(self, time, state):
+        """Terms of the phase that the instance sends with its total of symbol time, as an east end."""
+        return self.theta_prev if state.tp_valid else origin_phase(time)
 
     def measure(self, time, local, state):
         """Form the terms of x_s and of the own num, before the exchange."""

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pnce_model import (  # noqa: E402
     POSITION_EAST, POSITION_MIDDLE, POSITION_SINGLE, POSITION_WEST, REG_CTRL, REG_DMRS_MASK, REG_ERRORS,
     REG_ID, REG_LAMBDA, SUBCARRIERS, WEST_NONE, WEST_OK, WEST_WRONG_THEN_OK, Instance, SolverState, atan2_cordic, c_init,
-    cascade_exchange, estimate_group, floor_div_mean, gold_bits, reference_symbols, rotate, sincos_cordic,
+    cascade_exchange, cascade_timed, estimate_group, floor_div_mean, gold_bits, reference_symbols, rotate,
+    sincos_cordic,
     pack_fields, smooth, solver_finish, solver_local, unpack_fields,
 )
 
@@ -149,6 +150,33 @@ def test_cascade():
     check('cascade total timeout', (exchange[0].total, exchange[0].total_timeout), (None, 1))
 
 
+def test_missed_total():
+    cfg = {'lambda': 256, 'weight_shift': 0}
+
+    # An instance that missed the previous total restarts on the next one, even with the same phase
+    state = SolverState(theta_prev=500, tp_valid=0, ref=200, ref_valid=1)
+    local = solver_local([0] * 8, [0] * 8, [0] * 8, state, cfg, 'plain')
+    result = solver_finish(0, 0, 500, 0, local, state)
+    check('restart after a missed total', (result.origin_restart, state.ref_valid, result.phi), (1, 0, [0] * 8))
+    state = SolverState(theta_prev=500, tp_valid=1, ref=200, ref_valid=1)
+    result = solver_finish(0, 0, 500, 0, local, state)
+    check('no restart after a taken total', (result.origin_restart, state.ref_valid, result.phi), (0, 1, [300] * 8))
+
+    # A middle instance in reset forwards the total, and an east end in reset sends none
+    states = [SolverState(theta_prev=9, tp_valid=1, ref=0, ref_valid=1) for _ in range(3)]
+    locals_in = [solver_local([1 << 21] * 8, [0] * 8, [256] * 8, state, cfg, 'ptrs') for state in states]
+    members = [(POSITION_WEST, locals_in[0], states[0]), (POSITION_MIDDLE, locals_in[1], states[1]),
+               (POSITION_EAST, locals_in[2], states[2])]
+    exchange = cascade_exchange(members, in_reset=(1,))
+    check('forwarded through reset', (exchange[0].total, exchange[1].total, exchange[0].total_timeout),
+          (exchange[2].total, None, 0))
+    exchange = cascade_exchange(members, in_reset=(2,))
+    check('east end in reset', (exchange[0].total, exchange[0].total_timeout, exchange[1].total_timeout),
+          (None, 1, 1))
+    exchange = cascade_timed(members, [0, 10, 20], in_reset=(1,))
+    check('timed forward through reset', (exchange[0].total is not None, exchange[1].tag_drop), (True, 0))
+
+
 def test_instance():
     dut = Instance(8)
     check('register ID', dut.apb_read(REG_ID), 0x504E4345)
@@ -197,7 +225,8 @@ def test_instance():
 
 
 def main():
-    for test in (test_gold, test_cordic, test_rotation, test_estimate, test_solver, test_cascade, test_instance):
+    for test in (test_gold, test_cordic, test_rotation, test_estimate, test_solver, test_cascade, test_missed_total,
+                 test_instance):
         print('%s ...' % test.__name__)
         test()
     print('%d passed, %d failed' % (results['passed'], results['failed']))

@@ -207,11 +207,11 @@ module pnce_cascade (
     reg [15:0] total_phase;
     reg        total_anchor;
 
+    // A middle instance or a west end forwards every total, also while it is in reset, so that its reset
+    // never keeps a total from the instances west of it
     always @(posedge clk) begin
-        if (rst) begin
-            total_valid <= 1'b0;
-        end else if (closes_chain) begin
-            total_valid <= east_closing;
+        if (closes_chain) begin
+            total_valid <= east_closing & ~rst;
         end else begin
             total_valid <= casc_e_total_valid;
         end
@@ -242,11 +242,7 @@ module pnce_cascade (
     reg        return_anchor;
 
     always @(posedge clk) begin
-        if (rst) begin
-            return_valid <= 1'b0;
-        end else begin
-            return_valid <= total_valid;
-        end
+        return_valid <= total_valid;
     end
 
     always @(posedge clk) begin

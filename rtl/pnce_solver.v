@@ -597,7 +597,9 @@ module pnce_solver (
             plus_carry <= plus_lower[20];
             minus_carry <= minus_lower[20];
             den_zero <= tot_den == 24'd0;
-            restart <= tp_valid & (tot_phase != theta_prev);
+            // A total taken after a missed one may come from a restarted origin, since only an east end
+            // reset keeps totals from the instances that are not in reset
+            restart <= ~tp_valid | (tot_phase != theta_prev);
         end
         if (state == STATE_UPPER) begin
             mean_plus[40:20] <= {tot_num[39], tot_num[39:20]} + {18'd0, tot_den[23:21]} + {20'd0, plus_carry};
