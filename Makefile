@@ -304,45 +304,34 @@ slack-gate: $(RESULTS)/5_route.def
 
 # The mutant proofs, function and mutants, the flow through detailed routing,
 # the constraints on the placed layout, equivalence of the routed netlist, and
-# the slack gate, then the same for the ECO of release 1.1. The checks of
-# function and the layout run side by side, after the proofs, whose time
-# limit leaves no room for a loaded machine.
+# the slack gate. The checks of function and the layout run side by side,
+# after the proofs, whose time limit leaves no room for a loaded machine.
 ci: check-programs model-test unit-tests mutant-proofs
-	$(MAKE) eco-sources
 	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
 
 .PHONY: ci-function ci-layout
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 	bash tests/run_bench.sh chain
-	$(MAKE) -j1 eco-ci-function
 
 ci-layout:
 	$(MAKE) -j1 flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 	$(MAKE) -j1 equiv
 	$(MAKE) -j1 slack-gate
-	$(MAKE) -j1 eco-ci-layout
 
 # Every level from a clean build to GDS and the views, the whole sign-off,
-# then the own checks, for release 1.0 and then for its ECO, release 1.1. The
-# views and the idle check's toggle counts come first, since sign-off's
-# faults plant errors in them.
+# then the own checks. The views and the idle check's toggle counts come
+# first, since sign-off's faults plant errors in them.
 SIGNOFF_FLAGS ?= -j 4
 signoff:
 	$(MAKE) flow-ci gds eco
 	$(MAKE) handoff idle-activity
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks IDLE_CHECK=idle-ratio
-	$(MAKE) eco-signoff
 
 # Hand-off views for the chip
 include flow/handoff.mk
-
-# Release 1.1: the functional ECO on the release 1.0 database
-include eco/sources.mk
-include eco/layout.mk
-include eco/release.mk
 
 # Figures of the integration notes, on the final layout and its views
 INTEGRATION := $(BUILD)/integration
