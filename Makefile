@@ -173,9 +173,9 @@ CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_R
 CLOCK_GATE_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
 IDLE_CHECK ?= idle-power
-OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report $(IDLE_CHECK) cascade-pins check-views abutment-sta
+OWN_CHECKS := scan-sim xcheck slvt-share outline clock_report $(IDLE_CHECK) cascade-pins check-pins check-views abutment-sta
 
-.PHONY: own-checks scan-sim xcheck slvt-share outline idle-power idle-activity idle-ratio cascade-pins
+.PHONY: own-checks scan-sim xcheck slvt-share outline idle-power idle-activity idle-ratio cascade-pins check-pins pin-faults
 
 # Run every check, even after a failure, and count the results
 own-checks:
@@ -224,6 +224,16 @@ outline:
 cascade-pins:
 	LAYOUT_DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) \
 	    scripts/check_cascade_pins.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
+
+# Outline and pins against release 1.1's abstract, which the chip places
+PIN_REFERENCE := views/1.1/pnce.lef
+PINS_DEF ?= $(FINAL_DEF)
+check-pins:
+	python3 scripts/check_pins.py $(PIN_REFERENCE) $(PINS_DEF)
+
+# Show the pin check failing on a layout with one pin moved
+pin-faults:
+	bash tests/pins/run_pin_faults.sh $(PIN_REFERENCE) $(PINS_DEF) $(CHECKS)/pins
 
 # Standard-cell power of the workload's idle window against its loaded window.
 # The final netlist runs the bench's workload once for the windows' times,
@@ -316,6 +326,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) -j1 flow-ci
+	$(MAKE) -j1 check-pins pin-faults PINS_DEF=$(RESULTS)/5_route.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 	$(MAKE) -j1 equiv
 	$(MAKE) -j1 slack-gate
