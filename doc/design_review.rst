@@ -189,8 +189,8 @@ specification's sections (Solver, Chain phase origin, Cascade timing), the
 interface's sections (Cascade, Resets) and the RTL patch. A first version
 marked the east end's first total after its reset. Its review found R1, and
 the change was reworked. The reworked change was reviewed again (R2 to R8).
-The chain runs named below are the patched chain test's (the *pnce
-specification*, Verification), run on the patched RTL.
+The chain runs named below are those of the chain test of release 1.1 (the
+*pnce specification*, Verification), run on the release 1.1 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,8 @@ specification*, Verification), run on the patched RTL.
        (40 ns give 59), names the fourth edge for a total at an east end, and has
        both chain ends and a single instance tie their unused valid inputs low.
      - The four-state check of the control outputs after reset on the patched
-       RTL, pass (``make eco-own-checks``). Every chain run starts from random
-       register values.
+       RTL, pass (the own checks of the release 1.1 sign-off). Every chain run
+       starts from random register values.
    * - R6
      - A release 1.0 instance in a release 1.1 chain neither forwards totals in
        reset nor drops ``ref`` after a missed total, so the hidden restart returns

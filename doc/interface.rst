@@ -454,15 +454,13 @@ unchanged on ``casc_w_total_*`` two cycles later, whatever its tag, in the
 middle and west-end positions, also while the instance is in reset. Every
 instance acts as a middle one from its reset until its configuration has been
 resent, so tie ``casc_e_total_valid`` of the east end and of a single instance
-low, and ``casc_w_sum_valid`` of the west end and of a single instance. All
-instances of a chain must be of the same release, because a release 1.0
-instance neither forwards totals in reset nor drops its ``ref`` after a
-missed total. A symbol waits for its total from the moment
-its local sum is ready. The instance takes the total whose tag equals that
-symbol's tag if it arrives within ``TOTAL_WAIT`` = 320 cycles. A total with
-another tag, or one that arrives while no symbol waits (after a time-out, for
-example), is dropped and counted as a dropped tag. On a time-out the instance
-counts a total time-out and closes the symbol by the missing-total rule of the
+low, and ``casc_w_sum_valid`` of the west end and of a single instance. A
+symbol waits for its total from the moment its local sum is ready. The
+instance takes the total whose tag equals that symbol's tag if it arrives
+within ``TOTAL_WAIT`` = 320 cycles. A total with another tag, or one that
+arrives while no symbol waits (after a time-out, for example), is dropped
+and counted as a dropped tag. On a time-out the instance counts a total
+time-out and closes the symbol by the missing-total rule of the
 specification (Solver).
 
 Timing and skew
@@ -563,18 +561,27 @@ symbols back within the skew bound of the others (Timing and skew), because
 the input holds ``s_axis_tready`` low through the reset and the resend and
 then discards beats up to the next tlast.
 
-Release 1.0 differs in two rows. A reset of another instance than the east end
-while the total of symbol r passes it makes every instance west of it time
-out on that total, with eps + S at r. An east-end reset that makes every other
-instance time out on the total of r hides the restart from them, and their
-error from the first total that they take on is eps + (r + 1 - o)S, where o
-is the first symbol after the east end's previous reset. With o the symbol at which the chain started, the
+Differences from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All instances of a chain must be of the same release. A release 1.0 instance
+in reset ignores the totals that arrive at its east edge instead of
+forwarding them, and after a missed total it takes the next one without the
+restart check, so it keeps its ``ref``.
+
+In a chain of release 1.0 two rows of the table above differ. A reset of
+another instance than the east end while the total of symbol r passes it
+makes every instance west of it time out on that total, with eps + S at r.
+An east-end reset that makes every other instance time out on the total of r
+hides the restart from them, and their error from the first total that they
+take on is eps + (r + 1 - o)S, where o is the first symbol after the east
+end's previous reset. With o the symbol at which the chain started, the
 bound grows with the time that it has run, and with S at 0.005 turn there is
-no bound after about 100 symbols. With release 1.0 you must therefore reset
-the east end alone only inside a symbol: assert ``rst_n`` after the east end
-has taken the symbol's first beat, and release it in time for its local sum
-of that symbol to meet the skew bound. Where a reset of the east end can fall
-at any other time, reset all four instances together.
+no bound after about 100 symbols. In a chain of release 1.0 you must
+therefore reset the east end alone only inside a symbol. Assert ``rst_n``
+after the east end has taken the symbol's first beat, and release it in time
+for its local sum of that symbol to meet the skew bound. Where a reset of the
+east end can fall at any other time, reset all four instances together.
 
 
 Registers
@@ -750,8 +757,8 @@ edge of ``pclk`` after ``presetn`` asserts.
        edge (at an east end or a single instance, a total until the fourth).
        From then until the cascade leaves reset, no sum leaves and arriving
        sums are ignored, but totals that arrive at the east edge are
-       forwarded west as usual (release 1.0 ignores them too). After the
-       release no symbol waits for a west sum or a total.
+       forwarded west as usual. After the release no symbol waits for a
+       west sum or a total.
      - ``POSITION`` returns to 0 (middle) in ``clk``, so at a chain end the
        outcome of an exchange in flight is undefined, as for any change of
        ``POSITION`` in flight. At the east end, the others time out until

@@ -23,22 +23,23 @@ another record.
 What changed
 ~~~~~~~~~~~~
 
-* The RTL change is the patch ``eco/1_rtl.patch``, with the model, bench and
-  chain-test changes in ``eco/2_model.patch`` and ``eco/3_tests.patch``. Make
-  applies them to a copy of the sources in the build folder; ``rtl/``,
-  ``tb/``, ``tests/``, ``model/``, ``constraints/`` and ``flow/`` are as
-  released in 1.0.
+* At the release commit the RTL change was the patch ``eco/1_rtl.patch``,
+  with the model, bench and chain-test changes in ``eco/2_model.patch`` and
+  ``eco/3_tests.patch``, which make applied to a copy of the sources in the
+  build folder. The sources have since taken these changes into ``rtl/``,
+  ``model/`` and ``tests/``, and the build applies no patch.
 * Three registers change: ``u_cascade.total_valid`` (no reset while it
   forwards a total), ``u_cascade.return_valid`` (no reset) and
   ``u_solver.restart`` (also set while ``tp_valid`` is 0).
-* The ECO stage (``make eco-layout``) implements their new cones on the
-  routed release 1.0 database that ``make`` rebuilds: 65 cells added, 25
+* The ECO stage of the release commit implemented their new cones on the
+  routed release 1.0 database that ``make`` rebuilt: 65 cells added, 25
   removed, 200 nets routed again, no router violation. The outline, every
   pin, the clock tree and the place of every other cell are unchanged, which
   sign-off's frozen check confirms (``runs/eco_1_1.rst``).
 * The specification (Chain phase origin, Recovery after a reset) and the
-  interface (Cascade, Resets) give the new rule and say what release 1.0
-  does. The design review has a section of its own for the change (R1 to
+  interface (Cascade, Resets) give the new rule. The specification's
+  Release history and the interface's Differences from release 1.0 say what
+  release 1.0 does. The design review has a section of its own for the change (R1 to
   R9).
 * The chain test has thirteen runs, seven of them new: the east end held
   over two totals, a middle instance reset while a sum and while a total

@@ -17,16 +17,12 @@ The block is hardened in ASAP7 as one flat hard macro clocked at 1.475 GHz
 interface* document. All arithmetic is fixed point and bit-exact to the
 reference model in ``model/``.
 
-The RTL is built with two rotation lanes (``LANES`` = 2). The RTL is frozen
+The RTL is built with two rotation lanes (``LANES`` = 2). The RTL was frozen
 at commit ``02333bf`` (see Floorplan). A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit.
-
-Release 1.0 is the signed-off layout of that RTL. Release 1.1 changes how the
-chain detects a restart of its phase origin (Chain phase origin), as an ECO on
-the release 1.0 database with the same pins, outline and views. Its RTL,
-model and test changes are patches in ``eco/`` that the build applies to a
-copy of the sources, and ``rtl/`` stays as released. This specification
-describes release 1.1 and says where release 1.0 differs.
+reason from a report, a review or a failing test, named in its commit. The
+only such change is the rule by which the chain detects a restart of its
+phase origin (Chain phase origin), which release 1.1 introduced (Release
+history).
 
 
 Data flow
@@ -339,10 +335,8 @@ order::
    theta   = (P_t + mean) mod 2^16
    delta_s = (g_s * (x_s - mean) + 32768) >>> 16        contributing symbol only, else 0
 
-Release 1.0 clears ``ref_valid`` here only when ``tp_valid`` is 1 and P_t
-differs from ``theta_prev``. The division is a floor division of the signed
-N_t. Then the rotation phi_s of
-the symbol's weights and the new ``ref`` are chosen by the first rule that
+The division is a floor division of the signed N_t. Then the rotation phi_s
+of the symbol's weights and the new ``ref`` are chosen by the first rule that
 applies:
 
 1. A good DMRS symbol. If D_t > 0 or anchor_t = 0, then ``ref := theta`` and
@@ -361,8 +355,7 @@ When no total arrives in time, the missing-total rule applies instead. mean = 0,
 theta = theta_prev, delta_s = 0, and phi_s = theta_prev - ref if ``ref_valid``
 is 1, else 0. A good DMRS symbol clears ``ref_valid`` first, so its phi_s is 0.
 ``theta_prev`` is left as it is and ``tp_valid := 0``, so the next total that
-the instance takes restarts its ``ref`` (Chain phase origin). Release 1.0
-takes that total up without the restart check.
+the instance takes restarts its ``ref`` (Chain phase origin).
 
 A discarded symbol enters the solver with c_s = P_s = 0 and is otherwise
 treated like any other symbol. It emits no weights. A good symbol whose
@@ -551,16 +544,6 @@ The other instances see the reset through the cascade, in one of two ways:
   the first symbol that the chain measures with D_t > 0 or by rule 1 at its
   next good DMRS symbol.
 
-Release 1.0 neither forwards totals in reset nor drops ``ref`` after a missed
-total. There,
-a middle instance that is in reset while a total passes makes the instances
-west of it close that symbol by the missing-total rule. An east-end reset
-that makes every other instance time out hides the restart. The time-out
-clears ``tp_valid``, so at r+1 the others take up P_t = 0 without the restart
-check and keep a ``ref`` of the old origin. That ``ref`` stays until all
-measuring instances hold one of the new origin, and an instance that records
-a new ``ref`` at a DMRS symbol at r+1 makes the chain average both origins.
-
 The rotation error of subarray s in symbol t is phi_s less the change of the
 oscillator's common phase Phi since the DMRS symbol d whose estimates the
 instance holds, Phi(t) - Phi(d). In normal operation it stays within a small
@@ -589,15 +572,12 @@ symbols it spans, so the rotation error is at most eps + kS:
    * - phi_s = 0 because ``ref_valid`` is 0
      - t - d
 
-In release 1.0 the hidden restart adds k = r + 1 - o for a ``ref`` on the old
-origin o and theta on the new one, and a weighted share of it while the chain
-averages both origins. Both grow with the time the chain has run since o, and
-once (r + 1 - o)S comes near half a turn the x_s of the old origin wrap and
-the error has no bound. The *pnce interface* document gives the outcome of
-each reset at the ports (Cascade, Reset of one instance). The reference model follows
-every phase of the solver as such a weighted sum of Phi beside its value, and
-the chain vectors carry the bound eps + kS of every instance and symbol, with S
-taken from the phase ramp.
+No k in the table depends on the time since the chain started. The *pnce
+interface* document gives the outcome of each reset at the ports (Cascade,
+Reset of one instance). The reference model follows every phase of the
+solver as such a weighted sum of Phi beside its value, and the chain vectors
+carry the bound eps + kS of every instance and symbol, with S taken from the
+phase ramp.
 
 
 Cascade timing
@@ -763,7 +743,9 @@ leaves reset at the first ``pclk`` edge after ``presetn`` rises, two edges
 earlier than in functional operation.
 Every other register resets synchronously through its D input, because no
 ASAP7 scan flop has an asynchronous reset. The datapath registers have no
-reset.
+reset, and neither have the valids of the cascade's return path, so that a
+middle instance or a west end forwards totals while it is in reset (Cascade
+timing).
 
 The compute synchronizer's output drives only one root register and the two
 stream handshakes. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with it
@@ -786,8 +768,10 @@ that synchronizer two ``clk`` cycles after ``rst_n`` asserts. 40 ns gives four
 ``pclk`` edges. On the compute side the reset takes effect at the third edge
 and the gated branches see their first edge about one cycle later, so the 59
 cycles leave a wide margin for the reset distribution and the gate enables.
-At power-up, assert both resets together for at least 40 ns. The
-configuration crossing's request toggle returns to 0 only while both resets
+At power-up, assert both resets together for at least 40 ns, with ``clk``
+running for the number of edges that the *pnce interface* document gives
+(Resets), because the return path's valids have no reset. The configuration
+crossing's request toggle returns to 0 only while both resets
 are seen together.
 
 .. list-table::
@@ -1209,10 +1193,9 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        it, but before its total leaves. It lags the others by at least 64
        cycles so that there is room. Every other instance times out on the
        total and drops its ``ref`` at the next total, the first of the new
-       origin (release 1.0 takes it up without the restart check), and the
-       weights of every instance are checked against the model. The run
-       fails if the reset falls outside that window or a total for that tag
-       leaves.
+       origin, and the weights of every instance are checked against the
+       model. The run fails if the reset falls outside that window or a
+       total for that tag leaves.
      - pass, latency 214
    * - Chain test, ``+skew=take``, ``+skew=bound``, ``+skew=beyond``
      - A reset of instance 1 after its last beat of symbol 2, with the local
@@ -1226,19 +1209,18 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - As ``+skew=beyond``, with the east end also reset inside symbol 3.
        The west end, which missed the total of symbol 2, drops its ``ref``
        on the total of the new origin, to which instance 2 contributes.
-       Release 1.1 only.
      - pass
    * - Chain test, ``+reset_point=held_east``
      - Eight symbols with DMRS in different symbols per carrier. The east
        end is reset after its last beat of symbol 2 and held into symbol 4,
        and the beats that fall due meanwhile are dropped, so every other
-       instance times out on the totals of symbols 2 and 3. Release 1.1 only.
+       instance times out on the totals of symbols 2 and 3.
      - pass
    * - Chain test, ``+reset_point=middle_sum``, ``+reset_point=middle_total``
      - The inputs of ``+reset_point=held_east``, with instance 2 reset after
        its last beat of symbol 3, and while the total of symbol 3 passes it.
        In the second, instances 0 and 1 take that total and keep their
-       ``ref``. Release 1.1 only.
+       ``ref``.
      - pass
    * - Chain test, ``+reset_point=east_then_middle``,
        ``+reset_point=middle_then_east``, ``+reset_point=all``
@@ -1246,14 +1228,14 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        symbol 2 and instance 1 while the first total of the new origin
        passes it, with instance 2 while the total of symbol 2 passes it and
        the east end after its last beat of symbol 3, and with all four
-       instances reset together inside symbol 2. Release 1.1 only.
+       instances reset together inside symbol 2.
      - pass
 
 Every run also checks that no last beat is taken while more than 128 weight
 beats of earlier symbols are owed, and every chain run checks the rotation of
 each instance's weights against the bound of the *pnce interface* document
-(Cascade, Reset of one instance). In release 1.1 each chain run also compares
-every instance's restart decision with the model, and the model stops if any
+(Cascade, Reset of one instance). Each chain run also compares every
+instance's restart decision with the model, and the model stops if any
 bound depends on the time since the chain started.
 
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
@@ -1269,3 +1251,26 @@ other lane counts are not run at the top level.
 
 The design review cases that each run covers are listed in the *pnce design
 review* document.
+
+
+Release history
+---------------
+
+Release 1.0, of commit ``f94b5ca``, is the signed-off layout of the RTL
+frozen at ``02333bf``. Release 1.1 adds the restart rule of Chain phase
+origin. It was made as a functional ECO on the routed release 1.0 layout,
+with the same pins and outline, and its release run is of commit
+``8f04980``. The sources hold release 1.1's function, and the build
+synthesizes, places and routes it from ``rtl/``.
+
+Release 1.0 differs in three registers. Its return path is reset, so a
+middle instance or a west end in reset drops the totals that reach it. Its
+solver clears ``ref_valid`` on a total only when ``tp_valid`` is 1 and P_t
+differs from ``theta_prev``, so it takes the first total after a missed one
+without the restart check. An east-end reset that makes every other instance time
+out therefore hides the restart of the origin, and those instances keep a
+``ref`` of the old origin o. Their rotation error then has k = r + 1 - o,
+which grows with the time the chain has run since o and has no bound once
+(r + 1 - o)S comes near half a turn. The *pnce interface* document gives
+the reset rule that a chain of release 1.0 must keep (Cascade, Differences
+from release 1.0).

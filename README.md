@@ -92,20 +92,17 @@ outline, SLVT share, idle power, cascade pins, views and the abutted pair,
 equivalence of the routed netlist to the RTL, and the hand-off views,
 committed in `views/` and compared with the rebuilt ones at every sign-off.
 
-Closed in release 1.1: the fix of the hidden restart, as patches in `eco/`
-that make applies to a copy of the sources (`rtl/`, `tb/`, `tests/`,
-`model/`, `constraints/` and `flow/` stay as released in 1.0), specified in
-the specification and the interface, reviewed case by case (the design
-review's Review of release 1.1, R1 to R9), and tested by thirteen chain runs
-of the patched sources, seven of them new (the east end held over two
-totals, a middle instance reset while a sum and while a total passes, resets
-in consecutive symbols in both orders, all four together, and the skew
-beyond its bound at the east end); the ECO stage on the routed release 1.0
-database (three registers, 65 cells added, 25 removed, 200 nets routed
-again, no router violation, setup and hold as in release 1.0,
-`runs/eco_1_1.rst`); its sign-off with the frozen check; and its views,
-committed in `views/1.1/`. CI runs the ECO through detailed routing and its
-early check.
+Closed in release 1.1: the fix of the hidden restart, now part of `rtl/`,
+`model/` and `tests/`, specified in the specification and the interface,
+reviewed case by case (the design review's Review of release 1.1, R1 to
+R9), and tested by thirteen chain runs, seven of them new (the east end held
+over two totals, a middle instance reset while a sum and while a total
+passes, resets in consecutive symbols in both orders, all four together, and
+the skew beyond its bound at the east end); the functional ECO that
+implemented it on the routed release 1.0 database (three registers, 65 cells
+added, 25 removed, 200 nets routed again, no router violation, setup and
+hold as in release 1.0, `runs/eco_1_1.rst`); its sign-off with the frozen
+check; and its views, committed in `views/1.1/`.
 
 Open, or known weak (details in `doc/design_review.rst`):
 
@@ -154,41 +151,53 @@ names any that is missing. The test command, which CI runs through
     make ci
 
 It runs the model's self-test, the unit testbenches, the mutant proofs,
-sign-off's function checks with mutants and coverage, the six chain runs,
-the flow at full size through detailed routing, sign-off's early constraint
+sign-off's function checks with mutants and coverage, the chain runs, the
+flow at full size through detailed routing, sign-off's early constraint
 check on the placed layout, equivalence of the routed netlist and the slack
-gate; then, for release 1.1, sign-off's function checks and the thirteen
-chain runs of the patched sources, and the ECO stage on the release 1.0
-database through detailed routing with its early check. `make signoff`
-builds release 1.0 from a clean checkout to GDS, writes the hand-off views,
-runs the whole sign-off and then `make own-checks`, and does the same for
-the ECO of release 1.1 (`make eco-signoff`, with `signoff/pnce_eco.toml`).
-Each sign-off run also plants faults and expects each to be caught: release
-1.0's in the input of every own check and in a committed view
-(`signoff/pnce.faults.toml`), release 1.1's in its chain test, a pin and a
-committed view (`signoff/pnce_eco.faults.toml`). Make `build/` a link to a
-folder outside the checkout before you start, because a full build writes
-several gigabytes.
+gate. In a clean checkout, `make signoff` builds the design from `rtl/` to
+GDS, writes the hand-off views, runs the whole sign-off and then `make
+own-checks`. Each sign-off run also plants faults, in the input of every own
+check and in a committed view (`signoff/pnce.faults.toml`), and expects each
+to be caught. Make `build/` a link to a folder outside the checkout before
+you start, because a full build writes several gigabytes.
 
 `make handoff` writes the views for the chip and `make views` copies those
-that are committed into `views/`; `make eco-handoff` and `make eco-views` do
-the same for release 1.1 into `views/1.1/` (see `doc/integration.rst`).
-`make eco-changes` draws the cells that the ECO changed
-(`runs/pnce_eco_1_1.png`). `make layout-pictures`, `make unit-regions`,
-`make hold-classes`, `make path-report` and `make integration-figures` write
-the pictures and the figures of the run records.
+that are committed into `views/`. The views of release 1.1 are committed in
+`views/1.1/` (see `doc/integration.rst`). `make layout-pictures`,
+`make unit-regions`, `make hold-classes`, `make path-report` and
+`make integration-figures` write the pictures and the figures of the run
+records.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the design, one module per file |
 | `tb/`, `tests/` | the testbench, the chain test, unit testbenches, the generated vectors, the test faults and the mutants to prove |
 | `model/` | the bit-exact reference model and the vector generator |
-| `eco/` | release 1.1: the patches of the RTL, the model and the tests, the ECO stage and its make files |
 | `constraints/` | the SDC of both modes |
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO, hand-off and picture scripts |
 | `scripts/` | the own checks, the mutant proofs, the report scripts and the generators they use |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
+| `signoff/` | the sign-off configuration, its planted faults, the locked limits and the open items |
 | `views/` | the hand-off views that the chip reads, generated by `make handoff`; those of release 1.1 in `views/1.1/` |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the run table, a record of each decisive run, sign-off figures and the layout pictures |
+
+## Earlier releases
+
+Releases 1.0 and 1.1 are rebuilt from their release commits, not from the
+current sources. Both were signed off in one run of commit `8f04980`. In a
+clean checkout of that commit, with `build/` a link to an empty folder
+outside it, run
+
+    make signoff SIGNOFF_FLAGS="-j 4 --release"
+
+It builds release 1.0 through the flow to GDS, writes its views and signs it
+off with `signoff/pnce.toml`. It then applies the functional ECO of release
+1.1 to that routed database, with the RTL, model and test patches in `eco/`
+of that commit, writes the release 1.1 views and signs that layout off with
+`signoff/pnce_eco.toml`. The own checks run on both layouts. The run record
+*Release 1.1* gives the commit, the command, the figures of that run and the
+checksums of the files that are not committed. Release 1.0 was first signed
+off from commit `f94b5ca` by the same command (the run record
+*Release 1.0*), and the run of `8f04980` rebuilt its DEF, SPEF and netlists
+byte for byte.
