@@ -231,8 +231,13 @@ The chain runs named below are those of the chain test of release 1.1 (the
        (Recovery after a reset) and the interface (Cascade, Reset of one instance)
        now give the bound eps + (r - m)S, shrinking as the instances record new
        ``ref`` values.
-     - Chain run ``+reset_point=middle_sum``, pass, but in it no instance takes a
-       DMRS symbol at r, so the stale ``ref`` is not run. Listed as a weakness.
+     - Chain run ``+reset_point=middle_sum_dmrs``, pass. Instance 2 is reset while
+       the sum of symbol 4 passes it, and both ends take DMRS at 4 and record
+       ``ref`` from the phase of symbol 3. Instances 0 and 3 rotate symbol 5 at most
+       130 of a 65,536 turn off the ramp. Instance 1 is 326 off at symbol 4, which
+       closes on the phase of 3, and 264 at 5. Each is within the model's bound for
+       its symbol (604 at most) and within eps + (r - m)S = 670, with S = 414. From
+       symbol 6 on every error is within eps. Seed 1 only.
    * - R3
      - The interface row for an east end held back gave eps + S at r only. Every
        symbol whose total does not come closes by the missing-total rule, with
@@ -281,7 +286,13 @@ The chain runs named below are those of the chain test of release 1.1 (the
      - medium
      - No change to the RTL, since release 1.0 does the same. The specification
        (Chain phase origin) now states the offset and its bound.
-     - Not run. Listed as a weakness.
+     - Chain run ``+discard=dmrs``, pass. Instance 1 holds a ``ref`` and discards
+       symbol 4, 168 beats short, while the others take DMRS in it and record
+       ``ref`` from the phase of symbol 3. They rotate symbols 5 and 6 at most 123
+       of a 65,536 turn off the ramp, and instance 1 at most 272. Each is within the
+       model's bound for its symbol (577 at most) and within eps + (t - m)S = 773,
+       with S = 517. From symbol 7 on, after the next DMRS symbols, every error is
+       within eps. Seed 1 only.
    * - R8
      - ``s_axis_tready`` is low through a reset and the resend, and the input
        then discards beats to the next tlast, so the reset instance's next local

@@ -748,6 +748,26 @@ def case_chain4_all(writer, seed, lanes):
     run_long(writer, seed, lanes, [ChainReset(index, 2, RESET_INSIDE) for index in range(4)])
 
 
+def case_chain4_middle_sum_dmrs(writer, seed, lanes):
+    # Instance 2 loses the west sum of symbol 4, and with it the anchor bit of instance 1, which measures 4. The ends
+    # take DMRS at 4, so the total has D = 0 and anchor 0, and both record a ref without the drift since symbol 3.
+    run_long(writer, seed, lanes, [ChainReset(2, 4, RESET_SUM)])
+
+
+# A middle instance discards symbol 4 by a short symbol while every other instance takes DMRS in it. Each instance
+# takes DMRS again at 7 or 8, so that every ref recorded at 4 is replaced before the last symbol.
+DISCARD_SYMBOLS = 10
+DISCARD_DMRS_MASKS = (0x0112, 0x0081, 0x0114, 0x0091)
+DISCARD_SHORT = 168
+
+
+def case_chain4_discard_dmrs(writer, seed, lanes):
+    # The anchor bit of instance 1 is lost with its symbol, so the total of 4 has D = 0 and anchor 0, and instances
+    # 0, 2 and 3 record a ref without the drift since symbol 3, with no reset at all.
+    run_chain(writer, case_rng(seed, writer.name), lanes, [], dmrs_masks=DISCARD_DMRS_MASKS,
+              symbol_count=DISCARD_SYMBOLS, discards=[(1, 4)])
+
+
 def input_skews(ready, kinds):
     """Delay each carrier's input so that its local sum is ready in the given cycle."""
     skews = [cycle - sum_delay(kind) for cycle, kind in zip(ready, kinds)]
@@ -781,7 +801,8 @@ def turn_difference(value):
     return (value + 32768.0) % 65536.0 - 32768.0
 
 
-def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011), symbol_count=6):
+def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011), symbol_count=6,
+              discards=()):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
     east = count - 1
@@ -836,7 +857,10 @@ def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002
         symbols_in = [None] * count
         locals_in = [None] * count
         for index, instance in enumerate(instances):
-            beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time)
+
+            # Shorten a discarded symbol, so that it ends with a framing error
+            length = BEATS_PER_SYMBOL - DISCARD_SHORT if (index, time) in discards else BEATS_PER_SYMBOL
+            beats = carriers[index].symbol_beats(instance.apb, slot, symbol_number, radio, time, length=length)
             in_lines[index].extend(in_line(beat) for beat in beats)
             if held(index, time):
                 continue
@@ -1033,6 +1057,8 @@ CASES = [
     ('chain4_east_then_middle', case_chain4_east_then_middle),
     ('chain4_middle_then_east', case_chain4_middle_then_east),
     ('chain4_all', case_chain4_all),
+    ('chain4_middle_sum_dmrs', case_chain4_middle_sum_dmrs),
+    ('chain4_discard_dmrs', case_chain4_discard_dmrs),
 ]
 
 

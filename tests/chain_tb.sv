@@ -20,6 +20,7 @@ module chain_tb;
   string folder = "tests/cases/chain4";
   string reset_point = "middle";
   string skew_name = "";
+  string discard_name = "";
   bit  preset_skew = 0;
   int  seed = 1;
   int  stage = 0;
@@ -292,6 +293,26 @@ module chain_tb;
           $display("carrier %0d: sum of symbol %0d left %0d cycles after its last beat", i, symbol,
                    sum_gap[i][symbol]);
         end
+      end
+    end
+
+    // Keep the last beat of a short or long symbol where the radio sends it
+    // The source paces beats by their index, so every symbol after one of another length would leave the other
+    // carriers' grid. Such a symbol starts later by the beats that it lacks, once the beat before it is offered.
+    initial begin
+      int length;
+      wait (agent.source_run);
+      for (int k = 0; k < agent.symbol_first.size() && !broken; k++) begin
+        length = (k + 1 < agent.symbol_first.size() ? agent.symbol_first[k + 1] : agent.in_data.size()) -
+                 agent.symbol_first[k];
+        if (length == 2 * SUBCARRIERS)
+          continue;
+        if (k > 0)
+          wait ((agent.source_index == agent.symbol_first[k] - 1 && agent.source_offered) ||
+                agent.source_index >= agent.symbol_first[k] || broken);
+        agent.pace_start += (2 * SUBCARRIERS - length) * BEAT_INTERVAL;
+        $display("carrier %0d: symbol %0d has %0d beats, so its beats start %0d cycles later", i, k, length,
+                 (2 * SUBCARRIERS - length) * BEAT_INTERVAL);
       end
     end
 
@@ -899,21 +920,30 @@ module chain_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_point=%s", reset_point));
     void'($value$plusargs("skew=%s", skew_name));
+    void'($value$plusargs("discard=%s", discard_name));
     if (reset_point != "middle" && reset_point != "late" && reset_point != "late_east" &&
         reset_point != "held_east" && reset_point != "middle_sum" && reset_point != "middle_total" &&
-        reset_point != "east_then_middle" && reset_point != "middle_then_east" && reset_point != "all") begin
+        reset_point != "east_then_middle" && reset_point != "middle_then_east" && reset_point != "all" &&
+        reset_point != "middle_sum_dmrs") begin
       $display("ERROR +reset_point=%s, expected middle, late, late_east, held_east, middle_sum, middle_total, %s",
-               reset_point, "east_then_middle, middle_then_east or all");
+               reset_point, "east_then_middle, middle_then_east, all or middle_sum_dmrs");
       broken = 1;
     end
     if (skew_name != "" && reset_point != "middle") begin
       $display("ERROR +skew=%s sets its own reset point, so +reset_point is not taken with it", skew_name);
       broken = 1;
     end
+    if (discard_name != "" && (reset_point != "middle" || skew_name != "")) begin
+      $display("ERROR +discard=%s names a case of its own, so +reset_point and +skew are not taken with it",
+               discard_name);
+      broken = 1;
+    end
     if ($value$plusargs("cases=%s", folder))
       folder = {folder, "/chain4"};
     if (skew_name != "")
       folder = {folder, "_skew_", skew_name};
+    else if (discard_name != "")
+      folder = {folder, "_discard_", discard_name};
     else if (reset_point != "middle")
       folder = {folder, "_", reset_point};
     for (int c = 0; c < CARRIERS; c++)
@@ -926,7 +956,8 @@ module chain_tb;
     carrier[0].agent.read_expect({folder, "/expect.txt"});
     if (carrier[0].agent.expect_value.exists("resets"))
       reset_count = int'(carrier[0].agent.expect_value["resets"]);
-    if (reset_count < 1) begin
+    // Only a case that discards a symbol may run without a reset
+    if (reset_count < 1 && discard_name == "") begin
       $display("ERROR %s/expect.txt names no resets", folder);
       broken = 1;
     end
