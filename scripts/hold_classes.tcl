@@ -189,6 +189,11 @@ proc kind_of {inst} {
         return "fill and decap"
     }
     set eco [expr {[dict exists $::base $name] ? "" : "ECO "}]
+
+    # Cells of a functional ECO carry its name as a prefix
+    if {[regexp {^eco_\d+_\d+_} $name]} {
+        return "functional ECO"
+    }
     if {[regexp {^hold\d+$} $name]} {
         return "${eco}hold buffers"
     }
