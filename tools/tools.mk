@@ -30,3 +30,6 @@ drop_tool_header = sed -i '1{/generated-by: /d}' $(1)
 # by name: $(call netlist_points,BEFORE,AFTER,RUN_DIR,LIST) writes their names
 netlist_points = python3 tools/netlist_points.py --before $(1) --after $(2) --top $(DESIGN) --run-dir $(3) --out $(4) \
     $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(THREADS) --wall 900
+
+# Hold repair pads nothing beyond the margin, at ends that miss it or not
+export HOLD_REPAIR_ARGS := -hold_beyond 0 -hold_missed_only
