@@ -64,8 +64,8 @@ VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_ini
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
 PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/cascade_buffers.tcl flow/cascade_buffers_fix.tcl
-CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl
-GRT_FILES := flow/global_route.tcl
+CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl flow/cascade_budget.tcl
+GRT_FILES := flow/global_route.tcl flow/hold_repair.tcl
 ROUTE_FILES := flow/fill.tcl
 
 # Write a stage's database as DEF, and time it at both corners
@@ -132,7 +132,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 eco: $(ECO)/6_final.gds
 
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/cascade_budget.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
 	-LAYOUT_DEF=$(ECO)/6_final.def PARASITICS=$(ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \

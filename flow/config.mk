@@ -48,7 +48,15 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -m
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Hold margins from the correlation of the flow's estimates with sign-off.
+# Against the extracted wires of the routed layout, the global-route
+# estimate of hold slack read up to 4.1 ps high at the 99th percentile of
+# the endpoints within 20 ps, and the flow's extraction agrees with
+# sign-off's to 0.3 ps. Global-route repair keeps 5 ps in hand, and the
+# repair on the routed layout 1 ps.
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -10,6 +10,7 @@ extract_parasitics -ext_model_file $rules -for_timing
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/cascade_budget.tcl
 
 # Time the routed design
 proc summary {stage} {
@@ -24,11 +25,14 @@ proc summary {stage} {
 }
 summary before
 
-# Repair setup, then hold with the flow's margin, on the extracted wires
+# Repair setup, then hold with the margin of the routed layout, on the
+# extracted wires
+source $::env(FLOW_DIR)/hold_repair.tcl
+set_dont_use [hold_dont_use]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 

@@ -12,3 +12,8 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.25
+
+
+# Hold repair from here on: its cells and its settings
+source $::env(FLOW_DIR)/hold_repair.tcl
+set ::env(DONT_USE_CELLS) [hold_dont_use]

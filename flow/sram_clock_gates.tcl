@@ -58,3 +58,23 @@ foreach gate $gates {
     $gate swapMaster $gate_master
 }
 puts "sram_clock_gates: [llength $buffers] buffers removed, gates now [$gate_master getName]"
+
+# Clock each SRAM one tree level earlier. The gate's clock input moves from
+# the leaf buffer beside it to the net that feeds that leaf, so the SRAM gets
+# one leaf buffer less than the registers that write it. Its 50 ps hold then
+# needs little or no added delay, and the write paths pay for it out of their
+# setup surplus at SS. The specification's clocking section gives the slack
+# of both.
+set moved 0
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set leaf [net_driver [$clock_pin getNet]]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "the clock gate [$gate getName] is fed by no clock buffer"
+    }
+    set upper [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+}
+puts "sram_clock_gates: $moved gates moved one tree level up"
