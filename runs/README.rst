@@ -48,6 +48,11 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `hold repair <hold_repair_1.rst>`_         ECO             n/a       n/a          +12.6 ps  n/a         0      16,164
 `release 1.0 <release_1_0.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,164
 `release 1.1 ECO <eco_1_1.rst>`_           ECO             +5.2      0.000        +12.6 ps  n/a         0      16,166
+`release 1.2 r1 <hold_recovery_1.rst>`_    global route    +6.9      0.000        +10.2 ps  n/a         n/a    n/a
+`release 1.2 r3 <hold_recovery_1.rst>`_    global route    +0.7      0.000        -1.9 ps   n/a         n/a    n/a
+`release 1.2 r4 <hold_recovery_1.rst>`_    detailed route  +0.2      0.000        -1.3 ps   n/a         0      n/a
+`release 1.2 r4 <hold_recovery_1.rst>`_    ECO             +0.2      0.000        +1.3 ps   n/a         n/a    n/a
+`release 1.2 r5 <hold_recovery_1.rst>`_    ECO             +3.8      0.000        +1.2 ps   n/a         n/a    n/a
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

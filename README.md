@@ -15,7 +15,17 @@ instances abut in a row.
 The placement coloured by unit (left, full size with its legend in
 `runs/pnce_units.png`) and the routed layout (right).
 
-**Status: release 1.1, signed off.** Release 1.1 is a functional ECO on
+**Status: release 1.2 in progress, not signed off; release 1.1 signed off.**
+Release 1.2 is a new implementation of release 1.1's function, with the same
+outline and pins, that recovers hold cells, area and power. The head builds
+it from `rtl/`, which now holds release 1.1's function, but no sign-off run
+of it has been made, its views are not written, and `signoff/pending` lists
+what is open. Its first runs (`runs/hold_recovery_1.rst`) cut the final hold
+buffers from 10,033 to 2,936 with the outline and all 998 pins equal to
+release 1.1's abstract (`make check-pins`); its power, area and abutment
+figures are not measured yet. The figures below are release 1.1's.
+
+Release 1.1 is a functional ECO on
 the routed release 1.0 layout that fixes the chain's hidden restart of its
 phase origin after an east-end reset. Its release run is of commit `8f04980`:
 `make signoff SIGNOFF_FLAGS="-j 4 --release"` in a clean checkout, with an
