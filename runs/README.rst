@@ -53,6 +53,8 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `release 1.2 r4 <hold_recovery_1.rst>`_    detailed route  +0.2      0.000        -1.3 ps   n/a         0      n/a
 `release 1.2 r4 <hold_recovery_1.rst>`_    ECO             +0.2      0.000        +1.3 ps   n/a         n/a    n/a
 `release 1.2 r5 <hold_recovery_1.rst>`_    ECO             +3.8      0.000        +1.2 ps   n/a         n/a    n/a
+`unit regions 1 <unit_regions_2.rst>`_     global route    -25.8     n/a          +3.8 ps   n/a         n/a    n/a
+`unit regions 2 <unit_regions_2.rst>`_     ECO             +1.6      n/a          +1.1 ps   n/a         0      n/a
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

@@ -141,9 +141,14 @@ Open, or known weak (details in `doc/design_review.rst`):
 - four units (the reference generator, slices 0 and 1 and the solver) sit
   away from the floorplan's intent and `make unit-regions` fails on them; a
   spine region for them missed setup and the clock tree's bounds, so the
-  placer's choice stands (`runs/placement_1.rst`);
-- the SRAM inputs keep a median hold slack of about 45 ps where 10 ps is
-  asked, and the cause of that surplus is not found (`runs/hold_repair_1.rst`);
+  placer's choice stands (`runs/placement_1.rst`); in the release 1.2 flow
+  nine units are off, and two fenced placements of the far units either
+  missed setup at global route or broke the skew and cascade-edge bounds
+  (`runs/unit_regions_2.rst`);
+- in release 1.1 the SRAM inputs keep a median hold slack of about 45 ps
+  where 10 ps is asked; most of that surplus came from the repair's padding
+  beyond the margin, which the release 1.2 flow turns off
+  (`runs/hold_recovery_1.rst`);
 - the cell count (95,670, and 95,538 in release 1.1) is above the planned
   80,000, which the specification allows to move;
 - one set of extraction rules serves every corner, and the functional views
