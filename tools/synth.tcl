@@ -36,6 +36,12 @@ read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Gate the clocks of registers that share an enable, in place of their
+# feedback multiplexers. The cascade unit keeps its multiplexers, so that
+# the registers at both cascade edges stay on the ungated tree.
+unset_dont_use ICGx2_ASAP7_75t_R
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 -except {u_cascade}
+
 # Synthesize
 file mkdir [setting SYNTH_REPORTS]
 synthesize -stages [setting SYNTH_STAGES]
