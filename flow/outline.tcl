@@ -70,6 +70,14 @@ puts [format "Core %.3f x %.3f um (%.0f um2), utilization %.1f%% with taps, aspe
     $width $height [expr {$width * $height}] \
     [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height) + 100.0 * $tap_share}] [expr {$width / $height}]]
 
+# Release 1.2 keeps the outline of release 1.1, so that it drops into
+# the chip in its place: the core above is reported, the outline is fixed.
+puts [format "Derived core %.3f x %.3f um; the outline stays that of release 1.1" $width $height]
+set width 310.500
+set height 194.400
+puts [format "Utilization in the fixed core %.1f%% with taps" \
+    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height) + 100.0 * $tap_share}]]
+
 # Write the outline for the floorplan
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

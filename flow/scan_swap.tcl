@@ -38,3 +38,25 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Scan: swapped $swapped flops"
+
+# Open the clock gates that synthesis put in while the chains shift. Their
+# test enables come tied low; the gates of the RTL have scan_en already.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set tie_net [$enable getNet]
+    $enable disconnect
+    $enable connect $scan_en
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match TIELO* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    incr opened
+}
+puts "Scan: $opened inferred clock gates opened by scan_en"
