@@ -440,13 +440,21 @@ unit-regions: $(ECO)/6_final.gds
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/unit_regions.log
 
 # Cells added after synthesis and hold buffers by path class, on the final layout
-.PHONY: hold-classes path-report
+.PHONY: hold-classes path-report sram-slack
 hold-classes:
 	mkdir -p $(CHECKS)/hold
 	FINAL_DEF=$(FINAL_DEF) BASE_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	    PARASITICS=$(FINAL_SPEF) WORK_DIR=$(CHECKS)/hold FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/hold_classes.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECKS)/hold/hold_classes.log
+
+# Slack of the SRAM write and read paths, and the SRAM clocks' lead on
+# their writers, on the final layout
+sram-slack:
+	mkdir -p $(CHECKS)/sram
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_TOOL) scripts/sram_slack.tcl 2>&1 | tee $(CHECKS)/sram/sram_slack.log
+	grep -q '^sram_slack: done' $(CHECKS)/sram/sram_slack.log
 
 # Worst setup paths at SS and hold paths at FF, on sign-off's extraction
 SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/$(DESIGN)/parasitics

@@ -703,6 +703,57 @@ and the wake-up logic, control, the cascade edges, the APB crossings and the
 output buffer's control stay on the ungated branch. Every gate is an ASAP7 ICG
 whose test enable is ``scan_en``.
 
+Below these gates of the RTL, synthesis gates the clock of every group of at
+least four register bits that load under one enable, in place of the group's
+feedback multiplexer: 981 ICGx2 gates over 10,464 bits, most of them behind
+a root gate, so that such a register hangs two gates deep. The cascade unit
+keeps its multiplexers, so the registers at both cascade edges stay on the
+ungated branch. The flow connects each inferred gate's test enable to
+``scan_en`` after the scan swap. A gate that synthesis infers is open
+exactly when its registers would have loaded, so the function is that of the
+RTL, and the equivalence check proves it with the hints that synthesis
+writes. The inferred gates carry most of the power saving of release 1.2:
+the registers' clock pins no longer toggle while they hold.
+
+The tree is built of SLVT buffers (``BUFx12f``, root ``BUFx16f``) with a
+skew bound of 30 ps given to the tree builder. With LVT buffers of the same
+sizes the two gate levels took the insertion delay to 383 ps against the
+380 ps bound.
+
+Each SRAM's gate takes its clock one tree level above the leaf buffer that
+feeds the registers beside it, so the SRAM clock runs ahead of the
+registers that write it and its 50 ps hold needs few added cells. The lead
+is scheduled: the write paths pay for it out of their setup surplus at SS.
+``make sram-slack`` measures both on the final layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - SRAM paths, final layout of commit ``884cd39``
+     - SS
+     - FF
+   * - SRAM clock ahead of the registers that write it
+     - -4.3 to 39.5 ps
+     - -1.4 to 23.5 ps
+   * - Write paths, worst setup slack
+     - +51.5 ps
+     - n/a
+   * - Write paths, worst hold slack (after repair)
+     - n/a
+     - +1.4 ps
+   * - Read paths, worst setup slack
+     - +58.3 ps
+     - n/a
+   * - Read paths, worst hold slack
+     - n/a
+     - +167.7 ps
+
+The clock report of the same layout gives an insertion delay of 328.5 ps at
+SS and 208.7 ps at FF, a skew of 55.5 and 33.1 ps over the registers and
+SRAMs, and 9.6 and 10.3 ps over both cascade edges. The SRAMs are the early
+end of the skew.
+
 The output buffer has four gates of its own. Its queue is clocked only when
 it moves, its entry pair only when one entry fills, and the lane metadata only
 while a beat is on its way from the lanes. The output register's gate opens
@@ -818,7 +869,8 @@ scan flops after the floorplan and stitched by location after the first global
 placement. In the RTL ``scan_out`` is tied low.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
-at 10 ns (100 MHz). ``scan_en`` holds every clock gate open. In the ``func``
+at 10 ns (100 MHz). ``scan_en`` holds every clock gate open, those that
+synthesis infers too. In the ``func``
 mode both pins are 0.
 
 
