@@ -135,6 +135,9 @@ eco: $(ECO)/6_final.gds
 $(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/cascade_budget.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
+	LAYOUT_DB=$(ECO)/6_final.odb LAYOUT_SDC=$(ECO)/6_final.sdc BLOCK_SDC=$(SDC_FILE) PARASITICS=extraction \
+	    CLOCKS=propagated FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) flow/report_timing.tcl 2>&1 \
+	    | tee $(ECO_REPORTS)/6_final_timing.log
 	-LAYOUT_DEF=$(ECO)/6_final.def PARASITICS=$(ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_TOOL) scripts/clock_report.tcl 2>&1 | tee $(ECO_REPORTS)/6_final_clock.log
 
@@ -308,13 +311,14 @@ mutant-proofs:
 bench:
 	bash tests/run_bench.sh
 
-# Hold the routed layout's slack at both corners to the open items
-slack-gate: $(RESULTS)/5_route.def
-	python3 scripts/check_slack.py $(REPORTS)/5_route_timing.log signoff/pending
+# Hold the final layout's slack at both corners, after the repair on the
+# routed layout, to the open items
+slack-gate: $(ECO)/6_final.gds
+	python3 scripts/check_slack.py $(ECO_REPORTS)/6_final_timing.log signoff/pending
 
-# The mutant proofs, function and mutants, the flow through detailed routing,
-# the constraints on the placed layout, equivalence of the routed netlist, and
-# the slack gate. The checks of function and the layout run side by side,
+# The mutant proofs, function and mutants, the flow through detailed routing
+# and the repair on the routed layout, the constraints on the placed layout,
+# equivalence of the final netlist, and the slack gate. The checks of function and the layout run side by side,
 # after the proofs, whose time limit leaves no room for a loaded machine.
 ci: check-programs model-test unit-tests mutant-proofs
 	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
@@ -328,7 +332,8 @@ ci-layout:
 	$(MAKE) -j1 flow-ci
 	$(MAKE) -j1 check-pins pin-faults PINS_DEF=$(RESULTS)/5_route.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
-	$(MAKE) -j1 equiv
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 equiv EQUIV_DB=$(ECO)/6_final.odb
 	$(MAKE) -j1 slack-gate
 
 # Every level from a clean build to GDS and the views, the whole sign-off,
@@ -440,13 +445,23 @@ unit-regions: $(ECO)/6_final.gds
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/unit_regions.log
 
 # Cells added after synthesis and hold buffers by path class, on the final layout
-.PHONY: hold-classes path-report sram-slack
+.PHONY: hold-classes path-report sram-slack power-split
 hold-classes:
 	mkdir -p $(CHECKS)/hold
 	FINAL_DEF=$(FINAL_DEF) BASE_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	    PARASITICS=$(FINAL_SPEF) WORK_DIR=$(CHECKS)/hold FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/hold_classes.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECKS)/hold/hold_classes.log
+
+# Standard-cell power at the workload's load window, by kind of cell and by
+# threshold voltage, from the idle check's toggle counts
+power-split:
+	test -s $(IDLE)/load.txt || { echo "power-split: run make idle-activity first"; exit 1; }
+	mkdir -p $(CHECKS)/power
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) \
+	    LOAD_ACTIVITY=$(IDLE)/load.txt openroad -exit -no_init -threads $(THREADS) scripts/power_split.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECKS)/power/power_split.log
+	grep -q '^category sum .*: pass$$' $(CHECKS)/power/power_split.log
 
 # Slack of the SRAM write and read paths, and the SRAM clocks' lead on
 # their writers, on the final layout

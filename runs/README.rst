@@ -55,6 +55,9 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `release 1.2 r5 <hold_recovery_1.rst>`_    ECO             +3.8      0.000        +1.2 ps   n/a         n/a    n/a
 `unit regions 1 <unit_regions_2.rst>`_     global route    -25.8     n/a          +3.8 ps   n/a         n/a    n/a
 `unit regions 2 <unit_regions_2.rst>`_     ECO             +1.6      n/a          +1.1 ps   n/a         0      n/a
+`clock gating g1 <clock_gating_1.rst>`_    ECO             +16.5     0.000        +1.2 ps   n/a         n/a    14,727
+`clock gating g5 <clock_gating_1.rst>`_    ECO             +2.3      0.000        +1.2 ps   n/a         0      14,687
+`clock gating g5 <clock_gating_1.rst>`_    sign-off        +10.3     n/a          +1.4 ps   n/a         n/a    n/a
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

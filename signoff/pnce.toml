@@ -26,3 +26,13 @@ built = "$build/handoff/pnce.sdc"
 [[rebuilt]]
 committed = "views/pnce*.lib"
 built = "$build/handoff/pnce*.lib"
+
+# release 1.2 recovers area: at most 98% of release 1.1's 16,165.8 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 15842.5
+
+# release 1.2 draws no more than release 1.1's 87.6 mW at sign-off's activity
+[[goal]]
+figure = "power_mw"
+max = 87.6
