@@ -21,22 +21,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Order flops by place: bottom to top in bands of 5 um, back and forth
-# across each band. Falling-edge flops go last, so no lockup latch is needed.
-proc by_place {flops} {
+# Order flops along a serpentine: bottom to top in bands of 5 um, back and
+# forth across each band
+proc serpentine {flops} {
     set band [expr {5 * [[ord::get_db_block] getDefUnits]}]
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
         set across [expr {$row % 2 ? -$x : $x}]
-        set falling [string match SDFL* [[$inst getMaster] getName]]
-        lappend keyed [list $falling $row $across $inst]
+        lappend keyed [list $row $across $inst]
     }
-    set sorted [lsort -integer -index 2 $keyed]
-    set sorted [lsort -integer -index 1 $sorted]
+    set sorted [lsort -integer -index 1 $keyed]
     set sorted [lsort -integer -index 0 $sorted]
-    return [lmap entry $sorted { lindex $entry 3 }]
+    return [lmap entry $sorted { lindex $entry 2 }]
+}
+
+# Order flops by the clock net on their CLK pin, each group at the
+# serpentine place of its median flop, so that most shift links join flops
+# behind one clock gate and need no hold buffer. Falling-edge flops go last,
+# so no lockup latch is needed.
+proc by_place {flops} {
+    set groups [dict create]
+    set place 0
+    foreach inst [serpentine $flops] {
+        set falling [string match SDFL* [[$inst getMaster] getName]]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        dict lappend groups [list $falling $clock] [list $place $inst]
+        incr place
+    }
+    set keyed {}
+    dict for {group members} $groups {
+        set median [lindex $members [expr {[llength $members] / 2}] 0]
+        lappend keyed [list [lindex $group 0] $median [lmap member $members { lindex $member 1 }]]
+    }
+    set sorted [lsort -integer -index 1 $keyed]
+    set sorted [lsort -integer -index 0 $sorted]
+    return [concat {*}[lmap entry $sorted { lindex $entry 2 }]]
 }
 
 # Split clk flops into vertical strips of equal count, one chain each
