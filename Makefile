@@ -132,7 +132,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 eco: $(ECO)/6_final.gds
 
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/cascade_budget.tcl
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/cascade_budget.tcl flow/vt_recovery.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
 	LAYOUT_DB=$(ECO)/6_final.odb LAYOUT_SDC=$(ECO)/6_final.sdc BLOCK_SDC=$(SDC_FILE) PARASITICS=extraction \
