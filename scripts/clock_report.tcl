@@ -68,8 +68,9 @@ proc judge {name value limit} {
     puts [format "  %-40s %7.1f ps  (limit %5.1f)  %s" $name $value $limit $verdict]
 }
 
-# Find the cascade edge registers from the ports: the west input registers
-# take casc_w_sum_*, the east output registers drive casc_e_sum_*
+# Find the cascade edge registers from the ports: at the west edge those that
+# take casc_w_sum_* and drive casc_w_total_*, at the east edge those that
+# drive casc_e_sum_* and take casc_e_total_*
 proc edge_registers {ports direction} {
     set found {}
     if {$direction eq "input"} {
@@ -88,9 +89,11 @@ proc edge_registers {ports direction} {
     }
     return $found
 }
-set west [edge_registers casc_w_sum_* input]
-set east [edge_registers casc_e_sum_* output]
-puts [format "Cascade edge registers: %d west input, %d east output" [llength $west] [llength $east]]
+set west_sum [edge_registers casc_w_sum_* input]
+set east_sum [edge_registers casc_e_sum_* output]
+set west [concat $west_sum [edge_registers casc_w_total_* output]]
+set east [concat $east_sum [edge_registers casc_e_total_* input]]
+puts [format "Cascade edge registers: %d west, %d east" [llength $west] [llength $east]]
 if {![llength $west] || ![llength $east]} {
     error "the cascade edge registers were not found"
 }
@@ -107,16 +110,16 @@ foreach corner {slow fast} {
     judge "skew over registers and SRAMs" $skew $skew_limit
     lassign [spread $west $corner] west_earliest west_latest
     lassign [spread $east $corner] east_earliest east_latest
-    puts [format "  cascade west input  %6.1f to %6.1f ps" $west_earliest $west_latest]
-    puts [format "  cascade east output %6.1f to %6.1f ps" $east_earliest $east_latest]
+    puts [format "  cascade west edge   %6.1f to %6.1f ps" $west_earliest $west_latest]
+    puts [format "  cascade east edge   %6.1f to %6.1f ps" $east_earliest $east_latest]
     judge "skew over both cascade edges" [lindex [spread [concat $west $east] $corner] 2] $cascade_limit
 }
 puts ""
 report_clock_skew -clock clk
 
 # Report the cascade add, west input register to east output register, at SS
-set east_data [lmap pin $east { [$pin instance] find_pin D }]
-set path [lindex [find_timing_paths -from $west -to $east_data -scenes slow -path_delay max -group_path_count 1] 0]
+set east_data [lmap pin $east_sum { [$pin instance] find_pin D }]
+set path [lindex [find_timing_paths -from $west_sum -to $east_data -scenes slow -path_delay max -group_path_count 1] 0]
 if {$path eq ""} {
     error "no timed path from the west input registers to the east output registers"
 }
@@ -126,7 +129,7 @@ puts "\nCascade add at SS with 5% OCV"
 puts [format "  launch  %-48s clock at %6.1f ps" [get_full_name $launch] [arrival $launch slow]]
 puts [format "  capture %-48s clock at %6.1f ps" [get_full_name $capture] [arrival $capture slow]]
 puts [format "  slack %.1f ps" [get_property $path slack]]
-report_checks -from $west -to $east_data -scenes slow -path_delay max -format full_clock_expanded -digits 1
+report_checks -from $west_sum -to $east_data -scenes slow -path_delay max -format full_clock_expanded -digits 1
 
 puts "\n$misses bounds missed"
 if {$misses} {

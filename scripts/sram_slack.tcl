@@ -44,33 +44,46 @@ summary "read, setup at SS" [find_timing_paths -from $srams -scenes slow -path_d
 summary "read, hold at FF" [find_timing_paths -from $srams -scenes fast -path_delay min \
     -group_path_count 100000 -endpoint_path_count 1]
 
-# Clock arrival of each SRAM against the registers that write it, at both corners
-proc arrival {pin corner} {
+# Clock arrival of each SRAM against the registers that write it, at both
+# corners: late against late, and as hold sees it, the SRAM's late arrival
+# against the writer's early one
+proc arrivals {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
         error "no clk arrival at [get_full_name $pin] in $corner"
     }
-    return $late
+    return [list $early $late]
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 foreach corner {slow fast} {
     set leads {}
+    set hold_lags {}
     foreach sram $srams {
-        set clock_pin [$sram find_pin clk]
-        set sram_time [arrival $clock_pin $corner]
-        set writers {}
+        lassign [arrivals [$sram find_pin clk] $corner] sram_early sram_late
         foreach start [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -startpoints_only -flat] {
             if {[$start is_top_level_port]} {
                 continue
             }
             set writer_clock [[$start instance] find_pin CLK]
-            if {$writer_clock ne "NULL"} {
-                lappend writers [arrival $writer_clock $corner]
+            if {$writer_clock eq "NULL"} {
+                continue
             }
+            lassign [arrivals $writer_clock $corner] writer_early writer_late
+            lappend leads [expr {$writer_late - $sram_late}]
+            lappend hold_lags [expr {$sram_late - $writer_early}]
         }
-        set writers [lsort -real -unique $writers]
-        lappend leads [expr {[lindex $writers 0] - $sram_time}] [expr {[lindex $writers end] - $sram_time}]
+    }
+    if {![llength $leads]} {
+        error "no register writes an SRAM"
     }
     set leads [lsort -real $leads]
-    puts [format "sram_slack: %-4s SRAM clock ahead of its writers by %.1f to %.1f ps" $corner [lindex $leads 0] [lindex $leads end]]
+    set hold_lags [lsort -real $hold_lags]
+    puts [format "sram_slack: %-4s late arrivals, SRAM clock ahead of its writers by %.1f to %.1f ps, median %.1f" \
+        $corner [lindex $leads 0] [lindex $leads end] [median $leads]]
+    puts [format "sram_slack: %-4s as hold sees it, SRAM late clock after the writers' early clock by %.1f to %.1f ps, median %.1f" \
+        $corner [lindex $hold_lags 0] [lindex $hold_lags end] [median $hold_lags]]
 }
 puts "sram_slack: done"
