@@ -40,15 +40,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/cascade_buffers_fix.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: SLVT buffers of drive 12 and up above the leaves, LVT buffers
-# at the sink clusters, skew bounded so that the tree builder does not trade
-# it for slack. Registers behind the clock gates that synthesis infers hang
-# two gates deep, and with LVT buffers throughout the tree reached 383 ps
-# against the 380 ps bound. SLVT buffers bring it near 330 ps, and LVT
-# leaves take most of their leakage back. The SRAM clock pins stay on their
+# Clock tree: SLVT buffers of drive 12 in the trunk and branches, LVT
+# buffers at each tree's root (also the root behind every clock gate) and at
+# the sink clusters, skew bounded so that the tree builder does not trade it
+# for slack. Registers behind the clock gates that synthesis infers hang two
+# gates deep, and with LVT buffers throughout the tree reached 383 ps
+# against the 380 ps bound. The SLVT levels keep it under 340 ps, and the
+# LVT roots and leaves, most of the tree's cells, keep its leakage low. The SRAM clock pins stay on their
 # gates: the tree builder takes each gate into the register tree and balances
 # the SRAM behind it, whereas taken off and hung back the SRAMs came 100 ps late.
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_buffer BUFx12f_ASAP7_75t_L -max_skew 30
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx12f_ASAP7_75t_L -max_skew 30
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
