@@ -325,6 +325,118 @@ while the first total of the new origin passes it
 the bound that the model gives, and no bound depends on the time since the
 chain started.
 
+Review of release 1.2 clocking
+------------------------------
+
+Release 1.2 changes the clock structure: synthesis infers clock gates below
+the RTL's gates, the tree is built of SLVT buffers, and each SRAM's gate
+takes its clock one tree level early. The hold, setup, scan and abutment
+cases were worked through the specification's clocking section (Clocks,
+gating and wake-up) on the final layout of commit ``884cd39`` (run g5 of the
+run record *Clock gating 1*), timing every endpoint with the flow's
+extraction and the block's constraints in the functional, shift and layout
+modes, tracing clock depth, test enables and cascade port registers in the
+netlist, and timing two abutted copies of the routed netlist flat. Sign-off,
+the equivalence check and the scan simulation were not run for the review.
+The last column says where each case stands on the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Case
+     - Failing case or finding
+     - Severity
+     - Fix
+     - Covered by
+   * - CK1
+     - Hold at FF between registers at different gate depths, into and out
+       of the SRAMs and at the ports. No endpoint of 39,224 is below 0 in
+       the functional or the shift mode. The worst is +1.2 ps on a scan link,
+       +1.4 ps on an SRAM write, +1.3 ps from an ungated register to one two
+       gates deep.
+     - none
+     - None needed.
+     - Sign-off's slack check, every release run.
+   * - CK2
+     - The clocking section said that the SRAM clock runs ahead of its
+       writers, so its hold needs few added cells. Hold compares the SRAM's
+       late clock with the writers' early clock, and by that measure the SRAM
+       came 4.3 to 27.8 ps after its writers at FF, since the writers hang
+       below a root gate and an inferred gate. The SRAM inputs still took
+       3,161 of the 4,783 hold buffers.
+     - medium
+     - The specification now states the lead both ways and gives the SRAM
+       inputs' hold cells against the gate at its leaf. ``make sram-slack``
+       prints both measures.
+     - ``make sram-slack`` and ``make hold-classes`` on the release layout.
+   * - CK3
+     - Enable checks of the 1,004 clock gates. Every enable is timed and none
+       is held constant. Worst setup +56.5 ps for an inferred gate and
+       +31.9 ps for an RTL gate, worst hold +62.1 ps.
+     - none
+     - None needed.
+     - Sign-off's slack check (gating).
+   * - CK4
+     - Scan. Every gate's and every scan flop's test enable traces to
+       ``scan_en``, each chain holds one clock and only rising-edge flops, and
+       shift-mode hold is met (+1.2 ps).
+     - none
+     - None needed.
+     - ``make scan-sim``, all 16 chains.
+   * - CK5
+     - Both sign-off modes hold ``scan_en`` constant, so the switch from
+       capture to shift into the gates' test enables and the flops' scan
+       enables is timed only by the flow (+49.9 ps hold).
+     - low
+     - The integration notes ask for ``scan_en`` to settle one shift period
+       before the first shift edge.
+     - Not timed by sign-off. Still weak.
+   * - CK6
+     - Abutment. All 314 registers at the cascade ports are in the cascade
+       unit and ungated, within 9.8 ps of each other at SS and 10.4 ps at
+       FF. The cascade add has +68.3 ps.
+     - none
+     - None needed.
+     - ``make clock_report``.
+   * - CK7
+     - The clock report bounded only the 142 registers of the running sum at
+       the cascade edges, not the 172 of the return path.
+     - low
+     - The report now takes all 314.
+     - ``make clock_report``.
+   * - CK8
+     - The integration notes and ``views/`` still gave release 1.0's clock
+       figures. Release 1.2 moves the cascade edges about 25 ps earlier and
+       the earliest arrival to an SRAM. Flat timing of two abutted instances
+       still met the sum by +70.3 ps and the total by +124.6 ps at SS.
+     - medium
+     - Views rebuilt and committed for release 1.2, and the integration
+       notes give its clock figures and abutment bounds (Release 1.2).
+     - ``make check-views``, ``make abutment-sta``, ``make abutment-skew``
+       and sign-off's rebuilt check.
+   * - CK9
+     - The early SRAMs set the early end of the skew (273.0 against 283.3 ps
+       for the registers), so the lead spends 10.3 ps of the 60 ps skew
+       bound, which the specification did not say.
+     - low
+     - The specification says that the SRAMs count in the skew bound.
+     - ``make clock_report``.
+   * - CK10
+     - SLVT tree. SLVT was 24.7% of the cells against 28%, and the clock-pin
+       slew at TT at most 41.8 ps.
+     - none
+     - The release layout has LVT leaves and recovers SLVT logic cells.
+     - ``make slvt-share``, sign-off's clocks check.
+   * - CK11
+     - The clocking text did not define the lead, gave the LVT tree's 383 ps
+       without its run, and left out the 785 registers that hang behind an
+       inferred gate only.
+     - low
+     - The section names the run record and gives the register counts by
+       gate depth.
+     - Text only.
+
 Known weaknesses
 ----------------
 

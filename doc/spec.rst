@@ -705,54 +705,67 @@ whose test enable is ``scan_en``.
 
 Below these gates of the RTL, synthesis gates the clock of every group of at
 least four register bits that load under one enable, in place of the group's
-feedback multiplexer: 981 ICGx2 gates over 10,464 bits, most of them behind
-a root gate, so that such a register hangs two gates deep. The cascade unit
-keeps its multiplexers, so the registers at both cascade edges stay on the
-ungated branch. The flow connects each inferred gate's test enable to
-``scan_en`` after the scan swap. A gate that synthesis infers is open
-exactly when its registers would have loaded, so the function is that of the
-RTL, and the equivalence check proves it with the hints that synthesis
-writes. The inferred gates carry most of the power saving of release 1.2:
-the registers' clock pins no longer toggle while they hold.
+feedback multiplexer: 981 ICGx2 gates over 10,464 bits. Of the 17,641
+registers on ``clk``, 598 are ungated, 6,579 hang behind a gate of the RTL
+only, 785 behind an inferred gate only and 9,679 behind both, two gates
+deep. The cascade unit keeps its multiplexers, so the registers at both
+cascade edges stay on the ungated branch. The flow connects each inferred
+gate's test enable to ``scan_en`` after the scan swap. A gate that synthesis
+infers is open exactly when its registers would have loaded, so the
+function is that of the RTL, and the equivalence check proves it with the
+hints that synthesis writes. The inferred gates carry most of the power
+saving of release 1.2: the registers' clock pins no longer toggle while they
+hold.
 
-The tree is built of SLVT buffers (``BUFx12f``, root ``BUFx16f``) with a
-skew bound of 30 ps given to the tree builder. With LVT buffers of the same
-sizes the two gate levels took the insertion delay to 383 ps against the
-380 ps bound.
+The trunk and branches of the tree are SLVT ``BUFx12f`` buffers. Each tree's
+root, also the one behind every clock gate, and the buffers that drive the
+sink clusters are LVT ``BUFx12f``, which keeps the tree's leakage low. The
+tree builder has a skew bound of 30 ps. With LVT buffers throughout, the two gate levels took
+the insertion delay to 383.4 ps against the 380 ps bound (run g1 of the run
+record *Clock gating 1*).
 
 Each SRAM's gate takes its clock one tree level above the leaf buffer that
-feeds the registers beside it, so the SRAM clock runs ahead of the
-registers that write it and its 50 ps hold needs few added cells. The lead
-is scheduled: the write paths pay for it out of their setup surplus at SS.
-``make sram-slack`` measures both on the final layout:
+feeds the registers beside it. This early SRAM clock is scheduled, and the
+write paths pay for it out of their setup surplus at SS. It leads the late
+clock of the registers that write the SRAM, but the writers hang below a
+root gate and mostly an inferred gate as well, and hold compares the SRAM's
+late clock with the writers' early clock. By that measure the SRAM clock
+still comes after its writers, so the SRAM inputs need hold cells: 3,690 on
+the release 1.2 layout. With each gate at its leaf they needed 1,038 more
+than with the gate one level up (runs g2 and g1 of *Clock gating 1*). ``make sram-slack`` measures both leads
+and the slack on the final layout:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - SRAM paths, final layout of commit ``884cd39``
+   * - SRAM paths, release 1.2 layout
      - SS
      - FF
-   * - SRAM clock ahead of the registers that write it
-     - -4.3 to 39.5 ps
-     - -1.4 to 23.5 ps
+   * - SRAM clock ahead of the writers' late clock
+     - 0.9 to 37.1 ps
+     - -12.3 to 12.6 ps
+   * - SRAM late clock after the writers' early clock (hold)
+     - 14.0 to 46.1 ps
+     - 13.6 to 37.8 ps
    * - Write paths, worst setup slack
-     - +51.5 ps
+     - +23.6 ps
      - n/a
    * - Write paths, worst hold slack (after repair)
      - n/a
-     - +1.4 ps
+     - +8.2 ps
    * - Read paths, worst setup slack
-     - +58.3 ps
+     - +23.7 ps
      - n/a
    * - Read paths, worst hold slack
      - n/a
-     - +167.7 ps
+     - +178.1 ps
 
-The clock report of the same layout gives an insertion delay of 328.5 ps at
-SS and 208.7 ps at FF, a skew of 55.5 and 33.1 ps over the registers and
-SRAMs, and 9.6 and 10.3 ps over both cascade edges. The SRAMs are the early
-end of the skew.
+The SRAMs count in the 60 ps skew bound like the registers, and set its
+early end. The clock report of the release 1.2 layout gives an insertion
+delay of 339.1 ps at SS and 220.3 ps at FF, a skew of 46.1 and 43.7 ps over
+the registers and SRAMs, and 14.9 and 8.7 ps over the 314 registers at both
+cascade edges.
 
 The output buffer has four gates of its own. Its queue is clocked only when
 it moves, its entry pair only when one entry fills, and the lane metadata only
@@ -866,7 +879,9 @@ reset synchronizers is an ASAP7 scan flop on one of 16 chains, with
 flops need asynchronous assertion, which no scan flop has, so they stay off the
 chains. Each chain holds flops of one clock only. The flops are swapped to
 scan flops after the floorplan and stitched by location after the first global
-placement. In the RTL ``scan_out`` is tied low.
+placement, each strip's flops group by group, a group being the flops on one
+clock net, so that few shift links join flops behind different gates. In the
+RTL ``scan_out`` is tied low.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
 at 10 ns (100 MHz). ``scan_en`` holds every clock gate open, those that
@@ -1314,6 +1329,12 @@ origin. It was made as a functional ECO on the routed release 1.0 layout,
 with the same pins and outline, and its release run is of commit
 ``8f04980``. The sources hold release 1.1's function, and the build
 synthesizes, places and routes it from ``rtl/``.
+
+Release 1.2 is a new implementation of release 1.1's function, with the same
+outline and pins. It recovers hold cells, area and power: synthesis infers
+clock gates, the SRAM clocks run one tree level early, the scan chains are
+stitched by clock net, and the repair on the routed layout gives back the
+SLVT cells that timing does not need (Clocks, gating and wake-up; Scan).
 
 Release 1.0 differs in three registers. Its return path is reset, so a
 middle instance or a west end in reset drops the totals that reach it. Its
