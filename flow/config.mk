@@ -58,10 +58,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Against the extracted wires of the routed layout, the global-route
 # estimate of hold slack read up to 4.1 ps high at the 99th percentile of
 # the endpoints within 20 ps, and the flow's extraction agrees with
-# sign-off's to 0.3 ps. Global-route repair keeps 5 ps in hand, and the
-# repair on the routed layout 1 ps.
+# sign-off's to 0.3 ps between registers. Input ports differ more, since
+# their budgets hang on a register near the clock's mean arrival, which the
+# flow and sign-off each pick on their own wires: one input port met hold
+# by 1 ps in the flow and missed by 0.5 ps in sign-off. Global-route repair
+# keeps 5 ps in hand, and the repair on the routed layout 3 ps.
 export HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_SLACK_MARGIN = 1
+export ECO_HOLD_SLACK_MARGIN = 3
 
 # Routing
 export MIN_ROUTING_LAYER = M2
