@@ -58,6 +58,13 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `clock gating g1 <clock_gating_1.rst>`_    ECO             +16.5     0.000        +1.2 ps   n/a         n/a    14,727
 `clock gating g5 <clock_gating_1.rst>`_    ECO             +2.3      0.000        +1.2 ps   n/a         0      14,687
 `clock gating g5 <clock_gating_1.rst>`_    sign-off        +10.3     n/a          +1.4 ps   n/a         n/a    n/a
+`scan order s1 <clock_gating_1.rst>`_      ECO             +7.4      0.000        +1.2 ps   n/a         0      n/a
+`leakage v2 <clock_gating_1.rst>`_         ECO             +6.7      0.000        +1.8 ps   n/a         0      n/a
+`leakage v2 <clock_gating_1.rst>`_         sign-off        +8.2      n/a          +1.6 ps   n/a         n/a    14,631
+`leakage v3 <clock_gating_1.rst>`_         ECO             +3.3      0.000        +2.1 ps   n/a         0      n/a
+`leakage v3 <clock_gating_1.rst>`_         sign-off        +4.2      n/a          -0.5 ps   n/a         n/a    14,628
+`hold margin 3 ps <clock_gating_1.rst>`_   ECO             +3.3      0.000        +3.6 ps   n/a         0      n/a
+`hold margin 3 ps <clock_gating_1.rst>`_   sign-off        +4.1      n/a          +2.2 ps   n/a         n/a    n/a
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

@@ -77,8 +77,58 @@ Run g5 is commit ``884cd39``. Its figures on the same layout:
   netlist to the RTL (with the hints that synthesis writes) passed, and
   the scan shift simulation passed on all 16 chains.
 
+Hold cells and leakage
+----------------------
+
+Run g5 met the hold-cell and power targets, but its standard cells leaked
+0.335 mW at TT against release 1.1's 0.164 mW, so sign-off's leakage
+(2.398 mW with the SRAMs, against 2.226 mW) was over. Three causes, each
+taken in turn on g5's flow:
+
+* Scan order (s1). 98% of the scan links that took hold cells joined flops
+  behind different clock gates. Stitching each strip's flops group by group
+  by clock net cut the links between clock nets from 7,916 to 1,362 of
+  17,857, the scan shift hold cells from 1,034 to 94 and all hold cells
+  from 4,783 to 2,957. The later repairs then took fewer SLVT cells (SLVT
+  share 24.7% to 19.1%). Routed wire grew 1.5%.
+* SLVT logic left by setup repair (v1, v2). The repair on the routed
+  layout now swaps every SLVT logic cell to its LVT twin and lets threshold
+  swaps alone bring back those that setup needs, with 10 ps in hand. The
+  LVT twins are about a third slower, so a path of 18 swapped cells lost
+  112 ps; an own greedy swap by cell slack could not take enough back and
+  was dropped. v2 also drove the sink clusters with LVT buffers. Its
+  standard cells leaked 0.179 mW, of it 0.101 mW in the clock tree.
+* SLVT roots behind the clock gates (v3). The tree builder put a
+  ``BUFx16f`` SLVT root below each of the 855 gated subtrees. With LVT
+  ``BUFx12f`` roots the standard cells leaked 0.107 mW.
+
+A last run kept 3 ps of hold in hand on the routed layout instead of 1 ps,
+after sign-off missed hold by 0.46 ps at one input port of v3 (commit
+``fa708b1``).
+
+=====================================  ======  ======  =======  ===========  ===========  ===========  =========  =========
+Run (final layout)                     Hold    Setup   Hold FF  Insertion    Skew         Cascade      Power      Leakage
+                                       cells   SS                SS           SS / FF      edges        (mW)       (mW)
+=====================================  ======  ======  =======  ===========  ===========  ===========  =========  =========
+g5 (commit 884cd39)                    4,783   +2.3    +1.2     328.5        55.5 / 33.1  9.6 / 10.3   28.439     2.398
+s1: g5, scan order by clock net        2,957   +7.4    +1.2     319.5        44.5 / 35.4  8.3 / 9.0    n/a        n/a
+v1: s1, SLVT logic to LVT              n/a     -1.6    +1.2     319.5        44.5 / 35.4  8.3 / 9.1    n/a        n/a
+v2: v1, LVT sink-cluster buffers,      3,112   +6.7    +1.8     310.3        41.9 / 31.9  11.8 / 7.6   28.922     2.242
+    10 ps kept by the swaps
+v3: v2, LVT roots (commit 3e4dfc4)     4,206   +3.3    +2.1     339.1        46.1 / 43.7  14.9 / 8.7   28.177     2.170
+v3 with 3 ps of hold (fa708b1)         4,211   +3.3    +3.6     339.2        46.1 / 43.7  14.9 / 8.7   n/a        n/a
+=====================================  ======  ======  =======  ===========  ===========  ===========  =========  =========
+
+Leakage is sign-off's at TT over all instances, the SRAMs' 2.062 mW
+included. Run v1 set no margin for the threshold swaps and missed setup.
+The LVT roots of v3 made the gated registers later against the SRAMs, so
+the SRAM inputs took 3,690 hold cells instead of 2,578, still within the
+target. Sign-off's slack check gave setup +8.2 ps and hold +1.6 ps on v2,
++4.2 ps and -0.46 ps on v3, and +4.1 ps and +2.2 ps with 3 ps of hold.
+
 Not done
 --------
 
 * Power was measured on r4, r5, g1 and g5 only.
 * Runs g10 and g11 were stopped after the clock-tree stage.
+* Run s1 and the greedy threshold swap were not measured for power.
