@@ -433,7 +433,7 @@ layout-pictures: $(ECO)/6_final.gds $(RESULTS)/5_1_grt.odb
 	python3 flow/paint_units.py $(PICTURES) runs/pnce_units.png runs/pnce_units_small.png 480
 	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/runs/pnce_clock.png $(VIEWER) -gui flow/picture_clock.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/clock.log
-	LAYOUT_DEF=$(RESULTS)/5_1_grt.def LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc PICTURE_DIR=$(PICTURES) \
+	LAYOUT_DEF=$(RESULTS)/5_1_grt.def LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc PICTURE_DIR=$(PICTURES) FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS="$(DONT_USE)" \
 	    FLOW_CONGESTION=$(REPORTS)/congestion_post_recover_power.rpt IMAGE=$(CURDIR)/runs/pnce_congestion.png \
 	    $(VIEWER) -gui flow/picture_congestion.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(PICTURES)/congestion.log
 
