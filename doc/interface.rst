@@ -803,6 +803,9 @@ In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is ignored. In shift mode both are 1, both clocks run at 10 ns, and chain i
 shifts from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` connects
 ``rst_n`` and ``presetn`` straight to the logic, bypassing the synchronizers.
+``scan_en`` holds every clock gate open. Set it at least one shift period
+before the first shift edge, so that every gate is open when the chains
+start to shift.
 
 
 Conflicts

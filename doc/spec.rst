@@ -743,10 +743,10 @@ and the slack on the final layout:
      - SS
      - FF
    * - SRAM clock ahead of the writers' late clock
-     - 0.9 to 37.1 ps
+     - 0.9 to 37.0 ps
      - -12.3 to 12.6 ps
    * - SRAM late clock after the writers' early clock (hold)
-     - 14.0 to 46.1 ps
+     - 14.1 to 46.1 ps
      - 13.6 to 37.8 ps
    * - Write paths, worst setup slack
      - +23.6 ps
@@ -755,7 +755,7 @@ and the slack on the final layout:
      - n/a
      - +8.2 ps
    * - Read paths, worst setup slack
-     - +23.7 ps
+     - +23.6 ps
      - n/a
    * - Read paths, worst hold slack
      - n/a
@@ -763,7 +763,7 @@ and the slack on the final layout:
 
 The SRAMs count in the 60 ps skew bound like the registers, and set its
 early end. The clock report of the release 1.2 layout gives an insertion
-delay of 339.1 ps at SS and 220.3 ps at FF, a skew of 46.1 and 43.7 ps over
+delay of 339.2 ps at SS and 220.3 ps at FF, a skew of 46.1 and 43.7 ps over
 the registers and SRAMs, and 14.9 and 8.7 ps over the 314 registers at both
 cascade edges.
 
