@@ -1,10 +1,12 @@
-# Utilization at RTL freeze and outline of the final layout
+# Utilization and outline of the final layout
 #
-# The target holds at RTL freeze: the synthesized cells with their scan flops,
-# the taps and the SRAMs over the core. The floorplan's database has just
-# those, before any buffer of the placement, the clock tree or the repairs, so
-# the utilization is read there (FREEZE_DEF). The final layout (LAYOUT_DEF)
-# must keep the floorplan's die, which is then held to the outline target.
+# The outline was sized at RTL freeze for 62%: the synthesized cells with
+# their scan flops, the taps and the SRAMs over the core. The floorplan's
+# database has just those, before any cell of the clock tree or the repairs,
+# so the utilization is read there (FREEZE_DEF). The outline is frozen since,
+# so a later synthesis may fill it less but not more than the freeze's 62%
+# and one point. The final layout (LAYOUT_DEF) must keep the floorplan's die,
+# which is then held to the outline target.
 
 set utilization_target 62.0
 set utilization_margin 1.0
@@ -45,8 +47,12 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set spacers 0
+set built 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(clkbuf_|hold\d)} [$inst getName]]} {
+        incr built
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -62,8 +68,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core %.3f x %.3f um, %.0f um2" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
 puts [format "%d standard cells %.0f um2, macros %.0f um2, %d fillers and decaps left out" \
     $cells $cell_area $macro_area $spacers]
-puts [format "utilization at RTL freeze %.2f%% (%.0f%% within %.0f point)" $utilization $utilization_target $utilization_margin]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}]
+puts [format "%d clock-tree and hold cells in the floorplan" $built]
+verdict "floorplan before the tree and repairs" [expr {$built == 0}]
+puts [format "utilization %.2f%% in the frozen outline (at most %.0f%%, the RTL freeze's %.0f%% and %.0f point)" \
+    $utilization [expr {$utilization_target + $utilization_margin}] $utilization_target $utilization_margin]
+verdict utilization [expr {$utilization <= $utilization_target + $utilization_margin}]
 
 # Check that the final layout keeps the floorplan's die
 set final_die {}

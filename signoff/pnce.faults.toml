@@ -24,7 +24,7 @@ needs = ["build/pnce/layout/results/asap7/pnce/eco/6_final.v"]
 name = "final_def_as_floorplan"
 build = "cp build/pnce/layout/results/asap7/pnce/eco/6_final.def build/pnce/layout/results/asap7/pnce/base/2_floorplan.def"
 command = "make outline"
-says = "utilization: FAIL"
+says = "floorplan before the tree and repairs: FAIL"
 needs = ["build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/base/2_floorplan.def"]
 
 [[fault]]
