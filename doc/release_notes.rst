@@ -4,6 +4,251 @@ pnce release notes
 Each release of ``pnce`` has its section here, the newest first, and a
 release record in ``runs/``.
 
+Release 1.2
+-----------
+
+Release 1.2 of ``pnce`` is a new implementation of release 1.1's function,
+with the same outline and the same 998 pins, so that it drops into the chip
+in release 1.1's place. It recovers what release 1.1's layout still carried:
+hold cells, cell area, power and leakage, and the abutted pair's tolerance
+of clock skew. Its release run is ``runs/release_1_2.rst``, of commit
+``5423490``, and every figure below comes from that run or from the
+project's own scripts on its layout, unless it names another record.
+
+What changed
+~~~~~~~~~~~~
+
+* The function is release 1.1's. ``rtl/`` holds it, with the release 1.1
+  patches folded into ``rtl/``, ``model/`` and ``tests/``, and the build has
+  no ECO stage for it. The specification and the interface describe release
+  1.1's behaviour as the design's.
+* Synthesis infers 981 clock gates for the register groups that load under
+  one enable, outside the cascade unit, so that the registers' clock pins no
+  longer toggle while they hold. Their test enables are on ``scan_en``.
+* The clock tree has SLVT trunks and branches, with LVT buffers at each
+  tree's root and at the sink clusters, and each SRAM's gate takes its clock
+  one tree level early (the specification, Clocks, gating and wake-up).
+* Hold repair keeps 5 ps in hand at global route and 3 ps on the routed
+  layout, margins taken from the correlation of the flow's estimates with
+  sign-off, and pads nothing beyond the margin. The kit's delay cells are
+  free for it.
+* The scan chains are stitched by clock net within each strip, so that few
+  shift links join flops behind different gates.
+* The repair on the routed layout swaps every SLVT logic cell to LVT and
+  lets threshold swaps bring back only those that setup needs.
+* The outline is release 1.1's, fixed rather than derived from the
+  synthesized area, and ``make check-pins`` compares the layout's outline
+  and pins with release 1.1's abstract in CI.
+* The chain test runs the stale-reference cases R2 and R7 of release 1.1's
+  review (fifteen chain runs).
+* The new clocking was reviewed case by case (the design review, Review of
+  release 1.2 clocking, CK1 to CK11).
+
+For the chip
+~~~~~~~~~~~~
+
+The integration notes (Release 1.2) list what the chip changes: the files
+and the figures. The LEF abstract is byte for byte release 1.1's. The
+Liberty views carry new clock arcs, the hand-off SDC names other reference
+registers, and two abutted release 1.2 instances tolerate 55.7 ps of clock
+skew between them, where release 1.1 instances tolerated 24.5 ps. The
+function, the registers and the reset rules are unchanged.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Goal
+     - Release 1.2
+     - Release 1.1
+   * - Hold cells (``make hold-classes``)
+     - at most 5,016
+     - 4,211
+     - 10,033
+   * - Cell area (sign-off)
+     - at most 15,842.5 um2
+     - 14,628.4 um2
+     - 16,165.8 um2
+   * - Standard-cell power at the workload, TT
+     - at most 42.40 mW
+     - 28.18 mW
+     - 44.63 mW
+   * - Sign-off power, leakage
+     - at most 87.6 mW, 2.226 mW
+     - 72.2 mW, 2.170 mW
+     - 87.6 mW, 2.226 mW
+   * - Abutted pair, setup at SS, sum and total
+     - at least 40 ps each
+     - +55.7 ps, +90.7 ps
+     - +66.8 ps, +24.5 ps
+   * - Units in their floorplan regions
+     - ``make unit-regions`` passes
+     - missed, 7 units far
+     - 4 units far
+
+Hold cells by path class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Release 1.2
+     - Release 1.1
+   * - SRAM inputs
+     - 3,690
+     - 6,572
+   * - Scan shift
+     - 126
+     - 2,828
+   * - Input ports
+     - 363
+     - 531
+   * - Register to register
+     - 32
+     - 101
+   * - Scan enable
+     - 0
+     - 1
+   * - Total
+     - 4,211
+     - 10,033
+
+The power saving at the workload, 16.45 mW at TT, splits by kind of cell
+(``make power-split`` on both layouts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.2
+     - Release 1.1
+     - Saving
+   * - Registers, their clock pins behind the new gates
+     - 11.52 mW
+     - 25.69 mW
+     - 14.17 mW
+   * - Clock tree and gates
+     - 11.19 mW
+     - 12.29 mW
+     - 1.10 mW
+   * - Other logic, sizing and threshold
+     - 5.40 mW
+     - 6.44 mW
+     - 1.04 mW
+   * - Hold cells
+     - 0.07 mW
+     - 0.21 mW
+     - 0.14 mW
+
+By threshold voltage the standard cells leak 0.107 mW at TT, against
+0.164 mW in release 1.1: SLVT 0.060 mW (0.127), LVT 0.039 mW (0.027) and
+RVT 0.009 mW (0.010).
+
+Units in their floorplan regions stay open after three attempts: a spine
+region (``runs/placement_1.rst``) and two fences of the far units
+(``runs/unit_regions_2.rst``) each missed setup or the clock bounds. The
+centre of the floorplan is over-subscribed, and fencing one unit pushes the
+unfenced ones out. Seven units sit away from the floorplan's intent, the
+reference generator, slices 0, 1, 3 and 5, control and the APB registers.
+The best figure is release 1.1's four.
+
+Release figures
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - Compute clock, setup at SS with 5% OCV
+     - 678 ps
+     - +9.5 ps slack
+     - +4.1 ps slack
+   * - Hold at FF
+     - >= 0
+     - +12.4 ps slack
+     - +2.2 ps slack
+   * - Clock insertion delay, skew at SS
+     - <= 380 ps, <= 60 ps
+     - 331.1 ps, 34.2 ps
+     - 339.2 ps, 46.1 ps
+   * - Cascade edge registers at SS
+     - within 20 ps
+     - 14.7 ps
+     - 14.9 ps
+   * - Abutted pair, hold at FF, sum and total
+     - >= 0
+     - +146.2 ps, +160.2 ps
+     - +135.2 ps, +119.2 ps
+   * - SLVT share
+     - <= 28%
+     - 11.9%
+     - 5.5%
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.58% (estimate)
+     - 0.62% (estimate)
+   * - Idle standard-cell power
+     - <= 15% of full load
+     - 12.35%
+     - 11.98%
+   * - Cells, synthesized
+     - about 80,000
+     - 95,538
+     - 83,553
+   * - Symbol rate (R2), first-weight latency (R3)
+     - <= 13,150, <= 400 cycles
+     - 7,223, 223 cycles
+     - 7,223, 223 cycles
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7%, 99.4%
+     - 99.7%, 99.4%
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+What is open or estimated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.1 below stand, but for the abutted pair's skew
+bound, which release 1.2 restores, and for R2 and R7, which now run in the
+chain test within their bounds. Release 1.2 adds:
+
+* Units in their floorplan regions, above.
+* The early SRAM clock still comes after the writers' early clock, so the
+  SRAM inputs keep 3,690 of the 4,211 hold cells (CK2).
+* Sign-off holds ``scan_en`` constant in both modes, so the switch from
+  capture to shift into the clock gates is timed only by the flow (CK5).
+* The skew bound between a release 1.1 and a release 1.2 instance was not
+  measured. Keep a chain at one release.
+* The timing margins are thinner by design: hold repair keeps 3 ps on the
+  routed layout instead of padding to 10 ps, and the threshold recovery
+  gives back setup slack for leakage. Sign-off's setup slack falls from
+  +9.5 to +4.1 ps at SS and its hold slack from +12.4 to +2.2 ps at FF.
+* The outline check now asks at most 63% of the frozen outline instead of
+  62% within one point, since release 1.2's synthesis fills release 1.1's
+  outline to 60.1%. The utilization at RTL freeze (61.9%) is release 1.0's
+  record.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+In a clean checkout of ``5423490``, with ``build/`` a link to an empty
+folder outside it, ``make signoff SIGNOFF_FLAGS="-j 4 --release"`` builds
+release 1.2 to GDS, writes its views, signs it off and runs the own checks.
+RELEASE_TIME
+
 Release 1.1
 -----------
 
