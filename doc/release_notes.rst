@@ -247,7 +247,7 @@ Rebuilding it
 In a clean checkout of ``5423490``, with ``build/`` a link to an empty
 folder outside it, ``make signoff SIGNOFF_FLAGS="-j 4 --release"`` builds
 release 1.2 to GDS, writes its views, signs it off and runs the own checks.
-RELEASE_TIME
+The release run is recorded in ``runs/release_1_2.rst``.
 
 Release 1.1
 -----------
