@@ -65,6 +65,7 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `leakage v3 <clock_gating_1.rst>`_         sign-off        +4.2      n/a          -0.5 ps   n/a         n/a    14,628
 `hold margin 3 ps <clock_gating_1.rst>`_   ECO             +3.3      0.000        +3.6 ps   n/a         0      n/a
 `hold margin 3 ps <clock_gating_1.rst>`_   sign-off        +4.1      n/a          +2.2 ps   n/a         n/a    n/a
+`release 1.2 <release_1_2.rst>`_           sign-off        +4.1      0.000        +2.2 ps   n/a         0      14,628
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========

@@ -66,10 +66,59 @@ skew 42.3 ps by sign-off's own measure.
 Release run of ``5423490``
 --------------------------
 
-The same command in a clean checkout of ``5423490`` started at 20:24 UTC.
-Its final DEF and netlist and the SPEF are byte for byte those of the run
-of ``8cb010b`` and of the working build that the run records measured.
-It had not finished when this record was written.
+The same command in a clean checkout of ``5423490``, beside the locked
+limits and with an empty build folder, ran from 20:24 to 22:04 UTC on
+2026-12-24 and exited 0 after 6,005 s (100 minutes), with sign-off's
+release bars and nothing open:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      8 of 8 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 86 s
+   PASS  crossings    11 of 11 items passed, 173 s
+   PASS  macros       7 of 7 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 405 s
+   PASS  equiv        6 of 6 items passed, 648 s
+   PASS  coverage     3 of 3 items passed, 837 s
+   PASS  bench        16 of 16 items passed, 871 s
+   PASS  parasitics   3 of 3 items passed, 974 s
+   PASS  electrical   13 of 13 items passed, 974 s
+   PASS  slack        42 of 42 items passed, 979 s
+   PASS  corners      11 of 11 items passed, 980 s
+   PASS  power        4 of 4 items passed, 1940 s
+   PASS  ir           2 of 2 items passed, 2360 s
+   PASS  exceptions   3 of 3 items passed, 2489 s
+   PASS  clocks       16 of 16 items passed, 2490 s
+   PASS  constrained  19 of 19 items passed, 2490 s
+   PASS  sdc          21 of 21 items passed, 2491 s
+   PASS  routing      6 of 6 items passed, 2582 s
+   PASS  rtl          7 of 7 items passed, 3179 s
+   PASS  gatesim      24 of 24 items passed, 3574 s
+   PASS  drc          3 of 3 items passed, 4097 s
+   PASS  mutants      2 of 2 items passed, 4192 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 610 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pnce: 31 passed; not applicable: frozen, antenna, levels
+
+   own checks: 10 passed, 0 failed
+
+The own checks are the scan shift simulation (16 chains), the four-state
+check, the SLVT share (5.5%), the outline, the clock report, the idle ratio
+(11.98%), the cascade pins, the pins against release 1.1's abstract, the
+views (nine cases) and the abutted pair. Its figures equal those of the run
+of ``8cb010b`` above, and runs/signoff.csv, written on the working build,
+matched them in the record check. Its final DEF and netlist and the SPEF
+are byte for byte those of the run of ``8cb010b`` and of the working build
+that the run records measured.
 
 Files that are not committed
 ----------------------------

@@ -15,7 +15,7 @@ instances abut in a row.
 The placement coloured by unit (left, full size with its legend in
 `runs/pnce_units.png`) and the routed layout (right).
 
-**Status: release 1.2 not yet signed off.** Its release run of commit `5423490` had not finished when this was written. The release run of `8cb010b`, the same layout, passed 30 of 31 sign-off checks and failed the fault check, because the outline check failed without its planted fault (see Open); `5423490` changes only that check. Release 1.2 is a
+**Status: release 1.2 signed off** (SIGNOFF PASS with the release bars and nothing open, 31 checks, all 11 planted faults caught, own checks 10 of 10, in 100 minutes from a clean checkout of commit `5423490`). A first release run of `8cb010b`, the same layout, failed only sign-off's fault check, because the outline check failed without its planted fault (see Open). Release 1.2 is a
 new implementation of release 1.1's function, drop-in for the chip with the
 same outline and all 998 pins equal to release 1.1's abstract, that recovers
 hold cells, area and power. Synthesis infers clock gates below the RTL's
@@ -73,7 +73,7 @@ best figure is release 1.1's four units far.
 
 | Criterion | Result | Run |
 |---|---|---|
-| E1, sign-off passes at the accepted lane count (two) | release run of `5423490` not finished; the run of `8cb010b` passed 30 of 31 checks (fault check failed) | `runs/release_1_2.rst`, commit `5423490` |
+| E1, sign-off passes at the accepted lane count (two) | SIGNOFF PASS, release bars, nothing open: 31 checks, 11 planted faults caught, own checks 10 of 10 | `runs/release_1_2.rst`, commit `5423490` |
 | E2, the Liberty views and the LEF abstract agree with the routed block's STA within 10 ps on every port | nine cases at SS, TT and FF, both modes, all within 10 ps; committed views equal the rebuilt ones | `make check-views`, sign-off rebuilt |
 | E3, matched cascade pins, and STA of two abutted instances from the views meets setup and hold | 156 pin pairs; sum +55.7 ps setup (SS), +135.2 ps hold (FF); total +90.7 ps and +119.2 ps; abutted clocks may differ by 55.7 ps | `make cascade-pins`, `make abutment-sta`, `make abutment-skew` |
 | E4, the sustained workload shows R2 and R3 with four instances chained, and the idle window gives the power ratio | 7,223 cycles per symbol, latency 223 (one instance) and 220 (four chained), idle 11.98% (3.38 of 28.18 mW) of full load | bench and chain test, `make idle-power` |
