@@ -64,7 +64,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_ini
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
 PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/cascade_buffers.tcl flow/cascade_buffers_fix.tcl
-CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl flow/cascade_budget.tcl
+CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl
 GRT_FILES := flow/global_route.tcl flow/hold_repair.tcl
 ROUTE_FILES := flow/fill.tcl
 
@@ -132,7 +132,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 eco: $(ECO)/6_final.gds
 
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/cascade_budget.tcl flow/vt_recovery.tcl
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/vt_recovery.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
 	LAYOUT_DB=$(ECO)/6_final.odb LAYOUT_SDC=$(ECO)/6_final.sdc BLOCK_SDC=$(SDC_FILE) PARASITICS=extraction \
@@ -278,7 +278,7 @@ idle-ratio:
 	grep -q $(PASS_LINE) $(IDLE)/idle_power.log
 
 # Continuous integration and sign-off
-SIGNOFF_CONFIG := signoff/pnce.toml
+SIGNOFF_CONFIG := signoff/pnce_1600.toml
 
 .PHONY: model-test unit-tests mutant-proofs bench slack-gate ci signoff check-programs
 
@@ -472,7 +472,7 @@ sram-slack:
 	grep -q '^sram_slack: done' $(CHECKS)/sram/sram_slack.log
 
 # Worst setup paths at SS and hold paths at FF, on sign-off's extraction
-SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/pnce_1600/parasitics
 path-report:
 	mkdir -p $(CHECKS)/paths
 	for corner in SS FF; do \

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.678,
-      "target_ns": 0.678
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "pclk",
@@ -58,18 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=channels",
-      "+test=corner_values",
-      "+test=chain_ends",
-      "+test=tag_errors",
-      "+test=apb_change",
-      "+test=two_slots",
-      "+test=backpressure +seed=3",
-      "+test=idle_gaps +seed=5",
-      "+test=reset_compute +seed=7",
-      "+test=reset_apb +seed=11",
-      "+test=reset_both +seed=13"
+      "+test=workload +period_ns=0.625",
+      "+test=channels +period_ns=0.625",
+      "+test=corner_values +period_ns=0.625",
+      "+test=chain_ends +period_ns=0.625",
+      "+test=tag_errors +period_ns=0.625",
+      "+test=apb_change +period_ns=0.625",
+      "+test=two_slots +period_ns=0.625",
+      "+test=backpressure +seed=3 +period_ns=0.625",
+      "+test=idle_gaps +seed=5 +period_ns=0.625",
+      "+test=reset_compute +seed=7 +period_ns=0.625",
+      "+test=reset_apb +seed=11 +period_ns=0.625",
+      "+test=reset_both +seed=13 +period_ns=0.625"
     ]
   },
   "spec": "doc/spec.rst",

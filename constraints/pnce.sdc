@@ -12,7 +12,13 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 
-set clk_period 678
+# The compute clock's functional period: 625 ps for the 1.6 GHz grade. The
+# 1.475 GHz grade's 678 ps is timed by setting PNCE_CLK_PERIOD.
+set func_period 625
+if {[info exists ::env(PNCE_CLK_PERIOD)]} {
+    set func_period $::env(PNCE_CLK_PERIOD)
+}
+set clk_period $func_period
 if {$mode eq "shift"} {
     set clk_period 10000
 }
@@ -64,10 +70,16 @@ set_output_delay {*}$clk_io -max 340 [get_ports {m_axis_tdata* m_axis_tvalid m_a
 set_output_delay {*}$clk_io -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* m_axis_tkeep*}]
 
 # Cascade on clk
-
-set_input_delay {*}$clk_io -max 240 [get_ports {casc_w_sum_* casc_e_total_*}]
+#
+# An abutted neighbour's output path and this instance's input path share one
+# period. Input and output budgets that add up to the period less the setup
+# uncertainty plus 40 ps (645 ps at 625 ps) leave the pair 40 ps of clock skew
+# either way. The output side, a register and buffers, takes the larger share.
+set casc_input_budget 300
+set casc_output_budget [expr {$func_period - 20 + 40 - $casc_input_budget}]
+set_input_delay {*}$clk_io -max $casc_input_budget [get_ports {casc_w_sum_* casc_e_total_*}]
 set_input_delay {*}$clk_io -min 0 [get_ports {casc_w_sum_* casc_e_total_*}]
-set_output_delay {*}$clk_io -max 240 [get_ports {casc_e_sum_* casc_w_total_*}]
+set_output_delay {*}$clk_io -max $casc_output_budget [get_ports {casc_e_sum_* casc_w_total_*}]
 set_output_delay {*}$clk_io -min 0 [get_ports {casc_e_sum_* casc_w_total_*}]
 
 # APB on pclk
@@ -94,7 +106,7 @@ set_output_delay {*}$clk_io -max $test_budget $clk_scan_out
 set_output_delay {*}$clk_io -min 0 $clk_scan_out
 if {$mode eq "layout"} {
     # scan_en only switches in shift, where clk runs at 10 ns, so layout gives
-    # its paths 14 functional periods (9.5 ns) and keeps the hold check at the
+    # its paths 14 functional periods (8.75 ns at 625 ps) and keeps the hold check at the
     # launch edge. The SI paths keep their single-cycle checks.
     set_multicycle_path -setup 14 -from [get_ports scan_en]
     set_multicycle_path -hold 13 -from [get_ports scan_en]
@@ -124,11 +136,11 @@ set_false_path -hold -from [get_ports presetn]
 
 # Configuration and status cross by a toggle handshake with held data, so each
 # bit only needs to settle within one compute period of its toggle.
-set_max_delay -ignore_clock_latency 678 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Same handshake in the status direction.
-set_max_delay -ignore_clock_latency 678 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Derates

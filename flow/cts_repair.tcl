@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/sram_clock_gates.tcl
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/cascade_budget.tcl
 estimate_parasitics -placement
 
 # Repair setup at both corners, then legalise. Hold waits for global

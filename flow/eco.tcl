@@ -10,7 +10,6 @@ extract_parasitics -ext_model_file $rules -for_timing
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/cascade_budget.tcl
 
 # Time the routed design
 proc summary {stage} {

@@ -40,7 +40,13 @@ read_verilog $pair
 link_design pnce_pair
 
 # Constrain as make abutment-sta does, with one clock on both clock pins
-create_clock -name clk -period 678 [get_ports {clk_west clk_east}]
+# The compute clock at the grade's period, 625 ps unless PNCE_CLK_PERIOD
+# names another
+set period 625
+if {[info exists ::env(PNCE_CLK_PERIOD)]} {
+    set period $::env(PNCE_CLK_PERIOD)
+}
+create_clock -name clk -period $period [get_ports {clk_west clk_east}]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group pclk
@@ -105,6 +111,14 @@ set_clock_latency -source 0 [get_ports clk_east]
 if {$east_late < 0.0 || $west_late < 0.0} {
     puts "abutment_skew: FAIL, the pair misses at equal arrival"
     incr misses
+}
+# The chip may skew the two instances' clocks by up to 40 ps either way
+set skew_target 40.0
+foreach {name latency} [list "east clock later" $east_late "west clock later" $west_late] {
+    if {$latency < $skew_target} {
+        puts [format "abutment_skew: FAIL, %s tolerated by %.1f ps, below %.0f ps" $name $latency $skew_target]
+        incr misses
+    }
 }
 puts "abutment_skew: $misses misses"
 if {$misses} {

@@ -44,7 +44,13 @@ link_design pnce_pair
 # clocks, uncertainty and OCV are those of the block's functional constraints.
 # The clocks are propagated, so that each view's own insertion delay counts,
 # as it did when the views were checked against the layout.
-create_clock -name clk -period 678 [get_ports clk]
+# The compute clock at the grade's period, 625 ps unless PNCE_CLK_PERIOD
+# names another
+set period 625
+if {[info exists ::env(PNCE_CLK_PERIOD)]} {
+    set period $::env(PNCE_CLK_PERIOD)
+}
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group pclk

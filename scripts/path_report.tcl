@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set count 10
+if {[info exists ::env(COUNT)]} {
+    set count $::env(COUNT)
+}
 switch $corner {
     SS { set side max }
     FF { set side min }
@@ -33,11 +36,19 @@ progress "reading $::env(LAYOUT_DEF)"
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set micron [$block getDefUnits]
-progress "reading $::env(PARASITICS)"
-read_spef $::env(PARASITICS)
-set ::clock_tree_built 1
-source constraints/pnce.sdc
-set_propagated_clock [all_clocks]
+# Placed layouts have no tree yet and take estimated wires; routed ones
+# their extraction
+if {$::env(PARASITICS) eq "placement"} {
+    source $platform/setRC.tcl
+    source constraints/pnce.sdc
+    estimate_parasitics -placement
+} else {
+    progress "reading $::env(PARASITICS)"
+    read_spef $::env(PARASITICS)
+    set ::clock_tree_built 1
+    source constraints/pnce.sdc
+    set_propagated_clock [all_clocks]
+}
 progress "mode $::env(MODE), corner $corner, [expr {$side eq "max" ? "setup" : "hold"}]"
 
 # Unit of a pin: the generated block or top-level instance that holds it
@@ -70,31 +81,18 @@ proc end_kind {pin} {
 # and frees the paths.
 set slacks {}
 set classes [dict create]
+set class_paths [dict create]
 set listed {}
-set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
-if {![llength $ends]} {
-    error "no constrained paths"
+set below 20.0
+if {[info exists ::env(SLACK_BELOW)]} {
+    set below $::env(SLACK_BELOW)
 }
-foreach path $ends {
-    set slack [get_property $path slack]
-    lappend slacks $slack
+
+# Take a path apart: cell and wire delay, depth, buffers and the units that
+# it passes
+proc path_details {path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    set start_name [get_full_name $start]
-    set end_name [get_full_name $end]
-    if {$slack < 20.0} {
-        set key "[end_kind $start] [unit_of $start_name] -> [end_kind $end] [unit_of $end_name]"
-        if {![dict exists $classes $key]} {
-            dict set classes $key [list 0 $slack]
-        }
-        lassign [dict get $classes $key] number worst
-        dict set classes $key [list [incr number] [expr {min($worst, $slack)}]]
-    }
-    if {[llength $listed] >= $count} {
-        continue
-    }
-
-    # Split the data path into cell and wire delay
     set points {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -104,7 +102,7 @@ foreach path $ends {
         lappend points [list [get_full_name $pin] [get_property $point arrival] $port $output $cell]
     }
     if {[llength $points] < 2} {
-        error "path to $end_name has [llength $points] points"
+        error "path to [get_full_name $end] has [llength $points] points"
     }
     set cell_delay 0.0
     set wire_delay 0.0
@@ -129,8 +127,33 @@ foreach path $ends {
     }
     set first [lindex $points 0]
     set capture [expr {[$path target_clk_delay] * 1e12}]
-    lappend listed [list $start_name $end_name $slack [lindex $first 1] [lindex $first 2] $cell_delay $wire_delay \
-        $depth $buffers [lsort -unique $units] $capture $start $end]
+    return [list [get_full_name $start] [get_full_name $end] [get_property $path slack] [lindex $first 1] \
+        [lindex $first 2] $cell_delay $wire_delay $depth $buffers [lsort -unique $units] $capture $start $end]
+}
+
+set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $ends]} {
+    error "no constrained paths"
+}
+foreach path $ends {
+    set slack [get_property $path slack]
+    lappend slacks $slack
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    if {$slack < $below} {
+        set key "[end_kind $start] [unit_of $start_name] -> [end_kind $end] [unit_of $end_name]"
+        if {![dict exists $classes $key]} {
+            dict set classes $key [list 0 $slack]
+            dict set class_paths $key [path_details $path]
+        }
+        lassign [dict get $classes $key] number worst
+        dict set classes $key [list [incr number] [expr {min($worst, $slack)}]]
+    }
+    if {[llength $listed] < $count} {
+        lappend listed [path_details $path]
+    }
 }
 progress "[llength $slacks] endpoints timed"
 
@@ -217,12 +240,17 @@ foreach bin $bins {
 }
 puts [format "  %-14s %7d" total [llength $slacks]]
 
-# Path classes below 20 ps
-puts "\nEndpoints below 20 ps by start and end unit: count, worst slack"
+# Path classes below the threshold, each with its worst path taken apart
+puts "\nEndpoints below $below ps by start and end unit: count, worst slack; the worst path's"
+puts "depth, cell and wire delay (ps, cells without the launch clock to output) and distance (um)"
+puts [format "  %-52s %5s %8s %5s %6s %6s %6s" Class Count Worst Depth Cells Wires Dist]
 foreach {key value} [lsort -stride 2 -index {1 1} -real $classes] {
     lassign $value number worst
-    puts [format "  %-52s %5d %8.1f" $key $number $worst]
+    lassign [dict get $class_paths $key] start end slack first_arrival start_port cell_delay wire_delay depth
+    puts [format "  %-52s %5d %8.1f %5d %6.1f %6.1f %6.1f" $key $number $worst $depth $cell_delay $wire_delay \
+        [distance $start $end]]
 }
+puts [format "  %-52s %5d" "all classes" [tcl::mathop::+ 0 {*}[lmap {k v} $classes {lindex $v 0}]]]
 
 # Show the worst path in full
 puts ""

@@ -76,7 +76,7 @@ run_one() {
     args="$args +$word"
   done
   began=$(date +%s.%N)
-  "$build/$top/V$top" $args $cases $start_args +period_ns=0.678 > "$log" 2>&1
+  "$build/$top/V$top" $args $cases $start_args +period_ns=${PERIOD_NS:-0.625} > "$log" 2>&1
   ended=$(date +%s.%N)
   seconds=$(awk "BEGIN { printf \"%.1f\", $ended - $began }")
   last=$(grep -v '^- ' "$log" | tail -n 1)

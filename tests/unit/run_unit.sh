@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 seeds="${SEEDS:-1 2 3}"
-build="build/unit"
+build="${UNIT_BUILD:-build/unit}"
 kit_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 if [ $# -eq 0 ]; then

@@ -1,5 +1,5 @@
 include = [
-    "signoff/pnce.limits.toml",
+    "signoff/pnce_1600.limits.toml",
     "signoff/pnce.sources.toml",
     "signoff/pnce.common.toml",
     "signoff/pnce.faults.toml",
@@ -27,12 +27,8 @@ built = "$build/handoff/pnce.sdc"
 committed = "views/pnce*.lib"
 built = "$build/handoff/pnce*.lib"
 
-# release 1.2 recovers area: at most 98% of release 1.1's 16,165.8 um2
-[[goal]]
-figure = "cell_area_um2"
-max = 15842.5
-
-# release 1.2 draws no more than release 1.1's 87.6 mW at sign-off's activity
+# the chip planned 87.6 mW for each instance at release 1.1, so the faster
+# grade may draw no more at sign-off's activity
 [[goal]]
 figure = "power_mw"
 max = 87.6
