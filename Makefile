@@ -240,8 +240,12 @@ pin-faults:
 
 # Standard-cell power of the workload's idle window against its loaded window.
 # The final netlist runs the bench's workload once for the windows' times,
-# then once for each window, writing its toggle counts.
-IDLE := $(CHECKS)/idle
+# then once for each window, writing its toggle counts. The bench and the
+# constraints run at IDLE_PERIOD_PS, and each period keeps its own folder.
+IDLE_PERIOD_PS ?= 625
+IDLE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(IDLE_PERIOD_PS) / 1000 }')
+IDLE := $(CHECKS)/idle/$(IDLE_PERIOD_PS)
+IDLE_CORNERS ?= SS TT FF
 FINAL_SPEF ?= $(patsubst %.def,%.spef,$(FINAL_DEF))
 POWER_SIM := $(IDLE)/netlist.v tb/fakeram_256x128.v $(CELL_MODELS) tb/pnce_agent.sv tb/pnce_tb.sv tests/power_tb.sv
 figure = $$(sed -n 's/^FIGURE $(1) \([0-9][0-9]*\)$$/\1/p' $(IDLE)/workload.log | grep .)
@@ -254,27 +258,46 @@ idle-activity:
 	rm -rf $(IDLE)
 	mkdir -p $(IDLE)
 	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(FINAL_NETLIST) > $(IDLE)/netlist.v
-	$(call simulate_gates,power_tb,$(POWER_SIM)) +test=workload > $(IDLE)/workload.log 2>&1
+	$(call simulate_gates,power_tb,$(POWER_SIM)) +test=workload +period_ns=$(IDLE_PERIOD_NS) > $(IDLE)/workload.log 2>&1
 	grep -q '^BENCH PASS$$' $(IDLE)/workload.log
+	grep -q ', clk $(IDLE_PERIOD_NS) ns,' $(IDLE)/workload.log
 	load_start=$(call figure,load_start_ns); load_end=$(call figure,load_end_ns); \
 	idle_start=$(call figure,idle_start_ns); idle_end=$(call figure,idle_end_ns); \
-	echo "load $$load_start to $$load_end ns, idle $$idle_start to $$idle_end ns"; \
+	echo "clk $(IDLE_PERIOD_NS) ns: load $$load_start to $$load_end ns, idle $$idle_start to $$idle_end ns"; \
 	$(call simulate_activity,power_tb,$(POWER_SIM),$(IDLE)/load.saif,power_tb.bench.dut,$${load_start}000) \
-	    +test=workload +stop_ns=$$load_end > $(IDLE)/load.log 2>&1; \
+	    +test=workload +period_ns=$(IDLE_PERIOD_NS) +stop_ns=$$load_end > $(IDLE)/load.log 2>&1; \
 	$(call simulate_activity,power_tb,$(POWER_SIM),$(IDLE)/idle.saif,power_tb.bench.dut,$${idle_start}000) \
-	    +test=workload +stop_ns=$$idle_end > $(IDLE)/idle.log 2>&1
+	    +test=workload +period_ns=$(IDLE_PERIOD_NS) +stop_ns=$$idle_end > $(IDLE)/idle.log 2>&1
 	grep -q '^power_tb: stopped at' $(IDLE)/load.log
 	grep -q -e '^power_tb: stopped at' -e '^BENCH PASS$$' $(IDLE)/idle.log
 	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/load.saif $(IDLE)/load.txt
 	python3 scripts/saif_activity.py power_tb/bench/dut $(IDLE)/idle.saif $(IDLE)/idle.txt
 
-# Power of the two windows from the toggle counts that idle-activity wrote
+# Power of the two windows from the toggle counts that idle-activity wrote,
+# one session a corner side by side, so that no corner's libraries meet
+# another's. The ratio is judged at SS.
 idle-ratio:
 	test -s $(IDLE)/load.txt && test -s $(IDLE)/idle.txt
-	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) \
-	    LOAD_ACTIVITY=$(IDLE)/load.txt IDLE_ACTIVITY=$(IDLE)/idle.txt \
-	    openroad -exit -no_init -threads $(THREADS) scripts/idle_power.tcl 2>&1 \
-	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(IDLE)/idle_power.log
+	rm -f $(IDLE)/idle_power*.log
+	sessions=""; \
+	for corner in $(IDLE_CORNERS); do \
+	    echo "idle-ratio: $$corner at $(IDLE_PERIOD_PS) ps, log $(IDLE)/idle_power_$$corner.log"; \
+	    CORNER=$$corner PNCE_CLK_PERIOD=$(IDLE_PERIOD_PS) LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(FINAL_SPEF) \
+	        BLOCK_SDC=$(SDC_FILE) FLOW_HOME=$(FLOW_HOME) LOAD_ACTIVITY=$(IDLE)/load.txt IDLE_ACTIVITY=$(IDLE)/idle.txt \
+	        openroad -exit -no_init -threads 1 scripts/idle_power.tcl > $(IDLE)/idle_power_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do \
+	    wait $$session || true; \
+	done; \
+	for corner in $(IDLE_CORNERS); do \
+	    grep -e "^idle_power: $$corner idle [0-9]" $(IDLE)/idle_power_$$corner.log >> $(IDLE)/idle_power.log \
+	        || { grep -v -e '^\[INFO' -e '^\[WARNING' $(IDLE)/idle_power_$$corner.log | tail -5; \
+	             echo "idle_power: $$corner FAIL, no result" >> $(IDLE)/idle_power.log; }; \
+	done; \
+	grep -h -e '^idle_power: judged' -e '^idle power:' -e ' passed, ' $(IDLE)/idle_power_*.log >> $(IDLE)/idle_power.log || true; \
+	cat $(IDLE)/idle_power.log
+	! grep -q 'FAIL, no result' $(IDLE)/idle_power.log
 	grep -q $(PASS_LINE) $(IDLE)/idle_power.log
 
 # Continuous integration and sign-off

@@ -64,10 +64,10 @@ needs = ["build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/lay
 
 [[fault]]
 name = "idle_window_at_full_load"
-build = "cp build/pnce/checks/idle/load.txt build/pnce/checks/idle/idle.txt"
+build = "cp build/pnce/checks/idle/625/load.txt build/pnce/checks/idle/625/idle.txt"
 command = "make idle-ratio"
 says = "idle power: FAIL"
-needs = ["build/pnce/checks/idle/load.txt", "build/pnce/checks/idle/idle.txt", "build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/eco/6_final.spef"]
+needs = ["build/pnce/checks/idle/625/load.txt", "build/pnce/checks/idle/625/idle.txt", "build/pnce/layout/results/asap7/pnce/eco/6_final.def", "build/pnce/layout/results/asap7/pnce/eco/6_final.spef"]
 
 [[fault]]
 name = "committed_view_taller"
