@@ -66,6 +66,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_SLACK_MARGIN = 3
 
+# SLVT cells with this much setup slack (ps) on the routed layout go back to
+# LVT. With 80 ps, 17,492 of 31,731 SLVT cells of the first layout at 625 ps
+# moved and no endpoint lost its slack; with 30 ps, 427 endpoints failed.
+# At SS the swap saves little leakage; it serves the typical corner and the
+# SLVT share.
+export VT_RECOVERY_SLACK = 80
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

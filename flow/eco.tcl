@@ -31,12 +31,10 @@ set_dont_use [hold_dont_use]
 remove_fillers
 global_route -start_incremental
 
-# Give back the SLVT cells that the routed paths do not need: all to LVT,
-# then threshold swaps alone bring back those that setup needs. Both
-# repairs keep slack in hand for the wires that the ECO routes again.
+# Give back the SLVT cells that the routed paths do not need, then repair
+# setup with slack in hand for the wires that the ECO routes again
 source $::env(FLOW_DIR)/vt_recovery.tcl
-vt_recovery
-repair_timing -setup -setup_margin 10 -sequence vt_swap
+vt_recovery $::env(VT_RECOVERY_SLACK)
 summary "Vt"
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)

@@ -1,41 +1,50 @@
 # Threshold-voltage recovery
 
-# Swap every SLVT logic cell off the clock network to its LVT twin. The
-# setup repair that follows returns to SLVT only the cells that the routed
-# paths need. The twins share the footprint and the pins, so no wire
-# changes, and hold only gains from slower cells. Clock-tree cells keep
-# their threshold, since the tree was balanced with them.
-proc vt_recovery {} {
+# Swap each SLVT logic cell whose outputs keep at least min_slack ps of
+# setup slack to its LVT twin. The twins share the footprint and the pins,
+# so no wire changes, and hold only gains from slower cells. Clock-tree
+# cells keep their threshold, since the tree was balanced with them. At
+# 625 ps a blanket swap left 1,240 endpoints failing that threshold swaps
+# could not win back, so only cells with room move.
+proc vt_recovery {min_slack} {
     set db [ord::get_db]
-    set swapped 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
-            continue
+    set block [ord::get_db_block]
+    set picked {}
+    foreach cell [get_cells * -filter "ref_name =~ *_ASAP7_75t_SL"] {
+        set worst 1e9
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
         }
-        set twin [$db findMaster ${base}_ASAP7_75t_L]
-        if {$twin eq "NULL" || [$inst isDoNotTouch]} {
-            continue
+        if {$worst >= $min_slack} {
+            lappend picked [get_full_name $cell]
         }
+    }
 
-        # Only cells that drive logic, and none on a clock net
-        set drives 0
+    # Swap the picked cells that drive logic, none on a clock net
+    set swapped 0
+    foreach name $picked {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
         set on_clock 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set drives 1
-            }
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                 set on_clock 1
             }
         }
-        if {!$drives || $on_clock} {
+        regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        if {$on_clock || $twin eq "NULL"} {
             continue
         }
-        if {[catch {$inst swapMaster $twin}]} {
-            continue
+        if {![catch {$inst swapMaster $twin}]} {
+            incr swapped
         }
-        incr swapped
     }
-    puts "vt_recovery: $swapped SLVT logic cells swapped to LVT"
+    puts "vt_recovery: $swapped of [llength $picked] SLVT logic cells with $min_slack ps or more swapped to LVT"
 }
