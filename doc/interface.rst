@@ -323,10 +323,14 @@ symbols leave ``est_valid`` unchanged.
 0, while the input clock gate wakes up, in every second cycle of a DMRS
 symbol, before a first beat while the solver still holds the previous symbol,
 and under the input throttle. The specification (Input pacing and throttle)
-gives each condition. The exact stall cycles are free, and ``STALLS`` counts
-them. At two lanes a DMRS symbol can stall for about 5,000 cycles near its
-start, so a source that delivers at the radio's rate must be able to hold
-about 1,200 beats.
+gives each condition. ``s_axis_tready`` comes from a register and is decided
+a cycle ahead, so the block can take one more beat before each of these
+stalls. The throttle of a symbol's last beat is the exception, because it
+holds at the port itself. When ``s_axis_tvalid`` wakes the
+input, ``s_axis_tready`` rises at the second edge after it. The exact stall
+cycles are free, and ``STALLS`` counts them. At two lanes a DMRS symbol can
+stall for about 5,000 cycles near its start, so a source that delivers at the
+radio's rate must be able to hold about 1,200 beats.
 
 
 Weight stream

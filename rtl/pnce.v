@@ -220,14 +220,14 @@ module pnce #(
     wire   [3:0] ref_symbol;
     wire         ref_advance;
     wire         ref_ready;
-    wire         ref_i_bit;
-    wire         ref_q_bit;
-    wire         beat_valid;
-    wire         beat_second;
-    wire         beat_start;
-    wire         beat_end;
-    wire  [10:0] beat_subcarrier;
-    wire         beat_ptrs;
+    wire   [3:0] ref_i_bit;
+    wire   [3:0] ref_q_bit;
+    wire   [3:0] beat_valid;
+    wire   [3:0] beat_second;
+    wire   [3:0] beat_start;
+    wire   [3:0] beat_end;
+    wire  [43:0] beat_subcarrier;
+    wire   [3:0] beat_ptrs;
     wire [255:0] beat_data;
 
     wire in_tready;
@@ -293,6 +293,7 @@ module pnce #(
     wire        corr_keep;
 
     // Subarray slices and their memories
+    // Slices s and s+4 share channel s % 4 and its copy of the beat.
     wire   [7:0] slice_done;
     wire [335:0] corr_i;
     wire [335:0] corr_q;
@@ -319,15 +320,15 @@ module pnce #(
                 .clk              (clk),
                 .gclk             (clk_input),
                 .rst              (rst_slice[s]),
-                .beat_valid       (beat_valid),
-                .beat_second      (beat_second),
-                .beat_start       (beat_start),
-                .beat_end         (beat_end),
-                .beat_subcarrier  (beat_subcarrier),
-                .beat_ptrs        (beat_ptrs),
+                .beat_valid       (beat_valid[s % 4]),
+                .beat_second      (beat_second[s % 4]),
+                .beat_start       (beat_start[s % 4]),
+                .beat_end         (beat_end[s % 4]),
+                .beat_subcarrier  (beat_subcarrier[11 * (s % 4) +: 11]),
+                .beat_ptrs        (beat_ptrs[s % 4]),
                 .beat_data        (beat_data[64 * (s % 4) +: 64]),
-                .ref_i_bit        (ref_i_bit),
-                .ref_q_bit        (ref_q_bit),
+                .ref_i_bit        (ref_i_bit[s % 4]),
+                .ref_q_bit        (ref_q_bit[s % 4]),
                 .snap_dmrs        (snap_dmrs),
                 .snap_ptrs        (snap_ptrs),
                 .snap_est_valid   (snap_est_valid),

@@ -42,13 +42,13 @@ module pnce_axis_in (
     output wire         ref_advance,
     input  wire         ref_ready,
 
-    // Beats to the slices
-    output wire         beat_valid,
-    output wire         beat_second,
-    output wire         beat_start,
-    output wire         beat_end,
-    output wire [10:0]  beat_subcarrier,
-    output wire         beat_ptrs,
+    // Beats to the slices, one copy per channel
+    output wire [3:0]   beat_valid,
+    output wire [3:0]   beat_second,
+    output wire [3:0]   beat_start,
+    output wire [3:0]   beat_end,
+    output wire [43:0]  beat_subcarrier,
+    output wire [3:0]   beat_ptrs,
     output wire [255:0] beat_data
 );
 
@@ -58,8 +58,42 @@ module pnce_axis_in (
     localparam IDLE_CYCLES = 4'd15;
     localparam DMRS_SPACING = 2'd1;
 
+    // Register every port input
+    // No logic stands before these registers, so the port paths run from pin to flop only.
+    reg [255:0] port_data;
+    reg         port_last;
+    reg  [10:0] port_user;
+    reg         port_valid;
+    reg         port_ready;
+    reg         port_hold;
+    reg         port_capture;
+    reg         port_open;
     reg         tready_reg;
-    reg         capture_reg;
+    reg         enable_seen;
+    reg         rst_seen;
+    reg  [11:0] port_count;
+
+    always @(posedge clk) begin
+        port_valid <= s_axis_tvalid;
+    end
+
+    // The data register loads whenever its own copy of tready is high, so that no port drives its enables
+    always @(posedge clk) begin
+        if (port_capture) begin
+            port_data <= s_axis_tdata;
+            port_last <= s_axis_tlast;
+            port_user <= s_axis_tuser;
+        end
+    end
+
+    assign s_axis_tready = tready_reg;
+
+    // Find a beat in the port register, just taken or held from before
+    wire port_taken = port_valid & port_ready;
+    wire port_full = port_taken | port_hold;
+
+    reg         take_ready;
+    reg         take_capture;
     reg         held_full;
     reg         hold_first;
     reg   [1:0] hold_count;
@@ -80,12 +114,10 @@ module pnce_axis_in (
     reg   [3:0] idle_count;
     reg   [1:0] pace_count;
 
-    // Accept a beat
+    // Move a beat from the port register to the held register
     // A beat offered during reset is not taken, because every state register resets and s_axis_tready is low.
-    wire accept = s_axis_tvalid & tready_reg;
+    wire accept = port_full & take_ready;
     wire accept_first = accept & ~symbol_open;
-
-    assign s_axis_tready = tready_reg & ~rst;
 
     // Release the held beat once the reference is ready
     wire release_hold = hold_first & (hold_count == 2'd3) & ref_ready;
@@ -107,36 +139,65 @@ module pnce_axis_in (
     wire full_after = accept | (held_full & hold_first);
 
     // Keep the input gate open while the input side has work
-    wire busy = held_full | symbol_open | in_busy | (idle_count != 4'd0);
-    wire active = (s_axis_tvalid & cfg_enable) | held_full | symbol_open | in_busy;
+    wire busy = port_hold | held_full | symbol_open | in_busy | (idle_count != 4'd0);
+    wire active = (port_valid & enable_seen) | port_full | held_full | symbol_open | in_busy;
     wire gate_next = rst | active | (idle_count != 4'd0);
 
-    // Ready for the next cycle, worked out for both outcomes of this cycle so that s_axis_tvalid and
-    // s_axis_tlast only select
+    // Take readiness for the next cycle, worked out for both outcomes of this cycle
     // A beat with tlast leaves full_after high, so the next first beat waits at least one cycle.
     wire stream_accept = ~hold_accept & limit_plus & (pace_accept == 2'd0);
-    wire ready_accept = cfg_enable & ~s_axis_tlast & stream_accept;
+    wire ready_accept = cfg_enable & ~port_last & stream_accept;
     wire first_idle = in_open_ok & ~in_sym_end & ~(held_full & hold_first);
     wire stream_idle = ~hold_idle & limit_now & (pace_idle == 2'd0);
-    wire ready_idle = cfg_enable & (busy | s_axis_tvalid) & (symbol_open ? stream_idle : first_idle);
-    wire ready_next = accept ? ready_accept : ready_idle;
+    wire ready_idle = cfg_enable & (busy | port_full) & (symbol_open ? stream_idle : first_idle);
+    wire take_next = accept ? ready_accept : ready_idle;
+
+    // Bound the index of the next port beat
+    // A beat may arrive in this cycle without being seen yet, so both its index and the one after count.
+    wire [11:0] count_plus = (port_count == OVER_INDEX) ? OVER_INDEX : port_count + 12'd1;
+    wire [11:0] count_base = port_taken ? (port_last ? 12'd0 : count_plus) : port_count;
+    wire        last_limited = in_beat_limit != OVER_INDEX;
+    wire        last_near = (count_base == LAST_INDEX) | (port_open & (count_base == LAST_INDEX - 12'd1));
+
+    // Open the port when the port register will be free, or when the held register takes its beat
+    // Throttling the last beat here, and not only at the held register, keeps the throttle at the port.
+    wire port_may_full = port_open | (port_full & ~accept);
+    wire port_next = cfg_enable & (busy | port_valid) & (~port_may_full | take_next) & ~(last_limited & last_near);
 
     always @(posedge clk) begin
         if (rst) begin
             tready_reg <= 1'b0;
-            capture_reg <= 1'b0;
+            port_capture <= 1'b0;
+            port_open <= 1'b0;
+            port_ready <= 1'b0;
+            port_hold <= 1'b0;
+            port_count <= 12'd0;
+            take_ready <= 1'b0;
+            take_capture <= 1'b0;
             gate_reg <= 1'b1;
             idle_count <= IDLE_CYCLES;
             stall_reg <= 1'b0;
             pace_count <= 2'd0;
         end else begin
+            tready_reg <= port_next;
+            port_capture <= port_next;
+            port_open <= port_next;
+            port_ready <= port_open;
+            port_hold <= port_full & ~accept;
+            port_count <= count_base;
+            take_ready <= take_next;
+            take_capture <= take_next;
             pace_count <= pace_after;
-            tready_reg <= ready_next;
-            capture_reg <= ready_next;
             gate_reg <= gate_next;
             idle_count <= active ? IDLE_CYCLES : idle_count - {3'd0, idle_count != 4'd0};
-            stall_reg <= s_axis_tvalid & ~s_axis_tready & cfg_enable;
+            stall_reg <= port_valid & ~port_ready & enable_seen & ~rst_seen;
         end
+    end
+
+    // Count stalls from the registered port, a cycle late
+    always @(posedge clk) begin
+        enable_seen <= cfg_enable;
+        rst_seen <= rst;
     end
 
     // Track symbol framing
@@ -154,81 +215,143 @@ module pnce_axis_in (
             held_full <= full_after;
             hold_first <= hold_after;
             start_pulse <= accept_first;
-            if (capture_reg & ~symbol_open) begin
+            if (take_capture & ~symbol_open) begin
                 hold_count <= 2'd0;
             end else if (hold_count != 2'd3) begin
                 hold_count <= hold_count + 2'd1;
             end
             if (accept) begin
-                symbol_open <= ~s_axis_tlast;
+                symbol_open <= ~port_last;
                 next_index <= accept_first ? 12'd1 : index_plus;
             end
             if (accept_first) begin
                 symbol_resync <= resync;
             end
-            if (cfg_start | (accept & s_axis_tlast)) begin
+            if (cfg_start | (accept & port_last)) begin
                 resync <= 1'b0;
             end
         end
     end
 
     // Capture the beat
-    // The data register loads whenever its own copy of tready is high, so that neither s_axis_tvalid nor the
-    // tready port drives its 256 enables. A cycle without a beat leaves held_full low.
+    // The held register loads whenever its own copy of the take readiness is high. A cycle without a beat
+    // leaves held_full low.
+    wire [11:0] index_new = symbol_open ? next_index : 12'd0;
+    wire        keep_new = symbol_open ? ~symbol_resync & (next_index != OVER_INDEX) : ~resync;
+
     always @(posedge clk) begin
-        if (capture_reg) begin
-            held_data <= s_axis_tdata;
+        if (take_capture) begin
+            held_data <= port_data;
         end
     end
 
     // The beat's tags load with the data as well. A cycle without a beat leaves them unread, because a held
-    // beat keeps tready low and a released beat is read in the cycle after it was taken.
+    // beat keeps the take readiness low and a released beat is read in the cycle after it was taken.
     always @(posedge clk) begin
-        if (capture_reg) begin
-            held_user <= s_axis_tuser;
-            held_last <= s_axis_tlast;
+        if (take_capture) begin
+            held_user <= port_user;
+            held_last <= port_last;
             held_first <= ~symbol_open;
-            held_index <= symbol_open ? next_index : 12'd0;
-            held_keep <= symbol_open ? ~symbol_resync & (next_index != OVER_INDEX) : ~resync;
+            held_index <= index_new;
+            held_keep <= keep_new;
         end
     end
 
     // Step through the PTRS subcarriers
+    // The step ahead is kept in a register of its own, so that no adder lies before the compare.
+    reg  [10:0] ptrs_plus;
+
     wire [10:0] ptrs_step = snap_ptrs_dense ? 11'd24 : 11'd48;
+    wire        ptrs_match = held_index[11:1] == ptrs_next;
+    wire        ptrs_advance = release_beat & held_index[0] & ptrs_match;
+    wire [10:0] ptrs_after = hold_first ? {5'd0, snap_ptrs_offset} : ptrs_advance ? ptrs_plus : ptrs_next;
+    wire [10:0] plus_after = hold_first ? {5'd0, snap_ptrs_offset} + ptrs_step :
+                             ptrs_advance ? ptrs_plus + ptrs_step : ptrs_plus;
 
     always @(posedge clk) begin
-        if (hold_first) begin
-            ptrs_next <= {5'd0, snap_ptrs_offset};
-        end else if (release_beat & held_index[0] & (held_index[11:1] == ptrs_next)) begin
-            ptrs_next <= ptrs_next + ptrs_step;
+        ptrs_next <= ptrs_after;
+        ptrs_plus <= plus_after;
+    end
+
+    // Compare both candidate indices with every candidate PTRS subcarrier, then select
+    wire [10:0] offset_wide = {5'd0, snap_ptrs_offset};
+    wire        new_offset = symbol_open ? next_index[11:1] == offset_wide : offset_wide == 11'd0;
+    wire        new_plus = symbol_open ? next_index[11:1] == ptrs_plus : ptrs_plus == 11'd0;
+    wire        new_next = symbol_open ? next_index[11:1] == ptrs_next : ptrs_next == 11'd0;
+    wire        held_offset = held_index[11:1] == offset_wide;
+    wire        held_plus = held_index[11:1] == ptrs_plus;
+    wire        ptrs_new = hold_first ? new_offset : ptrs_advance ? new_plus : new_next;
+    wire        ptrs_held = hold_first ? held_offset : ptrs_advance ? held_plus : ptrs_match;
+
+    // Work out the next cycle's beat outputs, so that the slices see them straight from registers
+    wire        release_after = full_after & ~hold_after;
+    wire        first_after = take_capture ? ~symbol_open : held_first;
+    wire        last_after = take_capture ? port_last : held_last;
+    wire        keep_after = take_capture ? keep_new : held_keep;
+    wire [11:0] index_after = take_capture ? index_new : held_index;
+    wire        resync_after = accept_first ? resync : symbol_resync;
+
+    reg   [3:0] beat_valid_reg;
+    reg   [3:0] beat_second_reg;
+    reg   [3:0] beat_start_reg;
+    reg   [3:0] beat_end_reg;
+    reg  [43:0] beat_subcarrier_reg;
+    reg   [3:0] beat_ptrs_reg;
+    reg         sym_end_reg;
+    reg         sym_good_reg;
+    reg         framing_reg;
+    reg         advance_reg;
+
+    wire end_good_after = ~resync_after & (index_after == LAST_INDEX);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beat_valid_reg <= 4'd0;
+            beat_start_reg <= 4'd0;
+            beat_end_reg <= 4'd0;
+            sym_end_reg <= 1'b0;
+            framing_reg <= 1'b0;
+            advance_reg <= 1'b0;
+        end else begin
+            beat_valid_reg <= {4{release_after & keep_after}};
+            beat_start_reg <= {4{release_after & first_after}};
+            beat_end_reg <= {4{release_after & last_after}};
+            sym_end_reg <= release_after & last_after;
+            framing_reg <= release_after & last_after & ~end_good_after & ~resync_after;
+            advance_reg <= release_after & (index_after[1:0] == 2'd3) & (index_after <= LAST_ADVANCE);
         end
     end
 
+    always @(posedge clk) begin
+        beat_second_reg <= {4{index_after[0]}};
+        beat_subcarrier_reg <= {4{index_after[11:1]}};
+        beat_ptrs_reg <= {4{take_capture ? ptrs_new : ptrs_held}};
+        sym_good_reg <= end_good_after;
+    end
+
     // Beat to the slices
-    assign beat_valid = release_beat & held_keep;
-    assign beat_second = held_index[0];
-    assign beat_start = release_beat & held_first;
-    assign beat_end = release_beat & held_last;
-    assign beat_subcarrier = held_index[11:1];
-    assign beat_ptrs = held_index[11:1] == ptrs_next;
+    assign beat_valid = beat_valid_reg;
+    assign beat_second = beat_second_reg;
+    assign beat_start = beat_start_reg;
+    assign beat_end = beat_end_reg;
+    assign beat_subcarrier = beat_subcarrier_reg;
+    assign beat_ptrs = beat_ptrs_reg;
     assign beat_data = held_data;
 
     // Symbol events
-    wire end_good = ~symbol_resync & (held_index == LAST_INDEX);
-
     assign in_sym_start = start_pulse;
     assign in_sym_number = held_user[3:0];
-    assign in_sym_end = beat_end;
-    assign in_sym_good = end_good;
+    assign in_sym_end = sym_end_reg;
+    assign in_sym_good = sym_good_reg;
     assign in_sym_tag = held_user[3:0];
     assign in_stall = stall_reg;
-    assign err_framing = beat_end & ~end_good & ~symbol_resync;
+    assign err_framing = framing_reg;
     assign gate_input_en = gate_reg;
 
     // Reference generator controls
     assign ref_start = start_pulse;
     assign ref_slot = held_user[10:4];
     assign ref_symbol = held_user[3:0];
-    assign ref_advance = release_beat & (held_index[1:0] == 2'd3) & (held_index <= LAST_ADVANCE);
+    assign ref_advance = advance_reg;
 
 endmodule

@@ -62,6 +62,7 @@ module pnce_axis_out #(
     reg  [2:0] credits;
     reg  [4:0] meta_valid;
     wire       fill;
+    integer    k;
 
     wire issue = (state == RUN) & ~start_reg & (credits != 3'd0) & (&lane_ready);
     wire pass_last = pass == LAST_PASS;
@@ -238,10 +239,9 @@ module pnce_axis_out #(
     reg [WIDTH-1:0] entry_a;
     reg [WIDTH-1:0] entry_b;
     reg             out_valid;
+    reg             port_valid;
 
     wire shown_valid = show_b ? valid_b : valid_a;
-    wire out_load = ~out_valid | m_axis_tready;
-    wire take = out_load & shown_valid;
 
     // Fill the shown entry when it is empty, else the other one
     assign fill = (in_valid | ~fifo_empty) & ~(valid_a & valid_b);
@@ -250,19 +250,31 @@ module pnce_axis_out #(
     wire             fill_b = fill & (show_b ? ~valid_b : valid_a);
     wire [WIDTH-1:0] fill_entry = fifo_empty ? in_entry : fifo_data[WIDTH-1:0];
 
+    // Work out each flag for both values of m_axis_tready, which then only selects
+    wire take_ready = shown_valid;
+    wire take_held = shown_valid & ~out_valid;
+
+    wire show_b_ready = show_b ^ take_ready;
+    wire show_b_held = show_b ^ take_held;
+    wire valid_a_ready = fill_a | (valid_a & ~(take_ready & ~show_b));
+    wire valid_a_held = fill_a | (valid_a & ~(take_held & ~show_b));
+    wire valid_b_ready = fill_b | (valid_b & ~(take_ready & show_b));
+    wire valid_b_held = fill_b | (valid_b & ~(take_held & show_b));
+    wire out_valid_held = out_valid | shown_valid;
+
     always @(posedge clk) begin
         if (rst) begin
             show_b <= 1'b0;
             valid_a <= 1'b0;
             valid_b <= 1'b0;
             out_valid <= 1'b0;
+            port_valid <= 1'b0;
         end else begin
-            show_b <= show_b ^ take;
-            valid_a <= fill_a | (valid_a & ~(take & ~show_b));
-            valid_b <= fill_b | (valid_b & ~(take & show_b));
-            if (out_load) begin
-                out_valid <= shown_valid;
-            end
+            show_b <= m_axis_tready ? show_b_ready : show_b_held;
+            valid_a <= m_axis_tready ? valid_a_ready : valid_a_held;
+            valid_b <= m_axis_tready ? valid_b_ready : valid_b_held;
+            out_valid <= m_axis_tready ? shown_valid : out_valid_held;
+            port_valid <= m_axis_tready ? shown_valid : out_valid_held;
         end
     end
 
@@ -287,67 +299,68 @@ module pnce_axis_out #(
     // Clock the output register only when it loads a beat or clears one, and always in reset so that its
     // sideband clears. With no beat shown or held it keeps its contents.
     wire out_clk;
+    wire out_fill = (shown_valid & ~out_valid) | rst;
 
     pnce_clock_gate u_gate (
         .clk        (clk),
-        .enable     ((out_load & (shown_valid | out_valid)) | rst),
+        .enable     ((m_axis_tready & out_valid) | out_fill),
         .test_enable(test_enable),
         .gclk       (out_clk)
     );
 
     wire [WIDTH-1:0] shown = show_b ? entry_b : entry_a;
 
-    reg [DATA_WIDTH-1:0] out_data;
-    reg                  out_last;
-    reg            [3:0] out_user;
-    reg      [LANES-1:0] out_keep;
+    reg   [DATA_WIDTH-1:0] out_data;
+    reg                    out_last;
+    reg              [3:0] out_user;
+    reg    [4*LANES-1:0] out_keep;
 
     always @(posedge out_clk) begin
         out_data <= shown[DATA_WIDTH-1:0];
     end
 
+    // Keep one register for each tkeep bit, so that no register drives more than one port
     always @(posedge out_clk) begin
         if (rst) begin
             out_last <= 1'b0;
             out_user <= 4'd0;
-            out_keep <= {LANES{1'b0}};
+            out_keep <= {(4*LANES){1'b0}};
         end else begin
             out_last <= shown_valid & shown[WIDTH-1];
             out_user <= shown[WIDTH-2:WIDTH-5];
-            out_keep <= {LANES{shown_valid}} & shown[DATA_WIDTH +: LANES];
+            for (k = 0; k < 4 * LANES; k = k + 1) begin
+                out_keep[k] <= shown_valid & shown[DATA_WIDTH + k / 4];
+            end
         end
     end
 
     // Drive the stream straight from the output register
-    wire [7:0] lane_keep;
-
     generate
-        for (j = 0; j < 8; j = j + 1) begin : g_lane_keep
-            if (j < LANES) begin : g_used
-                assign lane_keep[j] = out_keep[j];
-            end else begin : g_unused
-                assign lane_keep[j] = 1'b0;
-            end
-        end
         if (LANES < 8) begin : g_pad
             assign m_axis_tdata = {{(256 - DATA_WIDTH){1'b0}}, out_data};
+            assign m_axis_tkeep = {{(32 - 4 * LANES){1'b0}}, out_keep};
         end else begin : g_full
             assign m_axis_tdata = out_data;
+            assign m_axis_tkeep = out_keep;
         end
     endgenerate
 
-    assign m_axis_tvalid = out_valid;
+    assign m_axis_tvalid = port_valid;
     assign m_axis_tlast = out_last;
     assign m_axis_tuser = out_user;
-    assign m_axis_tkeep = {{4{lane_keep[7]}}, {4{lane_keep[6]}}, {4{lane_keep[5]}}, {4{lane_keep[4]}},
-                           {4{lane_keep[3]}}, {4{lane_keep[2]}}, {4{lane_keep[1]}}, {4{lane_keep[0]}}};
 
     // Return a credit for every beat that reaches the output pair
+    // Form the count's next values from the register alone, so that issue and fill only select
+    wire [2:0] credits_less = credits - 3'd1;
+    wire [2:0] credits_more = credits + 3'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             credits <= CREDITS;
-        end else begin
-            credits <= credits - {2'd0, issue} + {2'd0, fill};
+        end else if (issue & ~fill) begin
+            credits <= credits_less;
+        end else if (fill & ~issue) begin
+            credits <= credits_more;
         end
     end
 
@@ -356,6 +369,11 @@ module pnce_axis_out #(
     reg        sent;
     reg [15:0] beats_left;
 
+    // Form every next count from the register alone, so that accept and sent only select
+    wire [15:0] beats_less = beats_left - 16'd1;
+    wire [15:0] beats_more = beats_left + SYMBOL_BEATS;
+    wire [15:0] beats_more_less = beats_left + (SYMBOL_BEATS - 16'd1);
+
     always @(posedge clk) begin
         if (rst) begin
             sent <= 1'b0;
@@ -363,9 +381,9 @@ module pnce_axis_out #(
         end else begin
             sent <= out_valid & m_axis_tready;
             if (accept) begin
-                beats_left <= beats_left + SYMBOL_BEATS - {15'd0, sent};
-            end else begin
-                beats_left <= beats_left - {15'd0, sent};
+                beats_left <= sent ? beats_more_less : beats_more;
+            end else if (sent) begin
+                beats_left <= beats_less;
             end
         end
     end

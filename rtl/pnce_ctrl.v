@@ -102,10 +102,34 @@ module pnce_ctrl (
     wire        start_dmrs = dmrs_mask[in_sym_number];
     wire        start_ptrs = ptrs_mask[in_sym_number] & ~start_dmrs;
 
+    // Decode the symbol's kind into registers first, and take it a cycle after the rest of the snapshot
+    // The first beat waits for the reference longer than that, so no beat sees the old kind.
+    reg kind_dmrs;
+    reg kind_ptrs;
+    reg start_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            start_seen <= 1'b0;
+        end else begin
+            start_seen <= in_sym_start;
+        end
+        kind_dmrs <= start_dmrs;
+        kind_ptrs <= start_ptrs;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             snap_dmrs_reg <= 1'b0;
             snap_ptrs_reg <= 1'b0;
+        end else if (start_seen) begin
+            snap_dmrs_reg <= kind_dmrs;
+            snap_ptrs_reg <= kind_ptrs;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
             snap_offset_reg <= 6'd0;
             snap_dense_reg <= 1'b0;
             snap_coef0_reg <= 16'd0;
@@ -114,8 +138,6 @@ module pnce_ctrl (
             snap_lambda_reg <= 16'd0;
             snap_shift_reg <= 6'd0;
         end else if (in_sym_start) begin
-            snap_dmrs_reg <= start_dmrs;
-            snap_ptrs_reg <= start_ptrs;
             snap_offset_reg <= cfg_ptrs_offset;
             snap_dense_reg <= cfg_ptrs_dense;
             snap_coef0_reg <= cfg_coef0;
@@ -237,28 +259,53 @@ module pnce_ctrl (
     reg  [1:0] clear_count;
     reg [11:0] limit_reg;
 
-    // Lift the DMRS write limit only after three clear cycles, which covers the hand-over from the solver
-    // to the output side, and keep the old limit meanwhile.
+    // Take the throttle's terms into registers first, so that the output side's and the solver's flags
+    // end there. The limit then follows the same rules a cycle later, which only holds the input longer.
     wire earlier_pending = (state != IDLE) | ~sym_ready | solver_busy | out_busy;
-    wire earlier_clear = clear_count == 2'd3;
     wire last_pass_only = out_busy & out_last_pass & (out_beats_left <= PASS_BEATS) & (state == IDLE) & solver_free;
     wire [7:0] word_floor = (out_word == 8'd0) ? 8'd1 : out_word;
-    wire [11:0] dmrs_limit = earlier_clear ? NO_LIMIT : last_pass_only ? {word_floor, 4'd0} : 12'd16;
-    wire [11:0] write_limit = snap_dmrs_reg ? dmrs_limit : NO_LIMIT;
     wire last_blocked = (state != IDLE) | ~solver_free | (out_beats_left > TAIL_BEATS);
+
+    reg        pending_seen;
+    reg        last_pass_seen;
+    reg  [7:0] word_seen;
+    reg        blocked_seen;
+    reg        dmrs_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_seen <= 1'b1;
+            last_pass_seen <= 1'b0;
+            word_seen <= 8'd1;
+            blocked_seen <= 1'b1;
+            dmrs_seen <= 1'b0;
+        end else begin
+            pending_seen <= earlier_pending;
+            last_pass_seen <= last_pass_only;
+            word_seen <= word_floor;
+            blocked_seen <= last_blocked;
+            dmrs_seen <= snap_dmrs_reg;
+        end
+    end
+
+    // Lift the DMRS write limit only after three clear cycles, which covers the hand-over from the solver
+    // to the output side, and keep the old limit meanwhile.
+    wire earlier_clear = clear_count == 2'd3;
+    wire [11:0] dmrs_limit = earlier_clear ? NO_LIMIT : last_pass_seen ? {word_seen, 4'd0} : 12'd16;
+    wire [11:0] write_limit = dmrs_seen ? dmrs_limit : NO_LIMIT;
 
     always @(posedge clk) begin
         if (rst) begin
             clear_count <= 2'd0;
             limit_reg <= 12'd16;
         end else begin
-            if (earlier_pending) begin
+            if (pending_seen) begin
                 clear_count <= 2'd0;
             end else if (!earlier_clear) begin
                 clear_count <= clear_count + 2'd1;
             end
-            if (earlier_pending | earlier_clear) begin
-                limit_reg <= (last_blocked & (write_limit > LAST_LIMIT)) ? LAST_LIMIT : write_limit;
+            if (pending_seen | earlier_clear) begin
+                limit_reg <= (blocked_seen & (write_limit > LAST_LIMIT)) ? LAST_LIMIT : write_limit;
             end
         end
     end

@@ -88,14 +88,14 @@ module pnce_axis_in_unit_tb;
     wire  [3:0] ref_symbol;
     wire        ref_advance;
     wire        ref_ready;
-    wire        ref_i_bit;
-    wire        ref_q_bit;
-    wire        beat_valid;
-    wire        beat_second;
-    wire        beat_start;
-    wire        beat_end;
-    wire [10:0] beat_subcarrier;
-    wire        beat_ptrs;
+    wire  [3:0] ref_i_bit;
+    wire  [3:0] ref_q_bit;
+    wire  [3:0] beat_valid;
+    wire  [3:0] beat_second;
+    wire  [3:0] beat_start;
+    wire  [3:0] beat_end;
+    wire [43:0] beat_subcarrier;
+    wire  [3:0] beat_ptrs;
     wire [255:0] beat_data;
     wire        snap_dmrs;
     wire        snap_ptrs;
@@ -122,13 +122,17 @@ module pnce_axis_in_unit_tb;
     wire [31:0] stat_symbols;
     wire [31:0] stat_errors;
     wire        clk_input;
+    wire        in_tready;
+
+    // Drop tready in reset at once, as the top level does
+    assign s_axis_tready = in_tready & ~rst;
 
     pnce_axis_in u_axis_in (
         .clk             (clk),
         .rst             (rst),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
-        .s_axis_tready   (s_axis_tready),
+        .s_axis_tready   (in_tready),
         .s_axis_tlast    (s_axis_tlast),
         .s_axis_tuser    (s_axis_tuser),
         .cfg_enable      (cfg_enable),
@@ -269,15 +273,15 @@ module pnce_axis_in_unit_tb;
                 .clk              (clk),
                 .gclk             (clk_input),
                 .rst              (rst),
-                .beat_valid       (beat_valid),
-                .beat_second      (beat_second),
-                .beat_start       (beat_start),
-                .beat_end         (beat_end),
-                .beat_subcarrier  (beat_subcarrier),
-                .beat_ptrs        (beat_ptrs),
+                .beat_valid       (beat_valid[s % 4]),
+                .beat_second      (beat_second[s % 4]),
+                .beat_start       (beat_start[s % 4]),
+                .beat_end         (beat_end[s % 4]),
+                .beat_subcarrier  (beat_subcarrier[11 * (s % 4) +: 11]),
+                .beat_ptrs        (beat_ptrs[s % 4]),
                 .beat_data        (beat_data[64 * (s % 4) +: 64]),
-                .ref_i_bit        (ref_i_bit),
-                .ref_q_bit        (ref_q_bit),
+                .ref_i_bit        (ref_i_bit[s % 4]),
+                .ref_q_bit        (ref_q_bit[s % 4]),
                 .snap_dmrs        (snap_dmrs),
                 .snap_ptrs        (snap_ptrs),
                 .snap_est_valid   (snap_est_valid),
@@ -502,7 +506,7 @@ module pnce_axis_in_unit_tb;
                 end
             end
         end
-        if (err_framing) begin
+        if (err_framing && !rst) begin
             framing_pulses = framing_pulses + 1;
         end
         if (s_axis_tvalid && s_axis_tready) begin

@@ -17,8 +17,8 @@ module pnce_refgen_unit_tb;
     reg [15:0] nid = 16'd0;
 
     wire ready;
-    wire ref_i_bit;
-    wire ref_q_bit;
+    wire [3:0] ref_i_bit;
+    wire [3:0] ref_q_bit;
 
     pnce_refgen dut (
         .clk      (clk),
@@ -97,11 +97,12 @@ module pnce_refgen_unit_tb;
         integer n;
         begin
             for (n = first; n < last; n = n + 1) begin
-                if (ref_i_bit !== case_bits[which][SUBCARRIERS-1-2*n]) begin
-                    fail("c(2n)", n, ref_i_bit, case_bits[which][SUBCARRIERS-1-2*n]);
+                // Check every channel's copy
+                if (ref_i_bit !== {4{case_bits[which][SUBCARRIERS-1-2*n]}}) begin
+                    fail("c(2n)", n, ref_i_bit, {4{case_bits[which][SUBCARRIERS-1-2*n]}});
                 end
-                if (ref_q_bit !== case_bits[which][SUBCARRIERS-2-2*n]) begin
-                    fail("c(2n+1)", n, ref_q_bit, case_bits[which][SUBCARRIERS-2-2*n]);
+                if (ref_q_bit !== {4{case_bits[which][SUBCARRIERS-2-2*n]}}) begin
+                    fail("c(2n+1)", n, ref_q_bit, {4{case_bits[which][SUBCARRIERS-2-2*n]}});
                 end
                 while (($urandom % 100) < gap_percent) begin
                     @(negedge clk);
