@@ -470,8 +470,9 @@ specification (Solver).
 Timing and skew
 ~~~~~~~~~~~~~~~
 
-The local sum of a symbol is ready 111 cycles after the cycle in which the
-symbol's last beat is taken, or 132 cycles after it for a good DMRS symbol.
+The local sum of a symbol is ready 112 cycles after the cycle in which the
+symbol's last beat is taken, or 133 cycles after it for a good DMRS symbol
+(111 and 132 in releases 1.0 to 1.2, whose sample ports had no register).
 With c the cycle in which an instance's local sum of tag t is ready, and every
 pulse counted in the cycle in which it is on the pins:
 
@@ -498,6 +499,36 @@ when no sum is lost, and after a west time-out anywhere in the chain every
 instance that is not in reset still takes the total. The *pnce specification*
 derives the bound (Cascade timing). Last beats of a symbol within 130 cycles of
 each other meet it, whatever the DMRS positions.
+
+The windows are counted in ``clk`` cycles, so they are shorter in time at the
+faster grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Cycles
+     - At 625 ps
+     - At 678 ps
+   * - Local sums of one tag
+     - 151
+     - 94.4 ns
+     - 102.4 ns
+   * - Last beats of one symbol
+     - 130
+     - 81.3 ns
+     - 88.1 ns
+
+The chain test's run ``skew=bound`` places the four local sums of a tag 0,
+39, 107 and 151 cycles apart, at the edge of the window, and passes at
+625 ps; ``skew=beyond`` and ``skew=beyond_east`` place them outside it.
+
+A chain must not mix release 2.0 with releases 1.0 to 1.2. The local sums of
+release 2.0 are ready one cycle later after the same last beat, so the
+windows above would hold only with that cycle taken out of the carriers'
+skew, and no chain test has run such a mix. Release 1.x instances also meet
+only the 678 ps grade.
 
 Reset of one instance
 ~~~~~~~~~~~~~~~~~~~~~

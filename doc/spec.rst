@@ -12,8 +12,9 @@ weights on a second 256-bit stream. The baseband places four instances in a
 row, one per carrier, and they share the oscillator's common phase through a
 cascade that runs west to east and back.
 
-The block is hardened in ASAP7 as one flat hard macro clocked at 1.475 GHz
-(678 ps). Its ports, registers and stream formats are specified in the *pnce
+The block is hardened in ASAP7 as one flat hard macro clocked at 1.6 GHz
+(625 ps). A layout that meets these timing targets also meets those of the
+1.475 GHz grade (678 ps), because the port budgets are the same in ps. Its ports, registers and stream formats are specified in the *pnce
 interface* document. All arithmetic is fixed point and bit-exact to the
 reference model in ``model/``.
 
@@ -593,6 +594,15 @@ cycles as well. Both are within the three cycles per hop that the requirements
 allow (R4). A middle instance or a west end keeps forwarding totals while it
 is in reset.
 
+Each hop between abutted instances joins one instance's output path to its
+neighbor's input path within one period. The cascade's input and output
+budgets therefore add up to the period less the setup uncertainty plus the
+clock skew that the chip may leave between two neighbors: 625 - 20 + 40 =
+645 ps, given as 300 ps in and 345 ps out. An instance that meets these
+budgets leaves an abutted pair at least 40 ps of skew either way, on the
+running sum and on the total. The budgets are above the limits' floor of
+240 ps, which alone would leave the pair no skew at 625 ps.
+
 The waits are bounded, so that a neighbor that stops (after a reset in
 mid-exchange, for example) never hangs the chain. The skew that they allow is
 measured between the cycles in which the instances' local sums of one tag are
@@ -644,7 +654,18 @@ slices drain, the symbol's correlations go to the solver, and the next
 symbol's first beat is accepted only once the solver is free again. The
 solver is free when the lanes have taken its phasors.
 
-``s_axis_tready`` is low while any of the following holds:
+Every ``s_axis_*`` input goes into a port register before any logic, and
+``s_axis_tready`` is driven by one register, gated only by the reset
+synchronizer's output. Behind the port register, a held register takes each
+beat when the rules below allow it and presents it to the slices in the next
+cycle. ``s_axis_tready`` is decided a cycle ahead from registered state alone,
+and it is high only when the port register will be free at the next edge.
+The port register can therefore take one beat ahead of a stall, and that beat
+waits there with ``s_axis_tready`` low. The last-beat rule below is checked
+at the port itself, so a symbol's last beat is never taken early.
+
+``s_axis_tready`` is low, at once or after the port register has filled,
+while any of the following holds:
 
 * ``rst_n`` is asserted. ``s_axis_tready`` is gated with the reset
   synchronizer's output at the port, so it drops at once and no beat is taken
@@ -688,7 +709,7 @@ Clocks, gating and wake-up
      - Period
      - Use
    * - ``clk``
-     - 678 ps (func), 10 ns (shift)
+     - 625 ps (func), 10 ns (shift)
      - everything but the APB registers
    * - ``pclk``
      - 10 ns
@@ -708,8 +729,10 @@ least four register bits that load under one enable, in place of the group's
 feedback multiplexer: 981 ICGx2 gates over 10,464 bits. Of the 17,641
 registers on ``clk``, 598 are ungated, 6,579 hang behind a gate of the RTL
 only, 785 behind an inferred gate only and 9,679 behind both, two gates
-deep. The cascade unit keeps its multiplexers, so the registers at both
-cascade edges stay on the ungated branch. The flow connects each inferred
+deep. The registers at both cascade edges keep their multiplexers, so they
+stay on the ungated branch. The cascade's inner registers (its own sum, the
+total that it hands to the solver and its wait counters) are gated from
+release 2.0 on, because ungated they clock in every idle cycle. The flow connects each inferred
 gate's test enable to ``scan_en`` after the scan swap. A gate that synthesis
 infers is open exactly when its registers would have loaded, so the
 function is that of the RTL, and the equivalence check proves it with the
@@ -774,7 +797,12 @@ when the register loads or clears a beat, which needs ``m_axis_tready`` high or
 the register empty, and stays closed while no beat is shown or held. The
 weight ports must come straight from flops, and a flop that drives a port must
 follow ``m_axis_tready`` in the same edge. The gate lets ``m_axis_tready``
-reach one gate enable and five flops instead of about 1,600 selects. While
+reach one gate enable, through one AND-OR gate, and six flops instead of
+about 1,600 selects. The six flops (the entry pair's three flags, two copies
+of the valid flag and the sent-beat flag of the throttle) each take a value
+worked out for both levels of ``m_axis_tready``, which only selects. One copy
+of the valid flag drives ``m_axis_tvalid`` alone, and every ``m_axis_tkeep``
+bit has a flop of its own. While
 ``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tuser`` hold their
 last values.
 
@@ -784,11 +812,12 @@ solver's gate is open from the symbol's hand-over until the lanes take the
 phasors.
 
 The input gate closes when the stream is idle. ``s_axis_tready`` is low while
-it is closed. When the ungated wake-up logic sees ``s_axis_tvalid``, it opens
-the gate through a register, and ``s_axis_tready`` rises only once the gated
-logic has its clock. Opening the gate straight from ``s_axis_tvalid`` would
-miss the ICG's enable setup, and a beat taken with the gate closed would be
-lost. The wake-up costs a few stall cycles, which ``STALLS`` counts.
+it is closed. When the ungated wake-up logic sees ``s_axis_tvalid`` in the
+port register, it opens the gate through a further register, and
+``s_axis_tready`` rises only once the gated logic has its clock. Opening the
+gate straight from ``s_axis_tvalid`` would miss the ICG's enable setup, and a
+beat taken with the gate closed would be lost. The wake-up costs a few stall
+cycles, which ``STALLS`` counts.
 
 The idle window of the workload must draw at most 15% of the full-load
 standard-cell power, because the receive path idles through the downlink part
@@ -1076,13 +1105,13 @@ FF. A port budget is the delay outside the block, on ``clk`` or, for APB, on
    * - Target
      - Value
    * - ``clk`` period
-     - 678 ps (1.475 GHz), 20 ps setup and 8 ps hold uncertainty
+     - 625 ps (1.6 GHz), 20 ps setup and 8 ps hold uncertainty
    * - Samples, in and out
      - 300 ps
    * - Weights, in and out
      - 340 ps
    * - Cascade, in and out (abutted neighbor)
-     - 240 ps
+     - 300 ps in, 345 ps out (at least 240 ps each)
    * - APB, in and out
      - 4 ns
    * - Clock insertion delay
@@ -1116,7 +1145,7 @@ the east output register at the east pins:
      - 20
    * - OCV on the two branches
      - 37
-   * - Total, against 678
+   * - Total, against 625
      - about 530
 
 In RVT cells throughout, the same path is about 700 ps, so the adder must be
@@ -1167,10 +1196,10 @@ with the output always ready:
      - Worst latency
      - Limit
    * - Workload, one instance with modeled neighbors
-     - 223 cycles
+     - 225 cycles
      - 400
    * - Chain test, four instances
-     - 220 cycles
+     - 221 cycles
      - 400
 
 In the workload the first weight of a symbol without DMRS follows its last
