@@ -70,7 +70,8 @@ proc judge {name value limit} {
 
 # Find the cascade edge registers from the ports: at the west edge those that
 # take casc_w_sum_* and drive casc_w_total_*, at the east edge those that
-# drive casc_e_sum_* and take casc_e_total_*
+# drive casc_e_sum_* and take casc_e_total_*. A clock gate whose enable the
+# ports reach is no edge register: it sits a level above its registers.
 proc edge_registers {ports direction} {
     set found {}
     if {$direction eq "input"} {
@@ -80,6 +81,10 @@ proc edge_registers {ports direction} {
     }
     foreach pin $ends {
         if {[$pin is_top_level_port]} {
+            continue
+        }
+        set master [[$::block findInst [get_full_name [$pin instance]]] getMaster]
+        if {[string match ICG* [$master getName]]} {
             continue
         }
         set clock_pin [[$pin instance] find_pin CLK]
