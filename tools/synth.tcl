@@ -42,7 +42,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # registers are gated, since they would otherwise clock in every idle cycle.
 unset_dont_use ICGx2_ASAP7_75t_R
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 \
-    -except {u_cascade.west_* u_cascade.east_* u_cascade.total_* u_cascade.return_*}
+    -except {u_cascade/west_* u_cascade/east_* u_cascade/total_* u_cascade/return_*}
 
 # Synthesize
 file mkdir [setting SYNTH_REPORTS]

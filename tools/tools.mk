@@ -33,3 +33,7 @@ netlist_points = python3 tools/netlist_points.py --before $(1) --after $(2) --to
 
 # Hold repair pads nothing beyond the margin, at ends that miss it or not
 export HOLD_REPAIR_ARGS := -hold_beyond 0 -hold_missed_only
+
+# A synthesis exception that names no register (SEQ-012) leaves its registers
+# to the defaults without an error, so it fails the build
+check_synth_log = ! grep -e 'SEQ-012' $(1)
