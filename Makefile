@@ -44,6 +44,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 	rm -rf $(SYNTH)
 	mkdir -p $(SYNTH)/reports
 	$(SYNTH_ENV) $(SYNTHESIZE) 2>&1 | tee $(SYNTH)/synth.log
+	$(call check_synth_log,$(SYNTH)/synth.log)
 
 # Derive the outline from the synthesized area
 $(OUTLINE_MK): $(SYNTH_NETLIST) flow/outline.tcl

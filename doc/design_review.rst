@@ -437,6 +437,125 @@ The last column says where each case stands on the release 1.2 layout.
        gate depth.
      - Text only.
 
+Review of release 2.0 pipeline and clocking
+-------------------------------------------
+
+Release 2.0 registers the stream ports, the beats and reference bits to the
+slices and the throttle's terms, and runs ``clk`` at 625 ps. Its RTL (commit
+``a6c6157``) was read against the specification and the interface and worked
+through ordinary operation, stalls on both streams, the last-beat throttle,
+the wake-up of the input gate and each reset. The bench's 12 runs and the
+chain test's 15 runs were run at 625 ps on that RTL and on the RTL of
+``41e0f57`` for comparison, the input unit's unit bench on three seeds, and a
+directed testbench of the input unit (not in the repository) for the cases
+that the bench does not isolate. The synthesis log and netlist of a flow run
+of the same RTL with the committed synthesis script were read, not rerun.
+Layout, static timing, the abutted timing, sign-off and the equivalence check
+were not run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Case
+     - Failing case or finding
+     - Severity
+     - Fix or status
+     - Run and result
+   * - P1
+     - The west cascade input register is clock gated, although the
+       specification keeps both cascade edges on the ungated branch.
+       Synthesis warns that no register matches any of the four exception
+       patterns (``u_cascade.west_*``, ``east_*``, ``total_*``,
+       ``return_*``), and its gating summary keeps a multiplexer for no
+       register. The 69 bits of ``west_tag``, ``west_num``, ``west_den`` and
+       ``west_anchor`` hang behind six inferred gates whose enable is the
+       ``casc_w_sum_valid`` pin itself, the port-to-gate-enable path that DR3
+       ruled out. ``east_*``, ``total_*`` and ``return_*`` stay on ``clk``
+       only because they load in every cycle.
+     - high
+     - Fixed in ``f433cc4``: the patterns are written as the kept
+       hierarchy spells them (``u_cascade/west_*``), synthesis then gives
+       1,004 gates over 10,794 bits and no warning, and a synthesis log that
+       names an unmatched exception fails the build.
+     - Read: synthesis of ``a6c6157`` with the committed script, four
+       unmatched patterns, 1,011 gates over 10,872 bits, west register on
+       six gates. Not timed.
+   * - P2
+     - When ``CTRL.ENABLE`` rises while ``s_axis_tvalid`` is held high and
+       the input gate has closed, ``s_axis_tready`` is high for one cycle
+       while ``gate_input_en`` is still low. The port's next ready follows
+       ``cfg_enable``, but the wake-up term uses the delayed
+       ``enable_seen``. This happens after every ``rst_n`` alone with a
+       waiting source, and after any enable from 0. The beat waits in the
+       ungated port register, so none is lost, but the specification says
+       that ``s_axis_tready`` is low while the gate is closed and rises only
+       once the gated logic has its clock.
+     - low
+     - Fixed: ``active`` uses ``cfg_enable``, as release 1.2 did, and
+       ``enable_seen`` serves the stall count only. The directed test then
+       shows no cycle with ready high and the gate closed, and the bench's
+       12 runs, the chain test's 15 runs and the input unit's bench pass.
+     - Directed test, ENABLE rising after 40 cycles of ``s_axis_tvalid``:
+       one cycle with ready high and the gate closed. Wake-up from
+       ``s_axis_tvalid``: none, ready at the second edge as the interface
+       says.
+   * - P3
+     - Cycle and clock figures that release 2.0 made wrong. The interface
+       still gives ``clk`` as 678 ps in its port table. In the specification
+       the workload's first weights follow the last beat by 198 or 199 cycles
+       and 225 for DMRS (197, 198 and 223 written), the workload takes 7,224
+       cycles a symbol (7,223 written twice), the chain test's ``+seed=1``
+       and ``+reset_point=late`` give 221 and 215 (220 written for both), the
+       measured gap of ``+reset_point=late`` is 114 cycles (113 written), and
+       ``+reset_point=late_east`` gives 215 (214 written). The value written
+       for ``+reset_point=late`` was already 214 on ``41e0f57``.
+     - medium
+     - Open. Correct the figures in the interface's port table and the
+       specification's Sizing parameter and Verification sections.
+     - Bench and chain test at 625 ps on both commits, all 27 runs pass on
+       each.
+   * - P4
+     - The specification and the constraints say that a pair meeting the
+       cascade budgets tolerates 40 ps of skew either way. The 645 ps of
+       input plus output budget gives that on setup only. The minimum
+       delays stay at 0, so on hold two instances that each just meet their
+       constraints leave the pair about 8 ps, because each side's check keeps
+       its own 8 ps of uncertainty and the pair needs it once. No failing
+       pair is known, since the abutted timing of the integration record had
+       146 ps of hold slack on the sum.
+     - low
+     - Open. Either set the cascade's minimum input and output delays so
+       that their hold margins add to the uncertainty plus 40 ps (16 ps
+       beyond 0 on each side), or say that the hold side rests on the
+       abutted timing and run it at 625 ps.
+     - Budget arithmetic only. Abutted timing not run.
+   * - P5
+     - The clocking section still gives release 1.2's gating figures (981
+       gates over 10,464 bits, 17,641 registers on ``clk``), and says that
+       the cascade's edge registers keep their multiplexers (see P1).
+     - low
+     - Open. Take the figures from the release 2.0 synthesis once P1 is
+       fixed.
+     - Read the synthesis log of ``a6c6157``.
+   * - P6
+     - Port register and held register across stalls and resets. A beat held
+       in the port register by ``ENABLE`` at 0 is kept and later taken, and
+       cleared by ``rst_n``, with nothing reaching the slices after the
+       reset. ``s_axis_tready`` comes from a register gated only by the
+       reset synchronizer's output. No last beat was taken with more than
+       128 weight beats owed. ``STALLS`` equals the stall cycles that the
+       source counts (51,920 in the workload against 51,896 on
+       ``41e0f57``, a difference that the specification leaves free). A
+       wake-up from ``s_axis_tvalid`` costs two stall cycles. The weight
+       stream's new flags are the old ones worked out for both levels of
+       ``m_axis_tready``, checked by hand term by term.
+     - none
+     - None needed.
+     - Bench (12 runs) and chain test (15 runs) pass at 625 ps, unit bench
+       of the input unit passes 3 of 3 seeds, directed reset of a held beat
+       passes.
+
 Known weaknesses
 ----------------
 

@@ -140,7 +140,7 @@ module pnce_axis_in (
 
     // Keep the input gate open while the input side has work
     wire busy = port_hold | held_full | symbol_open | in_busy | (idle_count != 4'd0);
-    wire active = (port_valid & enable_seen) | port_full | held_full | symbol_open | in_busy;
+    wire active = (port_valid & cfg_enable) | port_full | held_full | symbol_open | in_busy;
     wire gate_next = rst | active | (idle_count != 4'd0);
 
     // Take readiness for the next cycle, worked out for both outcomes of this cycle
