@@ -34,7 +34,7 @@ high.
      - in
      - 1
      -
-     - compute clock, 678 ps
+     - compute clock, 625 ps (678 ps in releases 1.0 to 1.2)
    * - ``rst_n``
      - in
      - 1

@@ -14,7 +14,8 @@ cascade that runs west to east and back.
 
 The block is hardened in ASAP7 as one flat hard macro clocked at 1.6 GHz
 (625 ps). A layout that meets these timing targets also meets those of the
-1.475 GHz grade (678 ps), because the port budgets are the same in ps. Its ports, registers and stream formats are specified in the *pnce
+1.475 GHz grade (678 ps), because the port budgets are the same in ps. Its
+ports, registers and stream formats are specified in the *pnce
 interface* document. All arithmetic is fixed point and bit-exact to the
 reference model in ``model/``.
 
@@ -963,7 +964,7 @@ cycles. With the input back to back the output bounds the rate. The next
 symbol's last beat waits until at most 128 older beats remain, and its first
 weight follows about 200 cycles after that, so a symbol without DMRS takes
 about 6,540 cycles and a DMRS symbol about 11,300 (Input pacing and
-throttle). The workload measures 7,223 cycles per symbol over the slot.
+throttle). The workload measures 7,224 cycles per symbol over the slot.
 Every lane count keeps up with the carrier, but only two lanes were built and
 run at the top level.
 
@@ -1203,7 +1204,7 @@ with the output always ready:
      - 400
 
 In the workload the first weight of a symbol without DMRS follows its last
-beat by 197 or 198 cycles, and that of a DMRS symbol by 223.
+beat by 198 or 199 cycles, and that of a DMRS symbol by 225.
 
 
 Verification
@@ -1230,7 +1231,7 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        neighbors modeled. It prints ``FIGURE symbol_cycles`` and
        ``FIGURE latency_cycles`` for the goals of 13,150 and 400 cycles, then
        idles for a measured window that gives the power ratio.
-     - pass, 7,223 cycles per symbol, latency 223
+     - pass, 7,224 cycles per symbol, latency 225
    * - ``+test=channels``
      - Random channels, a non-trivial smoother, dense PTRS and symbols
        without PTRS, then a case whose PTRS means are all negative, with a
@@ -1274,15 +1275,15 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - Four instances with different DMRS positions, sources paced at one
        beat every 4 cycles like the radio, skewed symbols and a reset of the
        east end in mid-slot, with the R3 latency over the chain
-     - pass, latency 220
+     - pass, latency 221
    * - Chain test, ``+reset_point=late``
      - The inputs of the first chain run, with ``rst_n`` of the west end
-       between a quarter and half of the measured gap (113 cycles) from its
+       between a quarter and half of the measured gap (114 cycles) from its
        last beat of symbol 2 to its sum. The east neighbor times out on the
        west sum, and the west end drops the late total, counts it and
        discards symbol 3 in resync. The run fails if the reset falls outside
        the gap or a sum for that tag leaves.
-     - pass, latency 220
+     - pass, latency 215
    * - Chain test, ``+reset_point=late_east``
      - The inputs of the first chain run, with ``rst_n`` of the east end
        after its last beat of symbol 2 and after the west sum has reached
@@ -1292,7 +1293,7 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        origin, and the weights of every instance are checked against the
        model. The run fails if the reset falls outside that window or a
        total for that tag leaves.
-     - pass, latency 214
+     - pass, latency 215
    * - Chain test, ``+skew=take``, ``+skew=bound``, ``+skew=beyond``
      - A reset of instance 1 after its last beat of symbol 2, with the local
        sums of that symbol set so that the east end takes the late west sum

@@ -66,12 +66,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_SLACK_MARGIN = 3
 
-# SLVT cells with this much setup slack (ps) on the routed layout go back to
-# LVT. With 80 ps, 17,492 of 31,731 SLVT cells of the first layout at 625 ps
-# moved and no endpoint lost its slack; with 30 ps, 427 endpoints failed.
-# At SS the swap saves little leakage; it serves the typical corner and the
-# SLVT share.
-export VT_RECOVERY_SLACK = 80
+# SLVT logic cells go back to LVT in rounds of falling setup slack (ps),
+# and each path that falls below the margin gets its cells back. On the
+# first release 2.0 layout this kept the worst slack at 4.6 ps and took the
+# idle leakage at SS from 2.24 to 1.46 mW, where a single round from 80 ps
+# had moved only 2,680 cells.
+export VT_RECOVERY_ROUNDS = 80 40 20 10
+export VT_RECOVERY_MARGIN = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -34,7 +34,7 @@ global_route -start_incremental
 # Give back the SLVT cells that the routed paths do not need, then repair
 # setup with slack in hand for the wires that the ECO routes again
 source $::env(FLOW_DIR)/vt_recovery.tcl
-vt_recovery $::env(VT_RECOVERY_SLACK)
+vt_recovery $::env(VT_RECOVERY_ROUNDS) $::env(VT_RECOVERY_MARGIN)
 summary "Vt"
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)

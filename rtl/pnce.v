@@ -234,6 +234,7 @@ module pnce #(
 
     pnce_axis_in u_axis_in (
         .clk             (clk),
+        .gclk            (clk_input),
         .rst             (rst_axis_in),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),

@@ -2,6 +2,7 @@
 
 module pnce_axis_in (
     input  wire         clk,
+    input  wire         gclk,
     input  wire         rst,
 
     // Sample stream
@@ -306,16 +307,10 @@ module pnce_axis_in (
 
     always @(posedge clk) begin
         if (rst) begin
-            beat_valid_reg <= 4'd0;
-            beat_start_reg <= 4'd0;
-            beat_end_reg <= 4'd0;
             sym_end_reg <= 1'b0;
             framing_reg <= 1'b0;
             advance_reg <= 1'b0;
         end else begin
-            beat_valid_reg <= {4{release_after & keep_after}};
-            beat_start_reg <= {4{release_after & first_after}};
-            beat_end_reg <= {4{release_after & last_after}};
             sym_end_reg <= release_after & last_after;
             framing_reg <= release_after & last_after & ~end_good_after & ~resync_after;
             advance_reg <= release_after & (index_after[1:0] == 2'd3) & (index_after <= LAST_ADVANCE);
@@ -323,10 +318,29 @@ module pnce_axis_in (
     end
 
     always @(posedge clk) begin
+        sym_good_reg <= end_good_after;
+    end
+
+    // Register the beat copies on the input gate's clock
+    // The copies sit beside the slices, which the input gate clocks as well, so the ungated tree need not
+    // reach them. The gate stays open from a beat in the port register until 15 cycles after the last held
+    // beat, and opens during reset, so every copy has cleared before it closes.
+    always @(posedge gclk) begin
+        if (rst) begin
+            beat_valid_reg <= 4'd0;
+            beat_start_reg <= 4'd0;
+            beat_end_reg <= 4'd0;
+        end else begin
+            beat_valid_reg <= {4{release_after & keep_after}};
+            beat_start_reg <= {4{release_after & first_after}};
+            beat_end_reg <= {4{release_after & last_after}};
+        end
+    end
+
+    always @(posedge gclk) begin
         beat_second_reg <= {4{index_after[0]}};
         beat_subcarrier_reg <= {4{index_after[11:1]}};
         beat_ptrs_reg <= {4{take_capture ? ptrs_new : ptrs_held}};
-        sym_good_reg <= end_good_after;
     end
 
     // Beat to the slices

@@ -129,6 +129,7 @@ module pnce_axis_in_unit_tb;
 
     pnce_axis_in u_axis_in (
         .clk             (clk),
+        .gclk            (clk_input),
         .rst             (rst),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
