@@ -2,7 +2,8 @@
 
 DESIGN := pnce
 BUILD ?= $(CURDIR)/build/$(DESIGN)
-THREADS := 4
+# The layout repeats exactly only at a fixed thread count, so it is pinned
+THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SHELL := /bin/bash

@@ -2,7 +2,8 @@
 
 # Move the buffer of each cascade port into the first row site beside its pin,
 # and keep repair from resizing or replacing it. Timing-driven placement may
-# have turned a port buffer into an inverter, which serves as well. A neighbour then sees one
+# have turned a port buffer into an inverter, a clock inverter among them,
+# which serves as well. A neighbour then sees one
 # buffer pin behind a short wire, as the port budget and the timing views
 # assume, and the wire into the block lies behind the buffer. The detailed
 # placement legalizes them later.
@@ -22,7 +23,7 @@ foreach bterm [$block getBTerms] {
     }
     set inst [[lindex $iterms 0] getInst]
     set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
         error "cascade port $name reaches [$inst getName] ([$master getName]), not a buffer or inverter"
     }
     set box [$bterm getBBox]

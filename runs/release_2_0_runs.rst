@@ -1,0 +1,140 @@
+Release 2.0 layout runs
+=======================
+
+These runs took the design from release 1.2 to the 1.6 GHz grade: the
+compute clock at 625 ps with the locked port budgets, the cascade budgets
+derived from the abutted pair (300 ps in, 345 ps out), and the idle ratio
+judged at SS. Each ran the whole flow with 8 threads to the repair on the
+routed layout (``make eco``). Timing is the flow's own, at SS for setup and
+FF for hold; the idle figures are ``make idle-power`` at 625 ps.
+
+Run r20-1: release 1.2's RTL at 625 ps
+--------------------------------------
+
+With the first constraints (cascade budgets still 240 ps) the placed design
+missed by 170.8 ps and the clock tree's repair left -41.0 ps
+(``runs/paths_625_1.rst``). With the derived cascade budgets the same RTL
+reached:
+
+==============  ========  ========  =========  ===========
+Stage           WNS (ps)  TNS (ns)  Failing    Hold (ps)
+==============  ========  ========  =========  ===========
+placement       -104.7    -20.470   858        -6.2
+clock tree      -5.4      -0.120    40         -40.5
+global route    -4.1      -0.020    8          +4.7
+detailed route  -17.8     -0.030    3          +0.6
+ECO             -17.5     n/a       1,253      +3.4
+==============  ========  ========  =========  ===========
+
+Repair closed the deep arithmetic of the slices, lanes and solver that the
+first path list showed. What stayed were the weight ports:
+``m_axis_tready`` to the output unit's gate enable (-17.8 ps) and
+``u_axis_out.port_valid`` to ``m_axis_tvalid`` (-8.4 ps). The repair on the
+routed layout swapped every SLVT logic cell to LVT and threshold swaps did
+not win the paths back, which left 1,253 failing endpoints. The clock tree
+met its bounds (339.0 ps insertion and 47.1 ps skew at SS, cascade edges
+16.6 ps).
+
+RTL changes that were tried and not taken
+-----------------------------------------
+
+Two further sets of RTL changes were written and verified at placement but
+not taken, because r20-1 showed that repair closes their paths and each set
+costs cells, cycles or the chain's margin:
+
+* Slices and lanes: the 16 x 8 products split into four 16 x 4 products with
+  a register stage, the lane read word registered in the slice, and nine
+  smaller changes. About 9,900 more cells, the DMRS local sum two cycles
+  later, which takes the chain's last-beat window from 130 to 128 cycles,
+  the latency target's own figure. Placed worst classes -27 to -71 ps before
+  repair.
+* Solver: the 19 x 6 product split into 19 x 3 digits with a register stage,
+  the cascade's total registered in the solver, and a registered sum flag.
+  Four cycles more latency; the CORDIC and divider changes that were tried
+  did not help at placement and were dropped.
+
+Run r20-2: ports registered, cascade inner registers gated
+----------------------------------------------------------
+
+The RTL registers the stream ports, the beats and reference bits to the
+slices and the control's throttle terms (commit ``a6c6157``), and synthesis
+gates the cascade's inner registers. Only SLVT cells with 80 ps of slack
+went back to LVT on the routed layout.
+
+==============  ========  ========  =========  ===========
+Stage           WNS (ps)  TNS (ns)  Failing    Hold (ps)
+==============  ========  ========  =========  ===========
+placement       -211.7    -13.064   690        -6.2
+clock tree      -8.7      -0.019    7          -47.8
+global route    -21.6     -0.039    8          +4.4
+detailed route  +2.5      0.000     0          -7.3
+ECO             +4.8      0.000     0          +3.1
+==============  ========  ========  =========  ===========
+
+Global route overflowed by 308 tracks and detailed routing ended with no
+violation. Sign-off's slack, clocks and electrical checks passed on this
+layout (setup +6.4 ps at SS, hold +0.3 ps at FF). The clock report first
+read 65.7 ps over the cascade edges, because it took six clock gates whose
+enables hang on ``casc_w_sum_*`` for edge registers; without them the
+registers span 17.4 ps. Those gates existed because the synthesis
+exceptions for the edge registers matched nothing (the design review's
+case P1).
+
+The idle check failed at SS with 20.00% (5.51 of 27.57 mW): TT 13.29%,
+FF 12.89%. Against release 1.2 at 625 ps (4.09 mW idle at SS), leakage had
+risen from 1.18 to 2.24 mW, because 21,555 logic cells were SLVT (5,229 in
+release 1.2), and the ungated clock tree had grown from 104 to 143 buffers
+(2.12 to 2.71 mW). The registers that clock in idle fell from 1.20 to
+0.98 mW with the cascade's inner registers gated.
+
+Experiments on r20-2's routed layout, each timed and measured by the idle
+check's own script at SS:
+
+========================================================  ===========  ==================
+Change                                                    Idle at SS   Setup after
+========================================================  ===========  ==================
+none                                                      20.00%       +4.8 ps
+every SLVT logic cell to LVT (no timing kept)             16.26%       not kept
+fill and decap cells to RVT                               20.00%       unchanged
+repair_timing -recover_power 100                          no cell      +4.8 ps
+LVT cells with 100 ps of slack to RVT (on r20-1)          under 2% of the leakage  unchanged
+SLVT to LVT in rounds of 80, 40, 20, 10 ps, taken back    17.77%       +4.6 ps
+below a 5 ps margin
+========================================================  ===========  ==================
+
+Leakage at SS thus follows the SLVT cells, not LVT against RVT, and the
+rounds recover most of it with the slack kept. The rest of the idle power
+is the ungated clock tree and the registers on it.
+
+Run r20-3: beat copies on the input gate, recovery in rounds
+-------------------------------------------------------------
+
+The input unit's four beat copies load on the input gate's clock, the
+synthesis exceptions name the edge registers as the kept hierarchy spells
+them, and the routed layout's repair recovers SLVT cells in rounds
+(commits ``f433cc4`` to ``012696d``).
+
+==============  ========  ========  =========  ===========
+Stage           WNS (ps)  TNS (ns)  Failing    Hold (ps)
+==============  ========  ========  =========  ===========
+placement       -127.2    -17.243   878        -6.4
+clock tree      -10.1     -0.028    6          -45.8
+global route    -8.0      -0.036    7          +5.0
+detailed route  -0.6      -0.001    1          -2.7
+ECO             +1.6      0.000     0          +3.4
+==============  ========  ========  =========  ===========
+
+The repair moved 13,400 SLVT cells to LVT. Sign-off's slack and electrical
+checks passed (setup +3.8 ps at SS, hold +3.7 ps at FF). The clock tree:
+334.7 and 207.0 ps insertion, 42.5 and 30.4 ps skew, cascade edges 11.4 and
+8.5 ps. The abutted pair from this layout's views tolerates 94.1 ps of skew
+with the west clock later and 111.9 ps with the east clock later (sum setup
++135.1 ps, total setup +150.2 ps), and the views agree with the block
+within 10 ps in all nine cases.
+
+The idle check still failed at SS: 18.19% (4.75 of 26.11 mW; TT 13.22%, FF
+12.97%). Leakage fell to 1.52 mW, but the ungated tree kept 142 buffers
+(2.30 mW of the 2.64 mW clock network), and the registers on it drew
+1.05 mW. Of the 480 or so registers that clock in idle, 335 were the
+cascade's edge registers, which loaded in every cycle and so had no enable
+to gate.
