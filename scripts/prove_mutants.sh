@@ -56,7 +56,8 @@ declare -A quiet=(
 )
 
 # Units that the window proof cuts out, their outputs free
-window_cut="pnce_slice pnce_solver pnce_refgen pnce_cascade pnce_lane pnce_axis_out pnce_sram pnce_clock_gate"
+# The root clock gates stay in, because the input unit's beat registers run on the input gate's clock.
+window_cut="pnce_slice pnce_solver pnce_refgen pnce_cascade pnce_lane pnce_axis_out pnce_sram"
 window_seconds=${PROVE_WINDOW_SECONDS:-1200}
 
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -95,7 +96,7 @@ for name in "$@"; do
 
     # Read each copy with its submodules flattened
     # The clock gate cell stays a black box here and becomes a load enable before the proof. The window proof
-    # cuts out the SRAM macro as well.
+    # reads its own model of the cell and cuts out the SRAM macro.
     cat > "$work/boxes.v" <<'EOF'
 (* blackbox *)
 module ICGx2_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
@@ -347,8 +348,27 @@ EOF
         for unit in $window_cut; do
             cut_options="$cut_options --blackboxed-module $unit"
         done
-        if ! (cd "$work/gold" && yosys -q -l ../window_read.log -p "
-                read_verilog -lib ../boxes.v
+
+        # Model the clock gate cell as a latch and an AND gate, so that a gated clock ticks exactly when the
+        # cell lets it through
+        cat > "$work/window_cells.v" <<'EOF'
+module ICGx2_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK) enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk,
+                        input ce_in);
+endmodule
+EOF
+        if ! (cd "$work/gold" && yosys -q -w "Latch inferred for signal .*enable_latched" -l ../window_read.log -p "
+                read_verilog ../window_cells.v
                 read_slang --top prove_window -G QUIET=${quiet[$name]} --single-unit --ignore-timing $cut_options \
                     $files $window_file
                 read_verilog -formal $clocks_file

@@ -18,6 +18,7 @@ module pnce_lane_unit_tb;
     int refuse_percent;
     int hold_percent;
     int gap_cycles;
+    int tail_mode;
 
     reg [127:0] sram_words [0:4095];
     reg [267:0] symbols [0:15];
@@ -37,12 +38,15 @@ module pnce_lane_unit_tb;
         if (!$value$plusargs("gap=%d", gap_cycles)) begin
             gap_cycles = 0;
         end
+        if (!$value$plusargs("tail=%d", tail_mode)) begin
+            tail_mode = 0;
+        end
         $readmemh({vectors, "/sram.hex"}, sram_words);
         $readmemh({vectors, "/symbols.hex"}, symbols);
         $readmemh({vectors, "/expect.hex"}, expected);
         $readmemh({vectors, "/counts.hex"}, counts);
-        $display("lane unit: LANES=%0d passes=%0d symbols=%0d beats=%0d refuse=%0d%% hold=%0d%%",
-                 LANES, PASSES, counts[0], counts[1], refuse_percent, hold_percent);
+        $display("lane unit: LANES=%0d passes=%0d symbols=%0d beats=%0d refuse=%0d%% hold=%0d%% tail=%0d",
+                 LANES, PASSES, counts[0], counts[1], refuse_percent, hold_percent, tail_mode);
     end
 
     // Device under test
@@ -62,7 +66,7 @@ module pnce_lane_unit_tb;
 
     wire [255:0] m_axis_tdata;
     wire         m_axis_tvalid;
-    reg          m_axis_tready;
+    wire         m_axis_tready;
     wire         m_axis_tlast;
     wire   [3:0] m_axis_tuser;
     wire  [31:0] m_axis_tkeep;
@@ -235,7 +239,76 @@ module pnce_lane_unit_tb;
         end
     end
 
+    // Follow the beats owed to the sink. A symbol's beats count from the edge before its phasor handshake,
+    // and a beat stops counting on the second edge after its transfer.
+    localparam SYMBOL_BEATS = PASSES * PASS_BEATS;
+
+    int  granted;
+    int  transfers;
+    int  transfers_counted;
+    int  owed;
+    int  owed_errors;
+    int  takes_odd;
+    int  takes_even;
+    reg  [1:0] leaving_history;
+    wire handshake = ph_valid & ph_ready & ph_emit;
+    wire leaving = m_axis_tvalid & m_axis_tready;
+
+    assign owed = SYMBOL_BEATS * (granted + handshake) - transfers_counted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            granted <= 0;
+            transfers <= 0;
+            transfers_counted <= 0;
+            owed_errors <= 0;
+            takes_odd <= 0;
+            takes_even <= 0;
+            leaving_history <= 2'd0;
+        end else begin
+            granted <= granted + handshake;
+            transfers <= transfers + leaving;
+            transfers_counted <= transfers;
+            leaving_history <= {leaving_history[0], leaving};
+
+            // Compare the count every cycle
+            if (out_beats_left != owed) begin
+                if (owed_errors < 5) begin
+                    $error("out_beats_left is %0d, wants %0d (%0d symbols taken, %0d beats counted out)",
+                           out_beats_left, owed, granted + handshake, transfers_counted);
+                end
+                owed_errors <= owed_errors + 1;
+            end
+
+            // Note each take of phasors while a beat leaves, by the parity of the beats then owed
+            if (handshake && leaving_history[1]) begin
+                if ((SYMBOL_BEATS * granted - transfers_counted + 1) % 2 == 1) begin
+                    takes_odd <= takes_odd + 1;
+                end else begin
+                    takes_even <= takes_even + 1;
+                end
+            end
+        end
+    end
+
+    // In the tail run, hold the stream in the first cycle that the output side waits for a phasor set, for
+    // every second symbol. The output side takes the set two cycles later, while the previous symbol's last
+    // beats still leave, so the takes meet an odd and an even count of owed beats.
+    reg  [7:0] word_prev;
+    reg        last_pass_prev;
+    wire       first_wait = (out_word == 8'd0) & last_pass_prev & (word_prev >= 8'd197) & ph_valid & ~ph_ready;
+    wire       tail_hold = (tail_mode != 0) & first_wait & (granted % 2 == 1);
+
+    always @(posedge clk) begin
+        word_prev <= out_word;
+        last_pass_prev <= out_last_pass;
+    end
+
     // Check every beat at the stream
+    reg tready_drawn;
+
+    assign m_axis_tready = tready_drawn & ~tail_hold;
+
     int beat_index;
     int errors;
     longint cycle;
@@ -244,7 +317,7 @@ module pnce_lane_unit_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        m_axis_tready <= ($urandom % 100) >= hold_percent;
+        tready_drawn <= ($urandom % 100) >= hold_percent;
         if (!rst && m_axis_tvalid && m_axis_tready) begin
             if (beat_index >= counts[1]) begin
                 $error("extra beat %0d", beat_index);
@@ -274,7 +347,8 @@ module pnce_lane_unit_tb;
             if (m_axis_tlast) begin
                 $display("symbol done at beat %0d: %0d cycles from first to last beat", beat_index + 1,
                          cycle - first_cycle + 1);
-                if (refuse_percent == 0 && hold_percent == 0 && cycle - first_cycle + 1 != PASSES * PASS_BEATS) begin
+                if (refuse_percent == 0 && hold_percent == 0 && tail_mode == 0 &&
+                    cycle - first_cycle + 1 != PASSES * PASS_BEATS) begin
                     $error("symbol took %0d cycles, wants %0d", cycle - first_cycle + 1, PASSES * PASS_BEATS);
                     errors <= errors + 1;
                 end
@@ -316,6 +390,16 @@ module pnce_lane_unit_tb;
         join_any
         if (out_busy || out_beats_left != 16'd0) begin
             $display("output side not idle at the end: busy %b, beats left %0d", out_busy, out_beats_left);
+            errors = errors + 1;
+        end
+        $display("phasors taken while a beat leaves: %0d with an odd count owed, %0d with an even one", takes_odd,
+                 takes_even);
+        if (owed_errors != 0) begin
+            $display("out_beats_left wrong in %0d cycles", owed_errors);
+            errors = errors + owed_errors;
+        end
+        if (tail_mode != 0 && (takes_odd == 0 || takes_even == 0)) begin
+            $display("tail run missed a take with an odd or an even count owed");
             errors = errors + 1;
         end
         $display("%0d beats checked, %0d errors", beat_index, errors);

@@ -24,8 +24,9 @@ for lanes in ${LANES_LIST:-8 7 6 5 4 3 2}; do
         -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
         > "$work/lanes$lanes/build.log" 2>&1
 
-    # Run clean, then with refusals and backpressure
-    for setting in "+refuse=0 +hold=0" "+refuse=30 +hold=40 +gap=0" "+refuse=60 +hold=10 +gap=200"; do
+    # Run clean, then with refusals and backpressure, then with the stream held as the next symbol is taken
+    for setting in "+refuse=0 +hold=0" "+refuse=30 +hold=40 +gap=0" "+refuse=60 +hold=10 +gap=200" \
+            "+refuse=0 +hold=0 +tail=1"; do
         log=$work/lanes$lanes/run_${setting//[ +=]/_}.log
         echo "-- $setting"
         # shellcheck disable=SC2086
@@ -35,7 +36,7 @@ for lanes in ${LANES_LIST:-8 7 6 5 4 3 2}; do
         else
             failed=$((failed + 1))
         fi
-        grep -E "symbol done|errors|Error|BENCH|watchdog" "$log" | tail -n 8
+        grep -E "symbol done|errors|Error|BENCH|watchdog|phasors taken|out_beats_left|tail run" "$log" | tail -n 10
     done
 done
 
