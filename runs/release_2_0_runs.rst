@@ -90,17 +90,32 @@ release 1.2), and the ungated clock tree had grown from 104 to 143 buffers
 Experiments on r20-2's routed layout, each timed and measured by the idle
 check's own script at SS:
 
-========================================================  ===========  ==================
-Change                                                    Idle at SS   Setup after
-========================================================  ===========  ==================
-none                                                      20.00%       +4.8 ps
-every SLVT logic cell to LVT (no timing kept)             16.26%       not kept
-fill and decap cells to RVT                               20.00%       unchanged
-repair_timing -recover_power 100                          no cell      +4.8 ps
-LVT cells with 100 ps of slack to RVT (on r20-1)          under 2% of the leakage  unchanged
-SLVT to LVT in rounds of 80, 40, 20, 10 ps, taken back    17.77%       +4.6 ps
-below a 5 ps margin
-========================================================  ===========  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Change
+     - Idle at SS
+     - Setup after
+   * - none
+     - 20.00%
+     - +4.8 ps
+   * - every SLVT logic cell to LVT, timing not kept
+     - 16.26%
+     - not kept
+   * - fill and decap cells to RVT
+     - 20.00%
+     - unchanged
+   * - ``repair_timing -recover_power 100``
+     - no cell changed
+     - +4.8 ps
+   * - LVT cells with 100 ps of slack to RVT (on r20-1)
+     - leakage under 2% lower
+     - unchanged
+   * - SLVT to LVT in rounds of 80, 40, 20 and 10 ps, taken back below a
+       5 ps margin
+     - 17.77%
+     - +4.6 ps
 
 Leakage at SS thus follows the SLVT cells, not LVT against RVT, and the
 rounds recover most of it with the slack kept. The rest of the idle power
