@@ -37,10 +37,12 @@ read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Gate the clocks of registers that share an enable, in place of their
-# feedback multiplexers, in every unit. The cascade's edge registers load
-# only with their valid pulses, so they hold behind gates in idle cycles.
+# feedback multiplexers. The registers at both cascade edges keep their
+# multiplexers, so that they stay on the ungated tree; the cascade's inner
+# registers are gated, since they would otherwise clock in every idle cycle.
 unset_dont_use ICGx2_ASAP7_75t_R
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 \
+    -except {u_cascade/west_* u_cascade/east_* u_cascade/total_* u_cascade/return_*}
 
 # Synthesize
 file mkdir [setting SYNTH_REPORTS]
