@@ -185,15 +185,12 @@ module pnce_cascade (
         end
     end
 
-    // Load the outgoing sum only when it is sent, so that its registers hold in idle cycles
     always @(posedge clk) begin
-        if (send) begin
-            east_tag <= own_tag;
-            east_num[19:0] <= alone_select[0] ? own_num[19:0] : joined_num[19:0];
-            east_num[39:20] <= alone_select[1] ? own_num[39:20] : joined_num[39:20];
-            east_den <= alone_select[2] ? own_den : joined_den;
-            east_anchor <= alone_select[3] ? own_anchor : (west_anchor | own_anchor);
-        end
+        east_tag <= own_tag;
+        east_num[19:0] <= alone_select[0] ? own_num[19:0] : joined_num[19:0];
+        east_num[39:20] <= alone_select[1] ? own_num[39:20] : joined_num[39:20];
+        east_den <= alone_select[2] ? own_den : joined_den;
+        east_anchor <= alone_select[3] ? own_anchor : (west_anchor | own_anchor);
     end
 
     assign casc_e_sum_valid = east_valid;
@@ -220,17 +217,14 @@ module pnce_cascade (
         end
     end
 
-    // Load the total only with its valid pulse, so that its registers hold in idle cycles
-    wire total_arrival = closes_chain ? east_closing : casc_e_total_valid;
-
     always @(posedge clk) begin
-        if (total_arrival & closes_chain) begin
+        if (closes_chain) begin
             total_tag <= east_tag;
             total_num <= east_num;
             total_den <= east_den;
             total_anchor <= east_anchor;
             total_phase <= tp_valid ? theta_prev : 16'd0;
-        end else if (total_arrival) begin
+        end else begin
             total_tag <= casc_e_total_tag;
             total_num <= casc_e_total_num;
             total_den <= casc_e_total_den;
@@ -252,13 +246,11 @@ module pnce_cascade (
     end
 
     always @(posedge clk) begin
-        if (total_valid) begin
-            return_tag <= total_tag;
-            return_num <= total_num;
-            return_den <= total_den;
-            return_phase <= total_phase;
-            return_anchor <= total_anchor;
-        end
+        return_tag <= total_tag;
+        return_num <= total_num;
+        return_den <= total_den;
+        return_phase <= total_phase;
+        return_anchor <= total_anchor;
     end
 
     assign casc_w_total_valid = return_valid;
