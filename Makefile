@@ -64,7 +64,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_ini
 
 # Scripts of each stage: a change reruns the flow from that stage on
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
-    flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(SDC_FILE)
+    flow/clock_gates.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl flow/floorplan_post.tcl $(SDC_FILE)
 PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/cascade_buffers.tcl flow/cascade_buffers_fix.tcl
 CTS_FILES := flow/cts_setup.tcl flow/cts_repair.tcl flow/sram_clock_gates.tcl
 GRT_FILES := flow/global_route.tcl flow/hold_repair.tcl
@@ -81,12 +81,18 @@ endef
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
+# The floorplan's setup repair, on a netlist without wires, swaps no
+# threshold voltage: at 625 ps it moved 22,880 cells to SLVT there, whose
+# leakage the idle window pays, and the repairs after placement and the tree
+# choose SLVT where the wires need it
+FLOORPLAN_REPAIR ?= SKIP_VT_SWAP=1
+
 $(RESULTS)/2_floorplan.odb: $(OUTLINE_MK) $(FLOORPLAN_FILES)
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) floorplan
+	$(ORFS) floorplan $(FLOORPLAN_REPAIR)
 	LAYOUT_DB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(RESULTS)/2_floorplan.def $(LAYOUT_TOOL) flow/write_def.tcl
 
 place: $(RESULTS)/3_place.def

@@ -31,7 +31,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/clock_gates.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
