@@ -511,8 +511,9 @@ were not run for the review.
        ``+reset_point=late_east`` gives 215 (214 written). The value written
        for ``+reset_point=late`` was already 214 on ``41e0f57``.
      - medium
-     - Open. Correct the figures in the interface's port table and the
-       specification's Sizing parameter and Verification sections.
+     - Fixed in ``012696d``: the figures follow the bench and chain test
+       at 625 ps (7,224 cycles, latencies 198, 199 and 225, chain runs 221
+       and 215, gap 114 cycles) and the port table gives 625 ps.
      - Bench and chain test at 625 ps on both commits, all 27 runs pass on
        each.
    * - P4
@@ -525,18 +526,18 @@ were not run for the review.
        pair is known, since the abutted timing of the integration record had
        146 ps of hold slack on the sum.
      - low
-     - Open. Either set the cascade's minimum input and output delays so
-       that their hold margins add to the uncertainty plus 40 ps (16 ps
-       beyond 0 on each side), or say that the hold side rests on the
-       abutted timing and run it at 625 ps.
+     - Stands, with the abutted timing run. The limits bound each port's
+       minimum delay at 0, so the hold side rests on the abutted timing:
+       ``make abutment-skew`` on the views of run r20-8 gives 108.6 ps of
+       hold slack on the sum and 90.7 ps on the total at FF.
      - Budget arithmetic only. Abutted timing not run.
    * - P5
      - The clocking section still gives release 1.2's gating figures (981
        gates over 10,464 bits, 17,641 registers on ``clk``), and says that
        the cascade's edge registers keep their multiplexers (see P1).
      - low
-     - Open. Take the figures from the release 2.0 synthesis once P1 is
-       fixed.
+     - Fixed: the clocking section gives release 2.0's 1,004 gates over
+       10,794 bits of 18,276 registers.
      - Read the synthesis log of ``a6c6157``.
    * - P6
      - Port register and held register across stalls and resets. A beat held

@@ -467,10 +467,6 @@ and counted as a dropped tag. On a time-out the instance counts a total
 time-out and closes the symbol by the missing-total rule of the
 specification (Solver).
 
-The data of ``casc_e_sum_*`` and ``casc_w_total_*`` hold their last values
-while the valid is low (release 2.0; in releases 1.0 to 1.2 they followed
-internal values). Read them only with their valid.
-
 Timing and skew
 ~~~~~~~~~~~~~~~
 

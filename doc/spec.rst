@@ -722,19 +722,20 @@ slices' datapath), the solver, and the lanes. Each SRAM has its own gate in its
 wrapper, fed from the ungated branch and opened by its accesses, because writes
 come from the input side and reads from the lanes. The input register slice
 and the wake-up logic, control, the cascade, the APB crossings and the
-output buffer's control stay on the ungated branch, below the gates that
-synthesis infers. The input unit's four copies of each beat, which sit
-beside the slices, load on the input gate's clock. Every gate is an ASAP7 ICG
+output buffer's control stay on the ungated branch. The input unit's four
+copies of each beat, which sit beside the slices, load on the input gate's
+clock. Every gate is an ASAP7 ICG
 whose test enable is ``scan_en``.
 
 Below these gates of the RTL, synthesis gates the clock of every group of at
 least four register bits that load under one enable, in place of the group's
-feedback multiplexer: 1,033 ICGx2 gates over 11,111 bits of the 18,276
+feedback multiplexer: 1,004 ICGx2 gates over 10,794 bits of the 18,276
 registers in release 2.0 (981 over 10,464 of 17,877 in release 1.2), so
-most registers hang two gates deep. From release 2.0 on this includes the
-cascade: its edge registers load only with their valid pulses and hold in
-idle cycles, where in release 1.2 its 497 registers were left ungated and
-clocked in every idle cycle. The flow connects each inferred
+most registers hang two gates deep. The registers at both cascade edges
+keep their multiplexers and stay on the ungated branch. From release 2.0 on
+the cascade's other registers (its own sum, the total that it hands to the
+solver, its wait counters) are gated. In release 1.2 all 497 of the
+cascade's registers were ungated and clocked in every idle cycle. The flow connects each inferred
 gate's test enable to ``scan_en`` after the scan swap. A gate that synthesis
 infers is open exactly when its registers would have loaded, so the
 function is that of the RTL, and the equivalence check proves it with the
@@ -1155,10 +1156,9 @@ low-Vt. The adder is a Kogge-Stone prefix tree (``pnce_prefix_adder``) whose
 level nets carry the ``keep`` attribute, because synthesis otherwise folds a
 hand-written adder back into its own carry network. Only the position select
 follows it, and that select is driven by four register copies to keep its
-fan-out off the add path. Both edge registers sit behind gates that
-synthesis infers, one level below the ungated branch, and must stay within
-20 ps of each other while meeting the insertion and skew bounds at both
-edges. The clock tree is built without a separate branch for them, and the
+fan-out off the add path. Both edge registers sit on the ungated branch and
+must stay within 20 ps of each other while meeting the insertion and skew
+bounds at both edges. The clock tree is built without a separate branch for them, and the
 clock report checks their arrivals after the tree.
 
 R3 counts from the symbol's last beat at the latest instance of the chain:

@@ -153,3 +153,83 @@ The idle check still failed at SS: 18.19% (4.75 of 26.11 mW; TT 13.22%, FF
 1.05 mW. Of the 480 or so registers that clock in idle, 335 were the
 cascade's edge registers, which loaded in every cycle and so had no enable
 to gate.
+
+Run r20-5: every cascade register gated
+---------------------------------------
+
+The cascade's edge registers were made to load only with their valid pulses
+(the outgoing sum when it is sent, the total with its valid, the returned
+total with the total's valid), and synthesis gated every unit's registers:
+1,033 gates over 11,111 bits (commits ``1ed9c42`` and ``c21aa45``). Only 18
+of the cascade's registers then clocked in idle.
+
+==============  ========  ========  =========  ===========
+Stage           WNS (ps)  TNS (ns)  Failing    Hold (ps)
+==============  ========  ========  =========  ===========
+placement       -138.1    -12.371   744        -6.3
+clock tree      -44.7     -11.456   882        -48.3
+global route    -39.0     -5.314    663        +2.5
+detailed route  -30.1     -2.891    409        -0.1
+ECO             -22.9     n/a       374        +3.4
+==============  ========  ========  =========  ===========
+
+The idle check passed at 625 ps: 14.92% at SS (4.05 of 27.16 mW; TT 9.71%,
+FF 9.45%), with the registers on the ungated tree down to 0.50 mW. Timing
+did not close. The total's valid pin drives the enables of the total
+register's gates 228 um from the east pins (-28.8 ps), the slices'
+multiplier-accumulators missed by up to 30.1 ps where r20-2 and r20-3 had
+closed them, and the cascade edges spread 23.4 ps at SS against 20 ps. At
+678 ps the same split of idle power gives about 15.3%, since leakage does
+not scale with the clock. Both changes were taken back (commits ``22aa304``
+and ``e34ed68``), and release 2.0 is built as in r20-3.
+
+Runs r20-6 to r20-8: the floorplan's own repair
+------------------------------------------------
+
+Back on r20-3's design, the own checks showed one more miss: ``make
+outline`` found two hold cells in the floorplan. The floorplan stage's setup
+repair, run on a netlist without wires or a clock tree, had padded two ends
+with hold cells, and the same repair had swapped 22,880 cells to SLVT. A
+hold margin of -1000 ps for that repair (r20-6) changed nothing: the
+repair still padded the two ends, and the layout came out byte for byte as
+r20-3's. Without threshold swaps in that repair (r20-7), and with a hook
+that takes the two hold cells out before the scan swap (r20-8), the layout
+became as follows. r20-7 and r20-8 wrote the same final DEF byte for byte,
+so the two floorplan hold cells had not reached r20-7's final layout
+either:
+
+==============  ========  ========  =========  ===========
+Stage           WNS (ps)  TNS (ns)  Failing    Hold (ps)
+==============  ========  ========  =========  ===========
+placement       -97.6     -9.724    567        -6.3
+clock tree      -11.6     -0.051    7          -41.9
+global route    -10.7     -0.091    22         +5.0
+detailed route  +2.1      0.000     0          -2.1
+ECO             +3.6      0.000     0          +3.2
+==============  ========  ========  =========  ===========
+
+The repair on the routed layout moved 14,919 SLVT cells to LVT, and 9,477
+of 95,158 cells stay SLVT (10.0%). The clock tree: 342.4 and 218.2 ps
+insertion, 43.3 and 37.2 ps skew, cascade edges 19.3 and 13.4 ps. The
+outline check passes (60.18% of the frozen outline, no repair cell in the
+floorplan). At 625 ps the idle window drew 16.86% at SS on that layout
+(4.59 of 27.25 mW; TT 11.79%, FF 11.48%), with the ungated clock network
+at 2.42 mW and leakage at 1.62 mW. Release 2.0 is built as in r20-8.
+
+Where the idle target stands
+----------------------------
+
+Four attempts missed the idle ratio at SS on a layout that also closes
+timing: r20-2 (20.00%), r20-3 (18.19% at 625 ps, 18.60% at 678 ps), r20-5
+(14.92% at 625 ps, but setup -22.9 ps after repair and the cascade-edge
+bound missed) and r20-8 (16.86% on r20-7's layout). The best closed figure
+is r20-8's. What limits
+it is the clock that keeps running in idle: the ungated tree to the
+cascade's edge registers, the input unit's port and wake-up logic and the
+control, and the registers on it (3.7 of r20-3's 4.7 mW, 3.5 of r20-7's
+4.6 mW), beside SLVT leakage
+that a 625 ps layout needs. Gating the cascade's edges works for power, as
+r20-5 shows, but needs the total's valid to reach its gates early, for
+example through a capture register at the east pins, which the three
+cycles of a hop allow, and margin in the slices' products, for which the
+split multipliers of the slice changes above were written.
