@@ -4,6 +4,98 @@ pnce release notes
 Each release of ``pnce`` has its section here, the newest first, and a
 release record in ``runs/``.
 
+Release 2.0
+-----------
+
+Release 2.0 of ``pnce`` is the 1.6 GHz grade: release 1.2's function with
+``clk`` at 625 ps, in release 1.1's outline with the same 998 pins, so that
+the chip can place it where release 1.2 stood and clock it at 625 or
+678 ps. It is not signed off: the idle window draws 16.86% of the loaded
+window's standard-cell power at SS, against 15%. Its figures come from run
+r20-8 (``runs/release_2_0_runs.rst``), which the release commit builds
+again, and from its release run (``runs/release_2_0.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The constraints run ``clk`` at 625 ps and give the cascade 300 ps in and
+  345 ps out, which add up to the period less the setup uncertainty plus
+  40 ps, so that an abutted pair tolerates 40 ps of clock skew. Sign-off
+  uses ``signoff/pnce_1600.toml`` on the locked 1.6 GHz limits.
+* The RTL registers every sample port before any logic, drives
+  ``s_axis_tready`` and the weight flags from their own registers, registers
+  the beats and reference bits to the slices and the control's throttle
+  terms (``runs/paths_625_1.rst`` gives the paths). The first weight comes
+  one cycle later (latency 225, chain 221).
+* Synthesis gates the cascade's inner registers; its edge registers stay on
+  the ungated tree. The input unit's beat copies load on the input gate's
+  clock.
+* The floorplan's setup repair swaps no threshold voltage and leaves no hold
+  cell, and the repair on the routed layout gives SLVT cells back to LVT in
+  rounds of falling slack.
+* The idle check judges the ratio at SS and reports TT and FF, at 625 or
+  678 ps.
+* The new pipeline and clocking were reviewed (the design review, Review of
+  release 2.0 pipeline and clocking, P1 to P6).
+
+For the chip
+~~~~~~~~~~~~
+
+The integration notes (Release 2.0) list what the chip changes: the clock
+period, one cycle more latency, the sample port register, the chain window
+in ns, no mixing of releases in one chain, and an abutted pair that
+tolerates 90.7 ps of skew.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 2.0
+     - Release 1.2
+   * - 1. Sign-off with the release bars, nothing open
+     - not met: the idle ratio and its planted fault are open
+     - met at 678 ps
+   * - 2. Idle power at SS, at most 15% of full load
+     - missed: 16.86% at 625 ps
+     - missed: 16.35% at 678 ps
+   * - 3. Sign-off power at most 87.6 mW
+     - 76.3 mW (leakage 2.223 mW, cell area 14,734 um2, 3,505 hold cells)
+     - 72.2 mW (2.170 mW, 14,628 um2, 4,211)
+   * - 4. Abutted pair, 40 ps of skew on the sum and the total
+     - met: 90.7 and 108.6 ps
+     - 2.7 and 37.7 ps at 625 ps
+   * - 5. Views, cascade pins, abutted timing, rate, latency
+     - met: views within 10 ps, 156 pin pairs, 7,224 cycles, 225 and 221
+     - met at 678 ps
+
+Power rises by 4.1 mW over release 1.2, because the clock runs 8% faster
+and more cells are SLVT (10.0% against 5.5%), which also raises leakage.
+Hold cells fall by 706, most of them on the SRAM inputs, and cell area
+rises by 106 um2 with the new registers. Target 2 missed in four attempts;
+the best closed figure is r20-8's, and run r20-5 met 14.92% at 625 ps with
+the cascade's edge registers gated but missed setup.
+
+What is open or estimated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README lists the open items: the idle ratio, thin margins (setup
++0.1 ps, hold +1.4 ps in sign-off, cascade edges 19.1 ps against 20 ps),
+run-to-run variation of the closure at 625 ps, six units off their
+floorplan regions, the SRAM-input hold cells, and chains mixing releases,
+which are ruled out and not run. SRAM timing and power are estimates.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+In a clean checkout of the release commit, with ``build/`` a link to an
+empty folder outside it, ``make signoff SIGNOFF_FLAGS="-j 4 --release"``
+builds release 2.0 to GDS, writes its views, runs sign-off with
+``signoff/pnce_1600.toml`` and then the own checks.
+
 Release 1.2
 -----------
 

@@ -68,11 +68,23 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `release 1.2 <release_1_2.rst>`_           sign-off        +4.1      0.000        +2.2 ps   n/a         0      14,628
 `release 1.1 ECO <eco_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
 `release 1.1 <release_1_1.rst>`_           sign-off        +9.5      0.000        +12.4 ps  n/a         0      16,166
+`2.0 r20-1 <release_2_0_runs.rst>`_        placement       -104.7    -20.470      -6.2 ps   n/a         n/a    n/a
+`2.0 r20-1 <release_2_0_runs.rst>`_        detailed route  -17.8     -0.030       +0.6 ps   n/a         n/a    n/a
+`2.0 r20-1 <release_2_0_runs.rst>`_        ECO             -17.5     n/a          +3.4 ps   n/a         n/a    n/a
+`2.0 r20-2 <release_2_0_runs.rst>`_        global route    -21.6     -0.039       +4.4 ps   308 tracks  n/a    n/a
+`2.0 r20-2 <release_2_0_runs.rst>`_        ECO             +4.8      0.000        +3.1 ps   n/a         0      n/a
+`2.0 r20-2 <release_2_0_runs.rst>`_        sign-off        +6.4      n/a          +0.3 ps   n/a         n/a    n/a
+`2.0 r20-3 <release_2_0_runs.rst>`_        ECO             +1.6      0.000        +3.4 ps   n/a         0      n/a
+`2.0 r20-3 <release_2_0_runs.rst>`_        sign-off        +3.8      n/a          +3.7 ps   n/a         n/a    14,684
+`2.0 r20-5 <release_2_0_runs.rst>`_        ECO             -22.9     n/a          +3.4 ps   n/a         n/a    n/a
+`2.0 r20-8 <release_2_0_runs.rst>`_        placement       -97.6     -9.724       -6.3 ps   n/a         n/a    n/a
+`2.0 r20-8 <release_2_0_runs.rst>`_        ECO             +3.6      0.000        +3.2 ps   n/a         0      n/a
+`2.0 r20-8 <release_2_0_runs.rst>`_        sign-off        +0.1      n/a          +1.4 ps   n/a         n/a    14,734
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks
 (``own_checks_1.rst`` to ``own_checks_3.rst``), the proofs of the surviving
 mutants (``mutant_proofs_1.rst``, ``mutant_proofs_2.rst``), the worst paths
-(``paths_1.rst``), the figures of the integration notes
+(``paths_1.rst``, and ``paths_625_1.rst`` at 625 ps), the figures of the integration notes
 (``integration_1.rst``) and the release runs (``release_1_0.rst``, and
 ``release_1_1.rst``, which also rebuilt and signed off release 1.0).
