@@ -60,7 +60,7 @@ Targets
      - not met: the idle ratio and its planted fault are open
      - met at 678 ps
    * - 2. Idle power at SS, at most 15% of full load
-     - missed: 16.86% at 625 ps
+     - missed: 16.86% at 625 ps, 17.29% at 678 ps
      - missed: 16.35% at 678 ps
    * - 3. Sign-off power at most 87.6 mW
      - 76.3 mW (leakage 2.223 mW, cell area 14,734 um2, 3,505 hold cells)

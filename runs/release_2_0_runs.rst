@@ -213,7 +213,8 @@ of 95,158 cells stay SLVT (10.0%). The clock tree: 342.4 and 218.2 ps
 insertion, 43.3 and 37.2 ps skew, cascade edges 19.3 and 13.4 ps. The
 outline check passes (60.18% of the frozen outline, no repair cell in the
 floorplan). At 625 ps the idle window drew 16.86% at SS on that layout
-(4.59 of 27.25 mW; TT 11.79%, FF 11.48%), with the ungated clock network
+(4.59 of 27.25 mW; TT 11.79%, FF 11.48%; at 678 ps 17.29% at SS), with
+the ungated clock network
 at 2.42 mW and leakage at 1.62 mW. Release 2.0 is built as in r20-8.
 
 Where the idle target stands
