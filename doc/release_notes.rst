@@ -75,7 +75,7 @@ Targets
 Power rises by 4.1 mW over release 1.2, because the clock runs 8% faster
 and more cells are SLVT (10.0% against 5.5%), which also raises leakage.
 Hold cells fall by 706, most of them on the SRAM inputs, and cell area
-rises by 106 um2 with the new registers. Target 2 missed in four attempts;
+rises by 106 um2 with the new registers. Target 2 missed in five attempts;
 the best closed figure is r20-8's, and run r20-5 met 14.92% at 625 ps with
 the cascade's edge registers gated but missed setup.
 

@@ -217,20 +217,33 @@ floorplan). At 625 ps the idle window drew 16.86% at SS on that layout
 the ungated clock network
 at 2.42 mW and leakage at 1.62 mW. Release 2.0 is built as in r20-8.
 
+Run r20-9: every cascade register gated, on r20-8's flow
+--------------------------------------------------------
+
+r20-5's cascade changes (valid-loaded edge registers, every register gated)
+on top of r20-8's flow, in a scratch checkout. The routed-layout repair
+ended at -9.9 ps with 194 failing endpoints: the total's valid into the
+gates of the total register at -11.1 ps (222 um from the east pins) and
+about 3 ps on the deep paths of the slices, lanes and solver. The cascade
+edges spread 22.5 ps at SS. The idle ratio came out at 16.10% at SS at
+625 ps (4.18 of 25.99 mW), since the clock network kept 2.52 mW and
+leakage 1.59 mW: gating the cascade's edges alone does not reach 15% on
+this flow. Not taken.
+
 Where the idle target stands
 ----------------------------
 
-Four attempts missed the idle ratio at SS on a layout that also closes
-timing: r20-2 (20.00%), r20-3 (18.19% at 625 ps, 18.60% at 678 ps), r20-5
-(14.92% at 625 ps, but setup -22.9 ps after repair and the cascade-edge
-bound missed) and r20-8 (16.86% on r20-7's layout). The best closed figure
-is r20-8's. What limits
-it is the clock that keeps running in idle: the ungated tree to the
-cascade's edge registers, the input unit's port and wake-up logic and the
-control, and the registers on it (3.7 of r20-3's 4.7 mW, 3.5 of r20-7's
-4.6 mW), beside SLVT leakage
+Five attempts missed the idle ratio at SS: r20-2 (20.00%), r20-3 (18.19%
+at 625 ps, 18.60% at 678 ps), r20-5 (14.92% at 625 ps, but setup -22.9 ps
+after repair and the cascade-edge bound missed), r20-8 (16.86% at 625 ps,
+17.29% at 678 ps) and r20-9 (16.10%, setup -9.9 ps). The best figure on a
+layout that closes timing is r20-8's. What limits it is the clock that
+keeps running in idle: the ungated tree to the cascade's edge registers, the
+input unit's port and wake-up logic and the control, and the registers on
+it (3.7 of r20-3's 4.7 mW, 3.5 of r20-8's 4.6 mW), beside SLVT leakage
 that a 625 ps layout needs. Gating the cascade's edges works for power, as
-r20-5 shows, but needs the total's valid to reach its gates early, for
+r20-5 shows, though r20-9 shows it is not enough alone, and it needs the
+total's valid to reach its gates early, for
 example through a capture register at the east pins, which the three
 cycles of a hop allow, and margin in the slices' products, for which the
 split multipliers of the slice changes above were written.
