@@ -4,7 +4,7 @@
 name = "scan_chain_longer"
 build = "python3 tests/faults/lengthen_chain.py build/pnce/layout/logs/asap7/pnce/base/3_3_place_gp.log 3"
 command = "make scan-sim"
-says = "chain  3: 1177 flops, FAIL"
+says = "chain  3: 1204 flops, FAIL"
 needs = ["build/pnce/layout/results/asap7/pnce/eco/6_final.v"]
 
 [[fault]]
