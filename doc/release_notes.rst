@@ -88,6 +88,17 @@ run-to-run variation of the closure at 625 ps, six units off their
 floorplan regions, the SRAM-input hold cells, and chains mixing releases,
 which are ruled out and not run. SRAM timing and power are estimates.
 
+Release run
+~~~~~~~~~~~
+
+The release run of commit ``98434dd`` (``runs/release_2_0.rst``) gave
+SIGNOFF FAIL: 30 checks passed, among them the rebuilt views, the record,
+DRC, LVS, slack and clocks, and the fault check failed on the idle fault and
+on two planted faults that no longer fitted the design. Those two were
+mended in ``19b6862`` and ``0b3b5a9``; the fault check alone then gives 10
+of 11, with the idle fault open, and the own checks 9 of 10, with the idle
+ratio failed.
+
 Rebuilding it
 ~~~~~~~~~~~~~
 

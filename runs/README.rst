@@ -80,11 +80,12 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `2.0 r20-8 <release_2_0_runs.rst>`_        placement       -97.6     -9.724       -6.3 ps   n/a         n/a    n/a
 `2.0 r20-8 <release_2_0_runs.rst>`_        ECO             +3.6      0.000        +3.2 ps   n/a         0      n/a
 `2.0 r20-8 <release_2_0_runs.rst>`_        sign-off        +0.1      n/a          +1.4 ps   n/a         n/a    14,734
+`release 2.0 <release_2_0.rst>`_           sign-off        +0.1      0.000        +1.4 ps   n/a         0      14,734
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks
 (``own_checks_1.rst`` to ``own_checks_3.rst``), the proofs of the surviving
-mutants (``mutant_proofs_1.rst``, ``mutant_proofs_2.rst``), the worst paths
+mutants (``mutant_proofs_1.rst`` to ``mutant_proofs_3.rst``), the worst paths
 (``paths_1.rst``, and ``paths_625_1.rst`` at 625 ps), the figures of the integration notes
 (``integration_1.rst``) and the release runs (``release_1_0.rst``, and
 ``release_1_1.rst``, which also rebuilt and signed off release 1.0).

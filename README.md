@@ -2,7 +2,8 @@
 
 `pnce` is the joint phase-noise and channel estimator of a 5G millimeter-wave
 base-station receiver, hardened in ASAP7 as one flat, arrayable hard macro
-clocked at 1.475 GHz (678 ps). One instance serves one 200 MHz carrier
+clocked at 1.6 GHz (625 ps), release 2.0; release 1.2 runs at 1.475 GHz
+(678 ps) in the same outline. One instance serves one 200 MHz carrier
 (1,584 subcarriers, two layers) received on sixteen ports: it descrambles
 DMRS and PTRS, keeps a smoothed channel estimate of every port in sixteen
 256x128 SRAMs, solves the common oscillator phase and eight subarray
@@ -12,147 +13,130 @@ instances abut in a row.
 
 <img src="runs/pnce_units_small.png" alt="Placement by unit" width="480"> <img src="runs/pnce_routed.png" alt="Routed layout" width="300">
 
-The placement coloured by unit (left, full size with its legend in
-`runs/pnce_units.png`) and the routed layout (right).
+The placement of release 2.0 coloured by unit (left, full size with its
+legend in `runs/pnce_units.png`) and its routed layout (right), run r20-8.
 
-**Status: release 1.2 signed off** (SIGNOFF PASS with the release bars and nothing open, 31 checks, all 11 planted faults caught, own checks 10 of 10, in 100 minutes from a clean checkout of commit `5423490`). A first release run of `8cb010b`, the same layout, failed only sign-off's fault check, because the outline check failed without its planted fault (see Open). Release 1.2 is a
-new implementation of release 1.1's function, drop-in for the chip with the
-same outline and all 998 pins equal to release 1.1's abstract, that recovers
-hold cells, area and power. Synthesis infers clock gates below the RTL's
-gates, the clock tree is built anew with the SRAM clocks one level early,
-the scan chains are stitched by clock net, and the repair on the routed
-layout gives back the SLVT cells that timing does not need. Its release run
-is of commit `5423490` (`runs/release_1_2.rst`), and every release
-1.2 figure below comes from that run or from the project's own scripts on
-its layout. Releases 1.0 and 1.1 were signed off in the run of commit
-`8f04980` (`runs/release_1_1.rst`). Paths through the SRAMs rest on their
-typical-only timing view, derated by 10%, and the SRAMs count with an
-assumed 2.5 mW each, so every figure that includes them is an estimate. The
-release notes are in `doc/release_notes.rst`.
+**Status: release 2.0 is not signed off.** Its layout closes timing at
+625 ps in sign-off (setup +0.1 ps at SS, hold +1.4 ps at FF, release run),
+meets the power goal, the clock, skew, SLVT and outline bars and the
+abutted pair's 40 ps, and keeps release 1.1's outline and all 998 pins. It
+misses one target: in the workload's idle window it draws 16.86% of the
+loaded window's standard-cell power at SS at 625 ps (17.29% at 678 ps), against
+15%, after five attempts
+(`runs/release_2_0_runs.rst`). That miss and the planted fault of the idle
+check, which cannot be shown caught while the check fails, stand in
+`signoff/pending`. The release run of commit `98434dd` (`runs/release_2_0.rst`,
+82 minutes from a clean checkout) passed 30 checks, the rebuilt views and
+the record among them, and failed the fault check: on the idle fault, and
+on two planted faults that no longer fitted the design, mended in `19b6862`
+and `0b3b5a9`, after which the fault check alone gives 10 of 11 with the
+idle fault open and the own checks 9 of 10. No whole release run of the
+head has been made. Release 1.2 stays signed off at
+1.475 GHz (commit `5423490`, `runs/release_1_2.rst`). Paths through the
+SRAMs rest on their typical-only timing view, derated by 10%, and the SRAMs
+count with an assumed 2.5 mW each, so every figure that includes them is
+an estimate. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 | Release 1.1 | Source |
+Release 2.0's figures come from its release run of commit `98434dd`, whose
+final DEF equals that of run r20-8 (commit `fcbad01`) byte for byte, and
+from the project's own scripts on that layout; release 1.2's from its
+release run.
+
+| Target | Limit | Release 2.0 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 678 ps | +4.1 ps slack | +9.5 ps slack | sign-off |
-| Hold at FF | >= 0 | +2.2 ps slack | +12.4 ps slack | sign-off |
-| Clock insertion delay | <= 380 ps | 339.2 ps SS, 220.3 ps FF | 331.1 ps SS, 202.5 ps FF | `make clock_report` |
-| Clock skew, registers and SRAMs | <= 60 ps | 46.1 ps SS, 43.7 ps FF | 34.2 ps SS, 24.5 ps FF | `make clock_report` |
-| Cascade edge registers | within 20 ps | 14.9 ps SS, 8.7 ps FF (all 314) | 14.7 ps SS, 6.4 ps FF (142 of the sum) | `make clock_report` |
-| Cascade add, SS (DR6) | >= 0 | +67.1 ps | +77.6 ps | `make clock_report` |
-| SLVT share | <= 28% | 5.5% | 11.9% | `make slvt-share` |
-| Static IR drop per rail | <= 3% | 0.62% (estimate) | 0.58% (estimate) | sign-off |
-| Idle standard-cell power | <= 15% of full load | 11.98% (3.38 of 28.18 mW) | 12.35% (5.51 of 44.63 mW) | `make idle-power` |
+| Compute clock, setup at SS with 5% OCV | 625 ps (1.2: 678 ps) | +0.1 ps slack | +4.1 ps slack | sign-off |
+| Hold at FF | >= 0 | +1.4 ps slack | +2.2 ps slack | sign-off |
+| Clock insertion delay | <= 380 ps | 342.4 ps SS, 218.2 ps FF | 339.2 ps SS, 220.3 ps FF | `make clock_report` |
+| Clock skew, registers and SRAMs | <= 60 ps | 43.3 ps SS, 37.2 ps FF | 46.1 ps SS, 43.7 ps FF | `make clock_report` |
+| Cascade edge registers | within 20 ps | 19.1 ps SS, 13.3 ps FF | 14.9 ps SS, 8.7 ps FF | `make clock_report` |
+| SLVT share | <= 28% | 10.0% | 5.5% | `make slvt-share` |
+| Outline | release 1.1's, at most 63% full | 60.18%, no repair cell in the floorplan | 60.1% | `make outline` |
+| Idle standard-cell power at SS | <= 15% of full load | missed: 16.86% at 625 ps (4.59 of 27.25 mW), 17.29% at 678 ps | missed: 16.35% at 678 ps | `make idle-power` |
+| Sign-off power (goal) | <= 87.6 mW | 76.3 mW | 72.2 mW | sign-off `power_mw` |
+| Leakage, TT | reported | 2.223 mW | 2.170 mW | sign-off `leakage_power_mw` |
+| Cell area | reported | 14,734 um2 | 14,628 um2 | sign-off `cell_area_um2` |
+| Hold cells | reported | 3,505 (SRAM 2,833, input 478, scan 161, register 33) | 4,211 | `make hold-classes` |
+| Abutted pair, setup at SS, sum and total | at least 40 ps each | +105.7 ps, +145.8 ps | +55.7 ps, +90.7 ps (at 678 ps) | `make abutment-skew` |
+| Abutted pair, clock skew tolerated | 40 ps either way | 90.7 ps (west later), 108.6 ps (east later) | 55.7 ps, 90.7 ps | `make abutment-skew` |
+| Symbol rate (R2) | <= 13,150 cycles | 7,224 cycles | 7,223 cycles | bench, workload |
+| First-weight latency (R3) | <= 400 cycles | 225 (one instance), 221 (four chained) | 223, 220 | bench, chain test |
 | Die area (goal) | <= 62,562 um2 | 62,561 um2 | 62,561 um2 | sign-off |
-| Cells, synthesized and in the layout | about 80,000 | 83,553 synthesized, 95,624 placed | 95,538 and 112,835 | sign-off, `make hold-classes` |
-| Symbol rate (R2) | <= 13,150 cycles | 7,223 cycles | 7,223 cycles | bench, workload |
-| First-weight latency (R3) | <= 400 cycles | 223 (one instance), 220 (four chained) | the same | bench, chain test |
-| Scan chains | 16, full scan | 16 chains shift correctly | the same | `make scan-sim` |
-| Coverage, lines and branches | 90% | 99.7%, 99.4% | 99.7%, 99.4% | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | sign-off |
+| Units in their floorplan regions | `make unit-regions` passes | missed: 6 units far | missed: 7 units far | `make unit-regions` |
 
-Release 1.2's own targets, each measured on both layouts by the same
-command:
+The idle ratio at SS was never met: release 1.0 idled at 15.8% (5.78 of
+36.6 mW) and release 1.2 at 16.35% at 678 ps and 16.01% at 625 ps, by the
+check as it now stands. Release 1.1 is release 1.0's layout with 65 cells
+changed and was not measured at SS. Until release 1.2 the check read TT
+only, where every release passed (release 1.2: 11.98%).
 
-| Target | Goal | Release 1.2 | Release 1.1 | Source |
-|---|---|---|---|---|
-| 1. Hold cells | at most half of release 1.1's | 4,211 (42%) | 10,033 | `make hold-classes` |
-| 2. Cell area | at most 98% of release 1.1's | 14,628.4 um2 (90.5%) | 16,165.8 um2 | sign-off goal `cell_area_um2` |
-| 3. Standard-cell power at the workload, TT | at least 5% below release 1.1's | 28.18 mW (-36.9%) | 44.63 mW | `make idle-power`, `make power-split` |
-| 3. Sign-off power and leakage | no higher than release 1.1's | 72.2 mW, 2.170 mW | 87.6 mW, 2.226 mW | sign-off figures `power_mw` (a goal) and `leakage_power_mw` |
-| 4. Abutted pair, setup at SS, sum and total | at least 40 ps each | +55.7 ps, +90.7 ps | +66.8 ps, +24.5 ps | `make abutment-sta` |
-| 5. Units in their floorplan regions | `make unit-regions` passes | missed: 7 units far | 4 units far | `make unit-regions` |
-
-Target 5 stays open after three attempts (`runs/placement_1.rst`,
-`runs/unit_regions_2.rst`): a spine region and two fences of the far units
-each broke setup or the clock bounds, because the centre of the floorplan
-is over-subscribed and fencing one unit pushes the unfenced ones out. The
-best figure is release 1.1's four units far.
+Where the idle power goes, and what was tried, is in
+`runs/release_2_0_runs.rst`: the clock keeps running in idle through the
+ungated tree to the cascade's edge registers, the input unit's port and
+wake-up logic and the control, and the registers on that tree and SLVT
+leakage make up most of the rest. Gating the cascade's edge registers met
+14.92% (run r20-5) but broke setup and the cascade-edge bound, so it was
+taken back.
 
 ## Exit criteria
 
 | Criterion | Result | Run |
 |---|---|---|
-| E1, sign-off passes at the accepted lane count (two) | SIGNOFF PASS, release bars, nothing open: 31 checks, 11 planted faults caught, own checks 10 of 10 | `runs/release_1_2.rst`, commit `5423490` |
-| E2, the Liberty views and the LEF abstract agree with the routed block's STA within 10 ps on every port | nine cases at SS, TT and FF, both modes, all within 10 ps; committed views equal the rebuilt ones | `make check-views`, sign-off rebuilt |
-| E3, matched cascade pins, and STA of two abutted instances from the views meets setup and hold | 156 pin pairs; sum +55.7 ps setup (SS), +135.2 ps hold (FF); total +90.7 ps and +119.2 ps; abutted clocks may differ by 55.7 ps | `make cascade-pins`, `make abutment-sta`, `make abutment-skew` |
-| E4, the sustained workload shows R2 and R3 with four instances chained, and the idle window gives the power ratio | 7,223 cycles per symbol, latency 223 (one instance) and 220 (four chained), idle 11.98% (3.38 of 28.18 mW) of full load | bench and chain test, `make idle-power` |
+| E1, sign-off passes | not passed: SIGNOFF FAIL on the fault check (30 checks passed); after the fault fixes only the idle ratio's planted fault stays open | `runs/release_2_0.rst`, commit `98434dd` |
+| E2, the Liberty views and the LEF abstract agree with the routed block's STA within 10 ps on every port | nine cases at SS, TT and FF, both modes, within 10 ps | `make check-views`, run r20-8 |
+| E3, matched cascade pins, and STA of two abutted instances from the views meets setup and hold | 156 pin pairs; sum +105.7 ps setup (SS), +108.6 ps hold (FF); total +145.8 ps and +90.7 ps | `make cascade-pins`, `make abutment-sta`, `make abutment-skew`, run r20-8 |
+| E4, the sustained workload shows R2 and R3 with four instances chained, and the idle window gives the power ratio | 7,224 cycles per symbol, latency 225 (one instance) and 221 (four chained); idle 16.86% at SS, missed | bench and chain test at 625 ps, `make idle-power` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `02333bf`. Its synthesis gives 95,670 cells at
-the slow corner, 17,877 of them flops, and 14,626 um2 of standard cells once
-the scanned flops are counted as scan flops, beside 22,472 um2 of SRAMs. At
-62% utilization (standard cells, taps and SRAMs over the core) and 1.6:1
-this gives a core of 310.500 x 194.400 um (60,361 um2) and, with a 2.16 um
-margin, a die of 314.820 x 198.720 um (62,561 um2), which the locked limits
-hold as a goal. The floorplan holds the design at 61.9% of that core. The
-release 1.0 layout has 112,795 standard cells. Release 1.2 keeps that
-outline for the chip, and its synthesis with clock gates gives 83,553 cells
-(60.1% of the core). A later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL of release 2.0 is frozen at commit `012696d`. It changes release
+1.2's RTL where the paths at 625 ps needed it (`runs/paths_625_1.rst`):
+every sample port goes into a register before any logic, the weight flags
+come from their own registers, the beats and reference bits to the slices
+are registered, and the control registers its throttle terms (commits
+`a6c6157`, `6b43353` and `012696d`). The function at the ports is release
+1.2's, and the locked testbench passes unchanged at 625 ps. Synthesis gives
+82,474 cells, 18,276 of them registers. The outline is release 1.1's: core
+310.500 x 194.400 um, die 314.820 x 198.720 um, which the layout fills to
+60.18%. A later change to `rtl/` needs a reason from a report, a review or
+a failing test, named in its commit.
 
 ## What is closed and what is open
 
-Closed: the frozen RTL at two lanes with its bit-exact model, the
-self-checking testbench (twelve runs, with the last-beat throttle asserted in
-every run) and fifteen chain runs of four instances, sign-off of the routed
-layout in both modes with the release bars, the project's own checks of
-scan, clocks, utilization and outline, SLVT share, idle power, cascade pins,
-pins against release 1.1's abstract, views and the abutted pair,
-equivalence of the routed netlist to the RTL, and the hand-off views,
-committed in `views/` and compared with the rebuilt ones at every sign-off.
+Closed: the 1.6 GHz grade's constraints (the cascade's budgets derived from
+the abutted pair), the RTL changes at the ports, the layout at 625 ps with
+positive setup and hold in sign-off, the hand-off views, the review of the
+new pipeline and clocking (the design review's P1 to P6), the idle check at
+SS with TT and FF beside it, and the comparison of the layout's outline and
+pins with release 1.1's abstract.
 
-Closed in release 1.1: the fix of the hidden restart of the chain's phase
-origin, now part of `rtl/`, `model/` and `tests/`, reviewed case by case
-(the design review's Review of release 1.1, R1 to R9) and tested by the
-chain runs.
+Open, or known weak (details in `doc/design_review.rst` and
+`runs/release_2_0_runs.rst`):
 
-Closed in release 1.2: the recovery of hold cells (10,033 to 4,211), cell
-area, standard-cell power at the workload (44.63 to 28.18 mW) and leakage,
-with the abutted pair's skew bound back above 40 ps (55.7 ps); the stale
-reference cases R2 and R7 of release 1.1's review, now run in the chain
-test within their bounds (worst 326 and 272 of a 65,536 turn against 670
-and 773); the review of the new clocking (the design review's Review of
-release 1.2 clocking, CK1 to CK11); and the comparison of the layout's
-outline and pins with release 1.1's abstract, in CI (`make check-pins`,
-seen to fail on a pin moved by one database unit with `make pin-faults`).
-The run records are `runs/hold_recovery_1.rst`, `runs/clock_gating_1.rst`
-and `runs/release_1_2.rst`.
-
-Open, or known weak (details in `doc/design_review.rst`):
-
-- units in their floorplan regions (target 5 of release 1.2): seven units
-  sit away from the floorplan's intent, four in release 1.1; three region
-  attempts missed setup or the clock bounds, so the placer's choice stands
-  (`runs/placement_1.rst`, `runs/unit_regions_2.rst`);
-- the early SRAM clock still comes after the writers' early clock, which
-  hang two gates deep, so the SRAM inputs keep 3,690 of the 4,211 hold
-  cells (CK2);
+- the idle ratio at SS (16.86% at 625 ps and 17.29% at 678 ps against
+  15%), and with it sign-off's planted
+  fault of the idle check; five attempts missed, and the two that came near
+  15% missed setup;
+- the margins are thin: setup +0.1 ps at SS and hold +1.4 ps at FF in
+  sign-off, and the cascade edges spread 19.1 ps against 20 ps;
+- at 625 ps the closure varies from run to run: the slices' products, which
+  synthesis builds at 672 to 693 ps, closed in runs r20-2, r20-3 and r20-8
+  but missed by 30 ps in r20-5; split multipliers were written and not
+  taken (`runs/release_2_0_runs.rst`);
+- units in their floorplan regions: six units far (release 1.2: seven);
+- the SRAM inputs keep 2,833 of the 3,505 hold cells (CK2);
 - sign-off holds `scan_en` constant in both modes, so the switch from
   capture to shift into the clock gates is timed only by the flow (CK5);
-- the timing margins are thinner by design: setup +4.1 ps at SS and hold
-  +2.2 ps at FF in sign-off, where release 1.1 had +9.5 and +12.4 ps;
-- the outline check (`make outline`) now asks at most 63% of the frozen
-  outline, where it asked 62% within one point, since release 1.2's
-  synthesis fills release 1.1's outline to 60.1%; the planted fault of
-  that check now trips its new criterion that the floorplan holds no
-  clock-tree or hold cell, and its utilization bound was seen to fail by
-  hand on a floorplan with larger flops and inverters (67.2%);
-- release 1.0 keeps the hidden restart; in release 1.1 and 1.2, after an
-  east-end restart every instance rotates by 0 until the chain measures the
-  next symbol (an error bounded by the spacing of the DMRS symbols, not by
-  uptime), and any missed total drops that instance's `ref`, also when the
-  origin did not move;
-- resets of the APB side alone and chains that mix releases are bounded or
-  ruled out in the documents but not run, and the skew bound between a
-  release 1.1 and a release 1.2 instance was not measured;
-- four mutants survive the bench in sign-off's mutation check: three are
-  proved to change no output at the ports (`make mutant-proofs`), and one
-  (bit 2 of the control block's limit register) changes only stall timing,
-  which the specification leaves free;
-- the cell count (83,553 synthesized in release 1.2, 95,538 in release 1.1)
-  is above the planned 80,000, which the specification allows to move;
+- chains that mix release 2.0 with release 1.x are ruled out in the
+  interface and not run; resets of the APB side alone are bounded but not
+  run;
+- four mutants survive the locked bench in sign-off's mutation check: three
+  are proved to change no output at the ports (`make mutant-proofs`), and
+  the fourth, new in release 2.0 (survivor 94, the output unit's owed-beat
+  count), is caught by the lane unit bench (`runs/mutant_proofs_3.rst`);
+- `make ci` as a whole was not run after the release 2.0 changes; its
+  pieces were run by hand;
 - one set of extraction rules serves every corner, and the functional views
   are checked at two operating points, the shift views at the budget only.
 
@@ -180,8 +164,8 @@ to be caught. Make `build/` a link to a folder outside the checkout before
 you start, because a full build writes several gigabytes.
 
 `make handoff` writes the views for the chip and `make views` copies those
-that are committed into `views/`. The views of release 1.1 are committed in
-`views/1.1/` (see `doc/integration.rst`). `make layout-pictures`,
+that are committed into `views/`. The views of releases 1.1 and 1.2 are committed in
+`views/1.1/` and `views/1.2/` (see `doc/integration.rst`). `make layout-pictures`,
 `make unit-regions`, `make hold-classes`, `make power-split`,
 `make sram-slack`, `make path-report` and `make integration-figures` write
 the pictures and the figures of the run records.
@@ -196,13 +180,16 @@ the pictures and the figures of the run records.
 | `scripts/` | the own checks, the mutant proofs, the report scripts and the generators they use |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, its planted faults, the locked limits and the open items |
-| `views/` | the hand-off views that the chip reads, generated by `make handoff`; those of release 1.1 in `views/1.1/` |
+| `views/` | the hand-off views that the chip reads, generated by `make handoff`; those of releases 1.1 and 1.2 in `views/1.1/` and `views/1.2/` |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the run table, a record of each decisive run, sign-off figures and the layout pictures |
 
 ## Earlier releases
 
-`make signoff` at the head builds release 1.2. Releases 1.0 and 1.1 are rebuilt from their release commits, not from the
+`make signoff` at the head builds release 2.0 and signs it off with
+`signoff/pnce_1600.toml`. Release 1.2 is rebuilt from its release commit
+`5423490` by the same command, which signs it off with `signoff/pnce.toml`.
+Releases 1.0 and 1.1 are rebuilt from their release commits, not from the
 current sources. Both were signed off in one run of commit `8f04980`. In a
 clean checkout of that commit, with `build/` a link to an empty folder
 outside it, run
