@@ -21,9 +21,12 @@ reference model in ``model/``.
 
 The RTL is built with two rotation lanes (``LANES`` = 2). The RTL was frozen
 at commit ``02333bf`` (see Floorplan). A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit. The
-only such change is the rule by which the chain detects a restart of its
-phase origin (Chain phase origin), which release 1.1 introduced (Release
+reason from a report, a review or a failing test, named in its commit. Two
+such changes were made: the rule by which the chain detects a restart of its
+phase origin (Chain phase origin), which release 1.1 introduced, and the
+registers that release 2.0 adds for 625 ps at the stream ports, before the
+slices and in the control (Input pacing and throttle, Clocks, gating and
+wake-up). The RTL of release 2.0 is frozen at commit ``012696d`` (Release
 history).
 
 
@@ -1367,6 +1370,14 @@ outline and pins. It recovers hold cells, area and power: synthesis infers
 clock gates, the SRAM clocks run one tree level early, the scan chains are
 stitched by clock net, and the repair on the routed layout gives back the
 SLVT cells that timing does not need (Clocks, gating and wake-up; Scan).
+
+Release 2.0 runs ``clk`` at 625 ps in the same outline and pins. Its RTL,
+frozen at ``012696d``, registers every sample port and the beats and
+reference bits to the slices, drives ``s_axis_tready`` and the weight
+flags from registers of their own, and registers the control's throttle
+terms, which makes the first weight one cycle later. The cascade's inner
+registers are gated, and the cascade's budgets follow from the abutted
+pair (Cascade timing).
 
 Release 1.0 differs in three registers. Its return path is reset, so a
 middle instance or a west end in reset drops the totals that reach it. Its
