@@ -205,7 +205,9 @@ module pnce #(
     wire         in_open_ok;
     wire  [11:0] in_beat_limit;
     wire         in_busy;
+    wire         in_last_taken;
     wire         in_sym_start;
+    wire         in_tready;
     wire   [3:0] in_sym_number;
     wire         in_sym_end;
     wire         in_sym_good;
@@ -230,8 +232,6 @@ module pnce #(
     wire   [3:0] beat_ptrs;
     wire [255:0] beat_data;
 
-    wire in_tready;
-
     pnce_axis_in u_axis_in (
         .clk             (clk),
         .gclk            (clk_input),
@@ -249,6 +249,7 @@ module pnce #(
         .in_open_ok      (in_open_ok),
         .in_beat_limit   (in_beat_limit),
         .in_busy         (in_busy),
+        .in_last_taken   (in_last_taken),
         .in_sym_start    (in_sym_start),
         .in_sym_number   (in_sym_number),
         .in_sym_end      (in_sym_end),
@@ -774,6 +775,7 @@ module pnce #(
         .cfg_coef2        (cfg_coef2),
         .cfg_lambda       (cfg_lambda),
         .cfg_weight_shift (cfg_weight_shift),
+        .in_last_taken    (in_last_taken),
         .in_sym_start     (in_sym_start),
         .in_sym_number    (in_sym_number),
         .in_sym_end       (in_sym_end),

@@ -25,6 +25,7 @@ module pnce_axis_in (
     input  wire         in_busy,
 
     // Symbol events to control
+    output wire         in_last_taken,
     output wire         in_sym_start,
     output wire [3:0]   in_sym_number,
     output wire         in_sym_end,
@@ -60,7 +61,7 @@ module pnce_axis_in (
     localparam DMRS_SPACING = 2'd1;
 
     // Register every port input
-    // No logic stands before these registers, so the port paths run from pin to flop only.
+    // Only tvalid and tlast reach logic ahead of the port's own registers, which decide the next tready.
     reg [255:0] port_data;
     reg         port_last;
     reg  [10:0] port_user;
@@ -73,6 +74,8 @@ module pnce_axis_in (
     reg         enable_seen;
     reg         rst_seen;
     reg  [11:0] port_count;
+    reg         first_next;
+    reg         end_pending;
 
     always @(posedge clk) begin
         port_valid <= s_axis_tvalid;
@@ -153,17 +156,29 @@ module pnce_axis_in (
     wire ready_idle = cfg_enable & (busy | port_full) & (symbol_open ? stream_idle : first_idle);
     wire take_next = accept ? ready_accept : ready_idle;
 
-    // Bound the index of the next port beat
-    // A beat may arrive in this cycle without being seen yet, so both its index and the one after count.
+    // Hold every beat at the port that the beat limit holds, so that no beat waits in the port register for
+    // the limit. A beat may arrive in this cycle without being seen yet, and the port selects between its
+    // index and the one after.
     wire [11:0] count_plus = (port_count == OVER_INDEX) ? OVER_INDEX : port_count + 12'd1;
     wire [11:0] count_base = port_taken ? (port_last ? 12'd0 : count_plus) : port_count;
-    wire        last_limited = in_beat_limit != OVER_INDEX;
-    wire        last_near = (count_base == LAST_INDEX) | (port_open & (count_base == LAST_INDEX - 12'd1));
+    wire [11:0] count_after = (count_base == OVER_INDEX) ? OVER_INDEX : count_base + 12'd1;
+    wire        limit_base = (count_base != OVER_INDEX) & (count_base >= in_beat_limit);
+    wire        limit_after = (count_after != OVER_INDEX) & (count_after >= in_beat_limit);
 
     // Open the port when the port register will be free, or when the held register takes its beat
-    // Throttling the last beat here, and not only at the held register, keeps the throttle at the port.
     wire port_may_full = port_open | (port_full & ~accept);
-    wire port_next = cfg_enable & (busy | port_valid) & (~port_may_full | take_next) & ~(last_limited & last_near);
+    wire port_free = cfg_enable & (busy | port_valid) & (~port_may_full | take_next);
+
+    // A beat that arrives in this cycle is seen from the pins, so that a symbol's first beat is taken only
+    // once the control has handed the previous symbol through the solver. The port closes after every beat
+    // with tlast, and opens for the next first beat once the control is idle again. Both outcomes are
+    // worked out from registers, and the pins only select.
+    wire first_ok = in_open_ok & ~in_sym_end & ~end_pending;
+    wire next_idle = port_free & ~limit_base & ~(first_next & ~first_ok);
+    wire next_taken = port_free & ~limit_after;
+    wire port_transfer = tready_reg & s_axis_tvalid;
+    wire last_transfer = port_transfer & s_axis_tlast;
+    wire port_next = port_transfer ? next_taken & ~s_axis_tlast : next_idle;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -173,6 +188,8 @@ module pnce_axis_in (
             port_ready <= 1'b0;
             port_hold <= 1'b0;
             port_count <= 12'd0;
+            first_next <= 1'b1;
+            end_pending <= 1'b0;
             take_ready <= 1'b0;
             take_capture <= 1'b0;
             gate_reg <= 1'b1;
@@ -186,6 +203,14 @@ module pnce_axis_in (
             port_ready <= port_open;
             port_hold <= port_full & ~accept;
             port_count <= count_base;
+            if (port_transfer) begin
+                first_next <= s_axis_tlast;
+            end
+            if (last_transfer) begin
+                end_pending <= 1'b1;
+            end else if (in_sym_end) begin
+                end_pending <= 1'b0;
+            end
             take_ready <= take_next;
             take_capture <= take_next;
             pace_count <= pace_after;
@@ -353,6 +378,7 @@ module pnce_axis_in (
     assign beat_data = held_data;
 
     // Symbol events
+    assign in_last_taken = port_taken & port_last;
     assign in_sym_start = start_pulse;
     assign in_sym_number = held_user[3:0];
     assign in_sym_end = sym_end_reg;

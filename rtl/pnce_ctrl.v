@@ -16,6 +16,7 @@ module pnce_ctrl (
     input  wire [5:0]   cfg_weight_shift,
 
     // Input side
+    input  wire         in_last_taken,
     input  wire         in_sym_start,
     input  wire [3:0]   in_sym_number,
     input  wire         in_sym_end,
@@ -163,8 +164,28 @@ module pnce_ctrl (
         end
     end
 
-    // Hand each symbol to the solver once the slices have drained. The slices hold the correlation in their
-    // accumulators, so the next symbol waits until the solver is free again.
+    // Hand each symbol to the solver a fixed number of cycles after its last beat was taken at the port, so
+    // that every kind of symbol gives its local sum in the same cycle. The longest drain ends at least a cycle
+    // earlier. It comes when the last beat completes DMRS group 395 and the smoother still has the jobs of
+    // groups 394 and 395.
+    localparam HAND_CYCLES = 6'd34;
+
+    reg   [5:0] hand_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hand_count <= HAND_CYCLES;
+        end else if (in_last_taken) begin
+            hand_count <= 6'd0;
+        end else if (hand_count != HAND_CYCLES) begin
+            hand_count <= hand_count + 6'd1;
+        end
+    end
+
+    wire hand_due = hand_count == HAND_CYCLES;
+
+    // The slices hold the correlation in their accumulators, so the next symbol waits until the solver is free
+    // again.
     reg   [2:0] state;
     reg   [1:0] settle_count;
     reg   [7:0] done_seen;
@@ -189,7 +210,7 @@ module pnce_ctrl (
                 end
                 WAIT: begin
                     done_seen <= done_seen | slice_done;
-                    if (all_done & solver_free) begin
+                    if (all_done & solver_free & hand_due) begin
                         state <= TAKE;
                     end
                 end
