@@ -92,7 +92,7 @@ module pnce #(
 
     // Reset distribution
     // Every unit takes its synchronous reset from a register of its own on the ungated clock, two cycles
-    // behind the synchroniser, whose output then drives only rst_root and the port handshakes below.
+    // behind the synchroniser, whose output then drives only rst_root.
     reg             rst_root;
     reg             rst_axis_in;
     reg             rst_refgen;
@@ -169,6 +169,8 @@ module pnce #(
     wire        cfg_update;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire apb_ready;
+
     pnce_apb u_apb (
         .pclk             (pclk),
         .presetn_sync_n   (presetn_sync_n),
@@ -178,7 +180,7 @@ module pnce #(
         .apb_paddr        (apb_paddr),
         .apb_pwdata       (apb_pwdata),
         .apb_prdata       (apb_prdata),
-        .apb_pready       (apb_pready),
+        .apb_pready       (apb_ready),
         .apb_pslverr      (apb_pslverr),
         .clk              (clk),
         .rst_sync_n       (rst_apb_n),
@@ -821,9 +823,19 @@ module pnce #(
         .stat_errors      (stat_errors)
     );
 
-    // Refuse transfers at once while the compute reset is asserted
-    assign s_axis_tready = in_tready & rst_sync_n;
-    assign m_axis_tvalid = out_tvalid & rst_sync_n;
+    // Refuse beats from the pin while the compute reset is asserted, and stop offering weights from the first edge
+    // that sees it. rst_n is asserted and released synchronously to clk, so both are timed from the pin.
+    reg rst_seen_n;
+
+    always @(posedge clk) begin
+        rst_seen_n <= rst_n;
+    end
+
+    assign s_axis_tready = in_tready & rst_n;
+    assign m_axis_tvalid = out_tvalid & rst_seen_n;
+
+    // presetn is asserted and released synchronously to pclk
+    assign apb_pready = apb_ready & presetn;
 
     assign scan_out = 16'd0;
 
