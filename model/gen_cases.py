@@ -671,8 +671,8 @@ def case_chain4_late_east(writer, seed, lanes):
 
 # The skew cases reset instance 1 after its last beat of symbol 2, so instance 2 times out on the west sum and
 # sends its own sum alone 162 cycles after its local sum. The tuples give the cycles in which the local sums of
-# symbol 2 are ready, and the bench delays each carrier's input to match. The ends take DMRS in the same symbols,
-# whose local sums come 21 cycles later, so that the spread of the local sums is the same in every symbol.
+# symbol 2 are ready, and the bench delays each carrier's input to match. Every kind of symbol gives its local sum
+# the same number of cycles after its last beat, so the spread of the local sums is the same in every symbol.
 SKEW_DMRS_MASKS = (0x0011, 0x0002, 0x0004, 0x0011)
 
 

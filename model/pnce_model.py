@@ -689,13 +689,13 @@ def cascade_exchange(members, events=None, in_reset=()):
 WEST_WAIT = 160
 TOTAL_WAIT = 320
 
-# Cycles from the handshake of a symbol's last beat to the cycle in which its local sum is ready
-SUM_DELAY = 111
-SUM_DELAY_DMRS = 132
+# Cycles from the handshake of a symbol's last beat to the cycle in which its local sum is ready, the same for
+# every kind of symbol
+SUM_DELAY = 143
 
 
 def sum_delay(kind, good=1):
-    return SUM_DELAY_DMRS if kind == 'dmrs' and good else SUM_DELAY
+    return SUM_DELAY
 
 
 def cascade_timed(members, ready, in_reset=()):
