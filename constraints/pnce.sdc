@@ -120,17 +120,21 @@ set_input_delay {*}$pclk_io -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$pclk_io -max $test_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_io -min 0 [get_ports {scan_out[15]}]
 
-# Asynchronous resets
+# Resets
 
-# Each reset asserts asynchronously and is released through its own
-# synchroniser, so it is bounded by one period of the clock that it releases,
-# without a hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Each reset is asserted and released at a rising edge of its own clock. It
+# gates its port handshakes straight from the pin, so those paths and the
+# synchroniser's clear are timed like any input.
+set_input_delay {*}$clk_io -max 100 [get_ports rst_n]
+set_input_delay {*}$clk_io -min 0 [get_ports rst_n]
+set_input_delay {*}$pclk_io -max 4000 [get_ports presetn]
+set_input_delay {*}$pclk_io -min 0 [get_ports presetn]
 
-# Same bound for the APB reset, at the pclk period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+# presetn reaches clk registers only through the test-mode bypass of its
+# synchroniser, which the functional modes hold off. Bound it as a crossing
+# into the compute side's synchroniser, within one pclk period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]
 
 # Clock domain crossings
 
