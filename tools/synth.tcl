@@ -33,6 +33,13 @@ set_design_rules -same_polarity -keep_tap_names
 # Constrain
 read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 
+# Leave presetn's pclk input delay to layout and sign-off. gatesyn takes each
+# register's required time from the tightest bound that reaches it, so the
+# delay met the status registers' clk-to-pclk bound, missed by 270 ps and
+# relaxed the whole clock (FLOW-042). Without it presetn stays bounded into
+# clk by its maximum delay.
+unset_input_delay -clock pclk [get_ports presetn]
+
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical *u_icg]
 
