@@ -53,6 +53,35 @@ foreach corner {slow fast} {
     }
 }
 
+# Time each reset's path to the port handshakes that it gates, and to the
+# register that drops m_axis_tvalid
+puts "\nReset path                     Corner  Check  Slack (ps)  Launch"
+foreach {from to} {rst_n s_axis_tready rst_n rst_seen_n presetn apb_pready} {
+    if {$to eq "rst_seen_n"} {
+        set ends [get_pins -quiet rst_seen_n*/D]
+    } else {
+        set ends [get_ports $to]
+    }
+    foreach {corner side check} {slow max setup fast min hold} {
+        set paths {}
+        if {[llength $ends] > 0} {
+            set paths [find_timing_paths -from [get_ports $from] -to $ends -scenes $corner -path_delay $side]
+        }
+        set launch none
+        if {[llength $paths] == 0} {
+            set slack unconstrained
+        } else {
+            set path [lindex $paths 0]
+            set slack [format %.1f [get_property $path slack]]
+            set start_clock [get_property $path startpoint_clock]
+            if {$start_clock ne "" && $start_clock ne "NULL"} {
+                set launch [get_name $start_clock]
+            }
+        }
+        puts [format "%-30s %-7s %-6s %-11s %s" "$from -> $to" $corner $check $slack $launch]
+    }
+}
+
 # Show the worst paths
 report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -scenes fast -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 1

@@ -51,6 +51,33 @@ def main():
         else:
             print('check_slack: %s %s WNS %.1f ps on %d endpoints, not listed' % (corner, check, wns, endpoints))
             failed += 1
+    # Each reset's paths to the handshakes that it gates must be timed and met
+    reset_pattern = re.compile(r'^(\S+) -> (\S+)\s+(slow|fast)\s+(setup|hold)\s+(\S+)\s+(\S+)\s*$')
+    reset_clocks = {'rst_n': 'clk', 'presetn': 'pclk'}
+    reset_rows = []
+    with open(log) as report:
+        for line in report:
+            match = reset_pattern.match(line)
+            if match:
+                reset_rows.append(match.groups())
+    if len(reset_rows) != 6:
+        print('check_slack: expected 6 reset path rows in %s, found %d' % (log, len(reset_rows)))
+        failed += 1
+    for start, end, corner, check, slack, launch in reset_rows:
+        name = '%s -> %s %s %s' % (start, end, corner, check)
+        if slack == 'unconstrained':
+            print('check_slack: reset path %s is not timed' % name)
+            failed += 1
+        elif launch != reset_clocks.get(start):
+            print('check_slack: reset path %s is timed from %s, not against %s' % (name, launch,
+                                                                                 reset_clocks.get(start)))
+            failed += 1
+        elif float(slack) < 0.0:
+            print('check_slack: reset path %s slack %s ps' % (name, slack))
+            failed += 1
+        else:
+            print('check_slack: reset path %s slack %s ps, met' % (name, slack))
+            passed += 1
     print('%d passed, %d failed' % (passed, failed))
     return 1 if failed else 0
 
