@@ -138,7 +138,11 @@ ECO := $(LAYOUT)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS := $(LAYOUT)/reports/asap7/$(DESIGN)/eco
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
+# Hold the ECO's own route to the open items, on every call. The antenna log
+# is not judged, because the kit's LEFs carry no antenna rules.
 eco: $(ECO)/6_final.gds
+	LAYOUT_DB=$(ECO)/6_final.odb ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt PENDING=signoff/pending \
+	    $(LAYOUT_TOOL) scripts/check_eco_route.tcl 2>&1 | tee $(ECO_REPORTS)/eco_route_check.log
 
 $(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/vt_recovery.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
