@@ -623,6 +623,22 @@ def case_negative_mean(writer, seed, lanes):
     run_single(writer, rng, plans, radio, [carrier], None, lanes)
 
 
+# Port timing cases at POSITION 3, where the bench times each symbol's local sum by its total
+
+def case_local_sum(writer, seed, lanes):
+    # Every kind of symbol once or more: plain, PTRS at offset 23 with dense spacing, good DMRS, DMRS cut short
+    # by tlast on beat 1,000 and on beat 3,165, and one-beat symbols of each kind, then a second slot that takes
+    # estimates again.
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    lengths = {5: 1001, 6: 1, 10: 1, 11: 3166, 12: 1}
+    plans = [SymbolPlan(40, symbol, length=lengths.get(symbol, BEATS_PER_SYMBOL)) for symbol in range(14)]
+    plans += [SymbolPlan(41, 2), SymbolPlan(41, 3)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x1924, 0x22CA, dense=1, offset=23)
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
 # Chain of four
 
 from pnce_model import (  # noqa: E402
@@ -1044,6 +1060,7 @@ CASES = [
     ('first_weights', case_first_weights),
     ('resets', case_resets),
     ('negative_mean', case_negative_mean),
+    ('local_sum', case_local_sum),
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
     ('chain4_late_east', case_chain4_late_east),

@@ -33,6 +33,10 @@ test=reset_both seed=13"
 chain_runs="seed=1 reset_point=late reset_point=late_east skew=take skew=bound skew=beyond skew=beyond_east
 reset_point=held_east reset_point=middle_sum reset_point=middle_total reset_point=east_then_middle
 reset_point=middle_then_east reset_point=all reset_point=middle_sum_dmrs discard=dmrs"
+port_runs="test=local_sum pace=back_to_back
+test=local_sum pace=radio
+test=local_sum pace=random seed=3
+test=local_sum pace=last_gap seed=5"
 
 # The clock-gate cell comes from the PDK unless a model stands in tb/
 cell_models=""
@@ -110,6 +114,22 @@ else
   echo "$runs" | while IFS= read -r plusargs; do
     selected "$plusargs" && echo "FAIL pnce_tb $(echo "$plusargs" | tr ' ' ',') (not built)"
   done | tee "$build/results.txt"
+fi
+
+port_wanted=0
+for plusargs in $(echo "$port_runs" | sed 's/ .*//'); do
+  selected "$plusargs" && port_wanted=1
+done
+if [ "$port_wanted" -eq 1 ]; then
+  if build_bench port_tb tests/port_tb.sv; then
+    echo "$port_runs" | while IFS= read -r plusargs; do
+      selected "$plusargs" && run_one port_tb "$plusargs"
+    done | tee -a "$build/results.txt"
+  else
+    echo "$port_runs" | while IFS= read -r plusargs; do
+      selected "$plusargs" && echo "FAIL port_tb $(echo "$plusargs" | tr ' ' ',') (not built)"
+    done | tee -a "$build/results.txt"
+  fi
 fi
 
 if selected "test=chain"; then

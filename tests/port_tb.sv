@@ -1,0 +1,577 @@
+// Sample port testbench
+`timescale 1ns/1ps
+
+module port_tb;
+
+  // Cycles from the cycle in which a symbol's last beat transfers to the cycle in which its local sum is ready
+  parameter int LOCAL_SUM = 142;
+
+  localparam real RESET_NS = 40.0;
+  localparam int TOTAL_LAG = 4;
+  localparam int STALL_LIMIT = 40000;
+  localparam int BEATS_PER_SYMBOL = 3168;
+  localparam int RESYNC_SYMBOLS = 3;
+
+  real   period_ns = 0.678;
+  real   pclk_phase_ns = 0.0;
+  string test = "local_sum";
+  string pace = "back_to_back";
+  string cases = "tests/cases";
+  int    seed = 1;
+  int    local_sum = LOCAL_SUM;
+  bit    broken = 0;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
+
+  // Ports
+  wire [255:0] s_axis_tdata;
+  wire         s_axis_tvalid;
+  wire         s_axis_tready;
+  wire         s_axis_tlast;
+  wire [10:0]  s_axis_tuser;
+  wire [255:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  wire         m_axis_tready;
+  wire         m_axis_tlast;
+  wire [3:0]   m_axis_tuser;
+  wire [31:0]  m_axis_tkeep;
+  wire         casc_w_total_valid;
+  wire [3:0]   casc_w_total_tag;
+  wire [39:0]  casc_w_total_num;
+  wire [23:0]  casc_w_total_den;
+  wire [15:0]  casc_w_total_phase;
+  wire         casc_w_total_anchor;
+  wire         casc_e_sum_valid;
+  wire [3:0]   casc_e_sum_tag;
+  wire [39:0]  casc_e_sum_num;
+  wire [23:0]  casc_e_sum_den;
+  wire         casc_e_sum_anchor;
+  wire         apb_psel;
+  wire         apb_penable;
+  wire         apb_pwrite;
+  wire [11:0]  apb_paddr;
+  wire [31:0]  apb_pwdata;
+  wire [31:0]  apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire [15:0]  scan_out;
+
+  // Drivers of the agent
+  wire [255:0] agent_tdata;
+  wire         agent_tvalid;
+  wire         agent_tlast;
+  wire [10:0]  agent_tuser;
+  wire         agent_m_tready;
+  wire         agent_psel;
+  wire         agent_penable;
+  wire         agent_pwrite;
+  wire [11:0]  agent_paddr;
+  wire [31:0]  agent_pwdata;
+  wire         unused_sum_valid;
+  wire [3:0]   unused_sum_tag;
+  wire [39:0]  unused_sum_num;
+  wire [23:0]  unused_sum_den;
+  wire         unused_sum_anchor;
+  wire         unused_total_valid;
+  wire [3:0]   unused_total_tag;
+  wire [39:0]  unused_total_num;
+  wire [23:0]  unused_total_den;
+  wire [15:0]  unused_total_phase;
+  wire         unused_total_anchor;
+
+  // The bench's own drivers, which take the streams over from the agent while own is set
+  bit          own = 0;
+  logic [255:0] own_tdata = 0;
+  logic         own_tvalid = 0;
+  logic         own_tlast = 0;
+  logic [10:0]  own_tuser = 0;
+  logic         own_m_tready = 0;
+
+  assign s_axis_tdata = own ? own_tdata : agent_tdata;
+  assign s_axis_tvalid = own ? own_tvalid : agent_tvalid;
+  assign s_axis_tlast = own ? own_tlast : agent_tlast;
+  assign s_axis_tuser = own ? own_tuser : agent_tuser;
+  assign m_axis_tready = own ? own_m_tready : agent_m_tready;
+  assign apb_psel = agent_psel;
+  assign apb_penable = agent_penable;
+  assign apb_pwrite = agent_pwrite;
+  assign apb_paddr = agent_paddr;
+  assign apb_pwdata = agent_pwdata;
+
+  // A single instance, so both cascade inputs stay low
+  pnce dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .s_axis_tdata        (s_axis_tdata),
+    .s_axis_tvalid       (s_axis_tvalid),
+    .s_axis_tready       (s_axis_tready),
+    .s_axis_tlast        (s_axis_tlast),
+    .s_axis_tuser        (s_axis_tuser),
+    .m_axis_tdata        (m_axis_tdata),
+    .m_axis_tvalid       (m_axis_tvalid),
+    .m_axis_tready       (m_axis_tready),
+    .m_axis_tlast        (m_axis_tlast),
+    .m_axis_tuser        (m_axis_tuser),
+    .m_axis_tkeep        (m_axis_tkeep),
+    .casc_w_sum_valid    (1'b0),
+    .casc_w_sum_tag      (4'h0),
+    .casc_w_sum_num      (40'h0),
+    .casc_w_sum_den      (24'h0),
+    .casc_w_sum_anchor   (1'b0),
+    .casc_w_total_valid  (casc_w_total_valid),
+    .casc_w_total_tag    (casc_w_total_tag),
+    .casc_w_total_num    (casc_w_total_num),
+    .casc_w_total_den    (casc_w_total_den),
+    .casc_w_total_phase  (casc_w_total_phase),
+    .casc_w_total_anchor (casc_w_total_anchor),
+    .casc_e_sum_valid    (casc_e_sum_valid),
+    .casc_e_sum_tag      (casc_e_sum_tag),
+    .casc_e_sum_num      (casc_e_sum_num),
+    .casc_e_sum_den      (casc_e_sum_den),
+    .casc_e_sum_anchor   (casc_e_sum_anchor),
+    .casc_e_total_valid  (1'b0),
+    .casc_e_total_tag    (4'h0),
+    .casc_e_total_num    (40'h0),
+    .casc_e_total_den    (24'h0),
+    .casc_e_total_phase  (16'h0),
+    .casc_e_total_anchor (1'b0),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (16'h0000),
+    .scan_out            (scan_out)
+  );
+
+  pnce_agent #(.NEIGHBOURS(0)) agent (
+    .clk                 (clk),
+    .pclk                (pclk),
+    .rst_n               (rst_n),
+    .presetn             (presetn),
+    .s_axis_tdata        (agent_tdata),
+    .s_axis_tvalid       (agent_tvalid),
+    .s_axis_tready       (own ? 1'b0 : s_axis_tready),
+    .s_axis_tlast        (agent_tlast),
+    .s_axis_tuser        (agent_tuser),
+    .m_axis_tdata        (m_axis_tdata),
+    .m_axis_tvalid       (own ? 1'b0 : m_axis_tvalid),
+    .m_axis_tready       (agent_m_tready),
+    .m_axis_tlast        (m_axis_tlast),
+    .m_axis_tuser        (m_axis_tuser),
+    .m_axis_tkeep        (m_axis_tkeep),
+    .casc_w_sum_valid    (unused_sum_valid),
+    .casc_w_sum_tag      (unused_sum_tag),
+    .casc_w_sum_num      (unused_sum_num),
+    .casc_w_sum_den      (unused_sum_den),
+    .casc_w_sum_anchor   (unused_sum_anchor),
+    .casc_w_total_valid  (casc_w_total_valid),
+    .casc_w_total_tag    (casc_w_total_tag),
+    .casc_w_total_num    (casc_w_total_num),
+    .casc_w_total_den    (casc_w_total_den),
+    .casc_w_total_phase  (casc_w_total_phase),
+    .casc_w_total_anchor (casc_w_total_anchor),
+    .casc_e_sum_valid    (casc_e_sum_valid),
+    .casc_e_sum_tag      (casc_e_sum_tag),
+    .casc_e_sum_num      (casc_e_sum_num),
+    .casc_e_sum_den      (casc_e_sum_den),
+    .casc_e_sum_anchor   (casc_e_sum_anchor),
+    .casc_e_total_valid  (unused_total_valid),
+    .casc_e_total_tag    (unused_total_tag),
+    .casc_e_total_num    (unused_total_num),
+    .casc_e_total_den    (unused_total_den),
+    .casc_e_total_phase  (unused_total_phase),
+    .casc_e_total_anchor (unused_total_anchor),
+    .apb_psel            (agent_psel),
+    .apb_penable         (agent_penable),
+    .apb_pwrite          (agent_pwrite),
+    .apb_paddr           (agent_paddr),
+    .apb_pwdata          (agent_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr)
+  );
+
+  // Compute clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock, with a phase that follows the seed
+  initial begin
+    int value;
+    value = 1;
+    void'($value$plusargs("seed=%d", value));
+    pclk_phase_ns = real'((value * 7919) % 10000) / 1000.0;
+    #(pclk_phase_ns);
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Watchdog
+  initial begin
+    #200000.0;
+    $display("ERROR watchdog: run %s still going", test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void fail(string text);
+    agent.fail(text);
+  endfunction
+
+  // Cycle count
+  // Cycle n is the rising clk edge at which cycle reads n. A transfer, or a pulse such as casc_w_total_valid,
+  // belongs to the cycle of the edge at which it is sampled high. At POSITION 3 the total of a symbol leaves
+  // TOTAL_LAG cycles after its local sum is ready, so the local sum of a symbol whose last beat transfers in cycle
+  // n and whose total leaves in cycle q is ready q - TOTAL_LAG - n cycles after its last beat.
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Name the kind of a symbol by the masks that the bench last wrote
+  function automatic string kind_name(logic [3:0] number);
+    if (agent.shadow[2][number])
+      return "DMRS";
+    if (agent.shadow[3][number])
+      return "PTRS";
+    return "plain";
+  endfunction
+
+  // Port monitor
+  // Every symbol that ends at the port waits for its total, oldest first. A reset clears the queue, because the
+  // symbols in flight are lost.
+  bit         check_sums = 0;
+  bit         next_first = 1;
+  bit         resync_next = 0;
+  int         beats_in_symbol = 0;
+  logic [3:0] first_number = 0;
+  string      first_kind = "";
+  string      last_names [$];
+  int         pending_cycle [$];
+  logic [3:0] pending_tag [$];
+  string      pending_name [$];
+  int         sum_delays [$];
+  string      sum_names [$];
+
+  always @(posedge clk) begin
+    bit transfer;
+    int delay;
+    transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+
+    if (rst_n !== 1'b1) begin
+      pending_cycle.delete();
+      pending_tag.delete();
+      pending_name.delete();
+      resync_next = 1;
+      if (!next_first)
+        first_kind = "resync";
+    end
+
+    if (transfer) begin
+      if (next_first) begin
+        first_number = s_axis_tuser[3:0];
+        first_kind = resync_next ? "resync" : kind_name(first_number);
+      end
+      beats_in_symbol++;
+      next_first = s_axis_tlast;
+      if (s_axis_tlast) begin
+        last_names.push_back($sformatf("%s symbol %0d of %0d beats", first_kind, first_number, beats_in_symbol));
+        pending_cycle.push_back(cycle);
+        pending_tag.push_back(s_axis_tuser[3:0]);
+        pending_name.push_back(last_names[$]);
+        beats_in_symbol = 0;
+        resync_next = 0;
+      end
+    end
+
+    // Time the local sum by the total
+    if (casc_w_total_valid === 1'b1 && rst_n === 1'b1) begin
+      while (pending_tag.size() > 0 && pending_tag[0] != casc_w_total_tag) begin
+        if (check_sums)
+          fail($sformatf("no total for %s", pending_name[0]));
+        void'(pending_cycle.pop_front());
+        void'(pending_tag.pop_front());
+        void'(pending_name.pop_front());
+      end
+      if (pending_tag.size() == 0) begin
+        if (check_sums)
+          fail($sformatf("total with tag %0d in cycle %0d, and no symbol waits for it", casc_w_total_tag, cycle));
+      end else begin
+        delay = cycle - TOTAL_LAG - pending_cycle.pop_front();
+        void'(pending_tag.pop_front());
+        sum_delays.push_back(delay);
+        sum_names.push_back(pending_name.pop_front());
+        $display("%s: local sum ready %0d cycles after its last beat", sum_names[$], delay);
+        if (check_sums && delay != local_sum)
+          fail($sformatf("local sum of %s ready %0d cycles after its last beat, %0d expected", sum_names[$], delay,
+                         local_sum));
+      end
+    end
+  end
+
+  // Own source
+  // Symbols of random beats from a plan, one beat offered in every cycle that the pace allows
+  bit          own_run = 0;
+  bit          own_offered = 0;
+  int          own_index = 0;
+  int          own_interval = 0;
+  int          own_valid_percent = 100;
+  int          own_last_gap = 0;
+  int          own_wait = 0;
+  logic [3:0]  plan_number [$];
+  int          plan_length [$];
+
+  always @(posedge clk) begin
+    if (own_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      own_offered = 0;
+      own_wait = own_interval > 0 ? own_interval - 1 : 0;
+      if (own_tlast) begin
+        own_index = 0;
+        void'(plan_number.pop_front());
+        void'(plan_length.pop_front());
+      end else begin
+        own_index++;
+      end
+      if (own_valid_percent < 100 && agent.random_range(0, 99) >= own_valid_percent)
+        own_wait += agent.random_range(1, 6);
+      if (own_last_gap > 0 && plan_length.size() > 0 && own_index == plan_length[0] - 1)
+        own_wait += agent.random_range(1, own_last_gap);
+    end
+    if (!own_offered) begin
+      if (own_wait > 0) begin
+        own_wait--;
+        own_tvalid <= 0;
+      end else if (own_run && plan_length.size() > 0) begin
+        own_tvalid <= 1;
+        own_tdata <= {agent.random32(), agent.random32(), agent.random32(), agent.random32(),
+                      agent.random32(), agent.random32(), agent.random32(), agent.random32()};
+        own_tlast <= own_index == plan_length[0] - 1;
+        own_tuser <= {7'd33, plan_number[0]};
+        own_offered = 1;
+      end else begin
+        own_tvalid <= 0;
+      end
+    end
+  end
+
+  function automatic void plan_symbol(logic [3:0] number, int length);
+    plan_number.push_back(number);
+    plan_length.push_back(length);
+  endfunction
+
+  // Resets
+
+  function automatic real random_phase_ns();
+    return period_ns * real'(agent.random_range(2, 98)) / 100.0;
+  endfunction
+
+  task automatic power_on();
+    #0.5;
+    rst_n = 0;
+    presetn = 0;
+    #100.0;
+    rst_n = 1;
+    presetn = 1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic full_reset();
+    @(posedge clk);
+    #(random_phase_ns());
+    rst_n = 0;
+    presetn = 0;
+    agent.compute_reset(0);
+    agent.shadow_reset();
+    #(100.0);
+    rst_n = 1;
+    presetn = 1;
+  endtask
+
+  // Wait until the source has handed over a beat index
+  task automatic wait_beats(int target);
+    int idle;
+    int previous;
+    idle = 0;
+    while (!broken && agent.source_index < target) begin
+      previous = agent.accepted_beats;
+      @(posedge clk);
+      idle = agent.accepted_beats == previous ? idle + 1 : 0;
+      if (idle > STALL_LIMIT) begin
+        fail($sformatf("input stalled at beat %0d of %0d", agent.source_index, agent.in_data.size()));
+        broken = 1;
+      end
+    end
+  endtask
+
+  // Wait for every expected weight beat, then read the status registers
+  task automatic finish_vectors();
+    int idle;
+    int previous;
+    idle = 0;
+    while (!broken && agent.sink_index < agent.expect_data.size()) begin
+      previous = agent.sink_index;
+      @(posedge clk);
+      idle = agent.sink_index == previous ? idle + 1 : 0;
+      if (idle > STALL_LIMIT) begin
+        fail($sformatf("weights stopped after %0d of %0d beats", agent.sink_index, agent.expect_data.size()));
+        broken = 1;
+      end
+    end
+    repeat (400) @(posedge clk);
+    agent.check_status(int'(expected("reg_symbols", agent.count_last(0))), expected("reg_errors", 0), 1);
+  endtask
+
+  function automatic longint expected(string key, longint fallback);
+    if (agent.expect_value.exists(key))
+      return agent.expect_value[key];
+    return fallback;
+  endfunction
+
+  // Load a case and configure the block for it
+  task automatic start_vectors(string folder);
+    agent.case_restart();
+    agent.load_case({cases, "/", folder});
+    full_reset();
+    agent.apply_config(0);
+    agent.sink_check = 1;
+    agent.cascade_check = 1;
+    agent.ready_percent = 100;
+    resync_next = 0;
+  endtask
+
+  // Wait until every symbol that ended has its total
+  task automatic wait_totals();
+    int waited;
+    waited = 0;
+    while (!broken && pending_cycle.size() > 0 && waited < STALL_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (pending_name[k])
+      fail($sformatf("no total for %s", pending_name[k]));
+  endtask
+
+  // Local sums of every kind of symbol
+  // The vectors hold every kind of symbol, and the pace sets how the beats reach the port. Then a reset in
+  // mid-symbol makes each of a few symbols a resync symbol, which the bench's own source sends with the same pace.
+  task automatic run_local_sum();
+    int first;
+    int last;
+    logic [3:0] numbers [RESYNC_SYMBOLS];
+    int beat;
+    power_on();
+    start_vectors("local_sum");
+    case (pace)
+      "back_to_back": ;
+      "radio": begin
+        agent.pace_interval = 4;
+        agent.pace_start = agent.cycle + 10;
+        own_interval = 4;
+      end
+      "random": begin
+        agent.valid_percent = agent.random_range(50, 90);
+        own_valid_percent = agent.valid_percent;
+      end
+      "last_gap": begin
+        for (int s = 0; s < agent.symbol_first.size(); s++) begin
+          last = s + 1 < agent.symbol_first.size() ? agent.symbol_first[s + 1] - 1 : agent.in_data.size() - 1;
+          if (last > agent.symbol_first[s])
+            agent.beat_gap_plan[last - 1] = agent.random_range(1, 40);
+          agent.gap_plan[s + 1] = agent.random_range(0, 40);
+        end
+        own_last_gap = 40;
+      end
+      default: begin
+        fail($sformatf("unknown pace %s, expected back_to_back, radio, random or last_gap", pace));
+        broken = 1;
+        return;
+      end
+    endcase
+    $display("pace %s: source offers %0d%% of cycles, one beat every %0d cycles at most", pace, agent.valid_percent,
+             agent.pace_interval > 0 ? agent.pace_interval : 1);
+    check_sums = 1;
+    agent.source_start(agent.in_data.size());
+    wait_beats(agent.in_data.size());
+    finish_vectors();
+    wait_totals();
+    if (broken)
+      return;
+
+    // Resync symbols from the bench's own source
+    agent.sink_check = 0;
+    agent.cascade_check = 0;
+    own = 1;
+    own_m_tready = 1;
+    numbers = '{4'd2, 4'd3, 4'd4};
+    for (int k = 0; k < RESYNC_SYMBOLS && !broken; k++) begin
+      plan_symbol(numbers[k], BEATS_PER_SYMBOL);
+      own_run = 1;
+      beat = agent.random_range(8, BEATS_PER_SYMBOL - 60);
+      while (own_index < beat && !broken)
+        @(posedge clk);
+      @(posedge clk);
+      #(random_phase_ns());
+      $display("rst_n at beat %0d of %s symbol %0d", own_index, kind_name(numbers[k]), numbers[k]);
+      rst_n = 0;
+      #(RESET_NS);
+      rst_n = 1;
+      while (plan_length.size() > 0 && !broken)
+        @(posedge clk);
+    end
+    plan_symbol(4'd0, BEATS_PER_SYMBOL);
+    while (plan_length.size() > 0 && !broken)
+      @(posedge clk);
+    wait_totals();
+    own_run = 0;
+
+    // Summary
+    first = -1;
+    last = -1;
+    foreach (sum_delays[k]) begin
+      if (first < 0 || sum_delays[k] < first)
+        first = sum_delays[k];
+      if (sum_delays[k] > last)
+        last = sum_delays[k];
+    end
+    $display("%0d local sums ready %0d to %0d cycles after their last beats, LOCAL_SUM %0d", sum_delays.size(), first,
+             last, local_sum);
+    if (sum_delays.size() != agent.symbol_first.size() + RESYNC_SYMBOLS + 1)
+      fail($sformatf("%0d local sums timed, %0d symbols sent", sum_delays.size(),
+                     agent.symbol_first.size() + RESYNC_SYMBOLS + 1));
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("pace=%s", pace));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("local_sum=%d", local_sum));
+    agent.seed(seed);
+    $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns, LOCAL_SUM %0d", test, seed, period_ns,
+             pclk_phase_ns, local_sum);
+    case (test)
+      "local_sum":   run_local_sum();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    $display("%0d errors", agent.errors);
+    if (agent.errors == 0 && !broken)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
