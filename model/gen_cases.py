@@ -639,6 +639,18 @@ def case_local_sum(writer, seed, lanes):
     run_single(writer, rng, plans, radio, [carrier], None, lanes)
 
 
+def case_late_write(writer, seed, lanes):
+    # Keep the reset configuration, so that symbol 1 is plain and 2 a DMRS symbol. The bench starts the write of
+    # DMRS_MASK after the first beat of symbol 2 has transferred, so only symbol 3 takes the new value.
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    plans = [SymbolPlan(9, symbol) for symbol in (1, 2, 3)]
+    plans[0].writes = [ctrl(POSITION_SINGLE)]
+    plans[2].writes = [(REG_DMRS_MASK, 0x0008)]
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
 # Chain of four
 
 from pnce_model import (  # noqa: E402
@@ -1061,6 +1073,7 @@ CASES = [
     ('resets', case_resets),
     ('negative_mean', case_negative_mean),
     ('local_sum', case_local_sum),
+    ('late_write', case_late_write),
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
     ('chain4_late_east', case_chain4_late_east),

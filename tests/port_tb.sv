@@ -10,7 +10,9 @@ module port_tb;
   localparam int TOTAL_LAG = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int BEATS_PER_SYMBOL = 3168;
+  localparam int WRITE_DELAY = 3;
   localparam int RESYNC_SYMBOLS = 3;
+  localparam logic [2:0] CONTROL_IDLE = 3'd0;
 
   real   period_ns = 0.678;
   real   pclk_phase_ns = 0.0;
@@ -253,11 +255,17 @@ module port_tb;
   // Every symbol that ends at the port waits for its total, oldest first. A reset clears the queue, because the
   // symbols in flight are lost.
   bit         check_sums = 0;
+  bit         check_first = 0;
   bit         next_first = 1;
   bit         resync_next = 0;
+  bit         after_last = 0;
+  bit         awaiting_control = 0;
+  bit         control_left = 0;
   int         beats_in_symbol = 0;
   logic [3:0] first_number = 0;
   string      first_kind = "";
+  int         first_cycles [$];
+  int         last_cycles [$];
   string      last_names [$];
   int         pending_cycle [$];
   logic [3:0] pending_tag [$];
@@ -277,22 +285,49 @@ module port_tb;
       resync_next = 1;
       if (!next_first)
         first_kind = "resync";
+      after_last = 0;
+      awaiting_control = 0;
+    end
+
+    // The cycle after a last beat
+    if (after_last) begin
+      after_last = 0;
+      if (check_first && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high in cycle %0d, the cycle after the last beat of %s", cycle,
+                       last_names[$]));
+    end
+
+    // Follow the control from a last beat until it is idle again
+    if (awaiting_control) begin
+      if (dut.u_ctrl.state !== CONTROL_IDLE)
+        control_left = 1;
+      else if (control_left)
+        awaiting_control = 0;
     end
 
     if (transfer) begin
       if (next_first) begin
         first_number = s_axis_tuser[3:0];
         first_kind = resync_next ? "resync" : kind_name(first_number);
+        first_cycles.push_back(cycle);
+        if (check_first && awaiting_control)
+          fail($sformatf("first beat of symbol %0d transferred in cycle %0d, while the control still held %s, %s %0d",
+                         first_number, cycle, last_names[$], "whose last beat transferred in cycle",
+                         last_cycles[$]));
       end
       beats_in_symbol++;
       next_first = s_axis_tlast;
       if (s_axis_tlast) begin
+        last_cycles.push_back(cycle);
         last_names.push_back($sformatf("%s symbol %0d of %0d beats", first_kind, first_number, beats_in_symbol));
         pending_cycle.push_back(cycle);
         pending_tag.push_back(s_axis_tuser[3:0]);
         pending_name.push_back(last_names[$]);
         beats_in_symbol = 0;
         resync_next = 0;
+        after_last = 1;
+        awaiting_control = 1;
+        control_left = 0;
       end
     end
 
@@ -320,6 +355,17 @@ module port_tb;
       end
     end
   end
+
+  // Nonzero weight beats per symbol number
+  int weight_beats [16];
+  int live_beats [16];
+
+  always @(posedge clk)
+    if (!own && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      weight_beats[m_axis_tuser]++;
+      if (m_axis_tdata != 0)
+        live_beats[m_axis_tuser]++;
+    end
 
   // Own source
   // Symbols of random beats from a plan, one beat offered in every cycle that the pace allows
@@ -552,6 +598,38 @@ module port_tb;
                      agent.symbol_first.size() + RESYNC_SYMBOLS + 1));
   endtask
 
+  // A write that begins after a symbol's first beat has transferred
+  // The source sends back to back. The writes that the vectors list before the third symbol start a few cycles
+  // after the second symbol's first beat transfers, wherever that falls, and the vectors keep the old values for
+  // the second symbol.
+  task automatic run_late_write();
+    int start;
+    logic [3:0] number;
+    power_on();
+    start_vectors("late_write");
+    check_first = 1;
+    agent.source_start(agent.in_data.size());
+    while (first_cycles.size() < 2 && !broken)
+      @(posedge clk);
+    number = agent.in_user[agent.symbol_first[1]][3:0];
+    $display("first beat of symbol %0d transferred in cycle %0d, the last beat of %s in cycle %0d", number,
+             first_cycles[1], last_names[0], last_cycles[0]);
+    repeat (WRITE_DELAY) @(posedge clk);
+    start = cycle;
+    agent.apply_config(2, 1);
+    $display("writes began after cycle %0d and completed in cycle %0d", start, cycle);
+    wait_beats(agent.in_data.size());
+    finish_vectors();
+    if (weight_beats[number] == 0)
+      fail($sformatf("no weights of symbol %0d", number));
+    else if (live_beats[number] == 0)
+      fail($sformatf("all %0d weight beats of symbol %0d are zero, so it took the DMRS_MASK %s", weight_beats[number],
+                     number, "written after its first beat"));
+    else
+      $display("%0d of %0d weight beats of symbol %0d carry weights", live_beats[number], weight_beats[number],
+               number);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -564,6 +642,7 @@ module port_tb;
              pclk_phase_ns, local_sum);
     case (test)
       "local_sum":   run_local_sum();
+      "late_write":  run_late_write();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d errors", agent.errors);

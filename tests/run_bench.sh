@@ -36,7 +36,9 @@ reset_point=middle_then_east reset_point=all reset_point=middle_sum_dmrs discard
 port_runs="test=local_sum pace=back_to_back
 test=local_sum pace=radio
 test=local_sum pace=random seed=3
-test=local_sum pace=last_gap seed=5"
+test=local_sum pace=last_gap seed=5
+test=late_write
+test=late_write seed=2"
 
 # The clock-gate cell comes from the PDK unless a model stands in tb/
 cell_models=""
