@@ -651,6 +651,16 @@ def case_late_write(writer, seed, lanes):
     run_single(writer, rng, plans, radio, [carrier], None, lanes)
 
 
+def case_one_beat(writer, seed, lanes):
+    # A good DMRS symbol, a one-beat symbol whose only beat carries tlast, and a good PTRS symbol
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    plans = [SymbolPlan(20, 2), SymbolPlan(20, 3, length=1), SymbolPlan(20, 4)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0004, 0x0018, offset=4 * rng.randrange(0, 12) + 1)
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
 # Chain of four
 
 from pnce_model import (  # noqa: E402
@@ -1074,6 +1084,7 @@ CASES = [
     ('negative_mean', case_negative_mean),
     ('local_sum', case_local_sum),
     ('late_write', case_late_write),
+    ('one_beat', case_one_beat),
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
     ('chain4_late_east', case_chain4_late_east),

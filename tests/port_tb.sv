@@ -630,6 +630,28 @@ module port_tb;
                number);
   endtask
 
+  // A one-beat symbol right after a good one, and a good one after it
+  task automatic run_one_beat();
+    power_on();
+    start_vectors("one_beat");
+    check_first = 1;
+    agent.source_start(agent.in_data.size());
+    wait_beats(agent.in_data.size());
+    finish_vectors();
+    wait_totals();
+    for (int k = 1; k < first_cycles.size() && k < last_cycles.size() + 1; k++)
+      $display("first beat of symbol %0d transferred in cycle %0d, the last beat of %s in cycle %0d",
+               agent.in_user[agent.symbol_first[k]][3:0], first_cycles[k], last_names[k - 1], last_cycles[k - 1]);
+    if (sum_delays.size() != agent.symbol_first.size()) begin
+      fail($sformatf("%0d local sums timed, %0d symbols sent", sum_delays.size(), agent.symbol_first.size()));
+      return;
+    end
+    for (int k = 1; k < sum_delays.size(); k++)
+      if (sum_delays[k] != sum_delays[0])
+        fail($sformatf("local sum of %s ready %0d cycles after its last beat, that of %s after %0d", sum_names[k],
+                       sum_delays[k], sum_names[0], sum_delays[0]));
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -643,6 +665,7 @@ module port_tb;
     case (test)
       "local_sum":   run_local_sum();
       "late_write":  run_late_write();
+      "one_beat":    run_one_beat();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d errors", agent.errors);

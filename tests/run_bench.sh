@@ -38,7 +38,8 @@ test=local_sum pace=radio
 test=local_sum pace=random seed=3
 test=local_sum pace=last_gap seed=5
 test=late_write
-test=late_write seed=2"
+test=late_write seed=2
+test=one_beat"
 
 # The clock-gate cell comes from the PDK unless a model stands in tb/
 cell_models=""
