@@ -11,8 +11,11 @@ module port_tb;
   localparam int STALL_LIMIT = 40000;
   localparam int BEATS_PER_SYMBOL = 3168;
   localparam int WRITE_DELAY = 3;
+  localparam int DROP_EDGES = 3;
+  localparam int PORT_RESETS = 12;
   localparam int RESYNC_SYMBOLS = 3;
   localparam logic [2:0] CONTROL_IDLE = 3'd0;
+  localparam logic [31:0] ID_VALUE = 32'h504E_4345;
 
   real   period_ns = 0.678;
   real   pclk_phase_ns = 0.0;
@@ -84,24 +87,29 @@ module port_tb;
   wire [15:0]  unused_total_phase;
   wire         unused_total_anchor;
 
-  // The bench's own drivers, which take the streams over from the agent while own is set
+  // The bench's own drivers, which take the ports over from the agent while own is set
   bit          own = 0;
   logic [255:0] own_tdata = 0;
   logic         own_tvalid = 0;
   logic         own_tlast = 0;
   logic [10:0]  own_tuser = 0;
   logic         own_m_tready = 0;
+  logic         own_psel = 0;
+  logic         own_penable = 0;
+  logic         own_pwrite = 0;
+  logic [11:0]  own_paddr = 0;
+  logic [31:0]  own_pwdata = 0;
 
   assign s_axis_tdata = own ? own_tdata : agent_tdata;
   assign s_axis_tvalid = own ? own_tvalid : agent_tvalid;
   assign s_axis_tlast = own ? own_tlast : agent_tlast;
   assign s_axis_tuser = own ? own_tuser : agent_tuser;
   assign m_axis_tready = own ? own_m_tready : agent_m_tready;
-  assign apb_psel = agent_psel;
-  assign apb_penable = agent_penable;
-  assign apb_pwrite = agent_pwrite;
-  assign apb_paddr = agent_paddr;
-  assign apb_pwdata = agent_pwdata;
+  assign apb_psel = own ? own_psel : agent_psel;
+  assign apb_penable = own ? own_penable : agent_penable;
+  assign apb_pwrite = own ? own_pwrite : agent_pwrite;
+  assign apb_paddr = own ? own_paddr : agent_paddr;
+  assign apb_pwdata = own ? own_pwdata : agent_pwdata;
 
   // A single instance, so both cascade inputs stay low
   pnce dut (
@@ -356,6 +364,56 @@ module port_tb;
     end
   end
 
+  // Handshake edges
+  // The handshakes come from registers, so each may change only at a rising edge of its own clock.
+  bit      check_edges = 0;
+  realtime clk_edge = 0.0;
+  realtime pclk_edge = 0.0;
+
+  always @(posedge clk)
+    clk_edge = $realtime;
+
+  always @(posedge pclk)
+    pclk_edge = $realtime;
+
+  always @(s_axis_tready)
+    if (check_edges && $realtime != clk_edge)
+      fail($sformatf("s_axis_tready went %b at %0.3f ns, %0.3f ns after a rising clk edge", s_axis_tready,
+                     $realtime, $realtime - clk_edge));
+
+  always @(m_axis_tvalid)
+    if (check_edges && $realtime != clk_edge)
+      fail($sformatf("m_axis_tvalid went %b at %0.3f ns, %0.3f ns after a rising clk edge", m_axis_tvalid,
+                     $realtime, $realtime - clk_edge));
+
+  always @(apb_pready)
+    if (check_edges && $realtime != pclk_edge)
+      fail($sformatf("apb_pready went %b at %0.3f ns, %0.3f ns after a rising pclk edge", apb_pready, $realtime,
+                     $realtime - pclk_edge));
+
+  // Beats taken, at the port and in the block
+  // The port register holds a beat in the cycle after the edge that took it, so each cycle's take matches the
+  // previous edge's transfer.
+  bit check_count = 0;
+  bit transfer_before = 0;
+  int source_beats = 0;
+  int block_beats = 0;
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = dut.u_axis_in.port_valid === 1'b1 && dut.u_axis_in.port_ready === 1'b1;
+    if (check_count) begin
+      if (taken && !transfer_before)
+        fail($sformatf("the block took a beat at the edge of cycle %0d, which did not transfer at the port",
+                       cycle - 1));
+      else if (!taken && transfer_before)
+        fail($sformatf("a beat transferred in cycle %0d, and the block did not take it", cycle - 1));
+      block_beats += int'(taken);
+      source_beats += int'(transfer_before);
+    end
+    transfer_before = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+  end
+
   // Nonzero weight beats per symbol number
   int weight_beats [16];
   int live_beats [16];
@@ -416,6 +474,92 @@ module port_tb;
     plan_number.push_back(number);
     plan_length.push_back(length);
   endfunction
+
+  // Drop the rest of the symbol in progress, so that the source resumes at a symbol boundary
+  function automatic void own_withdraw();
+    own_tvalid <= 0;
+    own_offered = 0;
+    own_wait = 0;
+    if (own_index > 0) begin
+      own_index = 0;
+      void'(plan_number.pop_front());
+      void'(plan_length.pop_front());
+    end
+    next_first = 1;
+    beats_in_symbol = 0;
+  endfunction
+
+  // Own APB master
+  // An access that sees apb_pready high at an edge completes, in reset or not. One in which presetn is low and
+  // apb_pready low is abandoned.
+  bit own_reads = 0;
+  bit own_busy = 0;
+  int own_reads_done = 0;
+
+  task automatic own_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit completed);
+    int waits;
+    completed = 0;
+    rdata = 0;
+    own_busy = 1;
+    @(posedge pclk);
+    own_psel <= 1;
+    own_penable <= 0;
+    own_pwrite <= write;
+    own_paddr <= address;
+    own_pwdata <= data;
+    @(posedge pclk);
+    own_penable <= 1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        completed = 1;
+        break;
+      end
+      if (presetn !== 1'b1)
+        break;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to 0x%03h never completed", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    own_psel <= 0;
+    own_penable <= 0;
+    own_pwrite <= 0;
+    own_busy = 0;
+  endtask
+
+  task automatic own_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit completed;
+    own_access(1, address, data, rdata, completed);
+    if (!completed)
+      fail($sformatf("write of 0x%03h abandoned", address));
+    agent.shadow[address[5:2]] = data & agent.register_mask(address);
+  endtask
+
+  // Read ID over and over while own_reads is set
+  initial forever begin
+    logic [31:0] rdata;
+    bit completed;
+    if (!own_reads) begin
+      @(posedge pclk);
+    end else begin
+      own_access(0, 12'h000, 0, rdata, completed);
+      if (completed && presetn === 1'b1 && rdata !== ID_VALUE)
+        fail($sformatf("ID read %08h", rdata));
+      own_reads_done += int'(completed);
+    end
+  end
+
+  task automatic own_reads_stop();
+    own_reads = 0;
+    while (own_busy)
+      @(posedge pclk);
+  endtask
 
   // Resets
 
@@ -652,6 +796,175 @@ module port_tb;
                        sum_delays[k], sum_names[0], sum_delays[0]));
   endtask
 
+  // Handshakes through a reset of either domain
+  // Each reset falls at its own fraction of the clock period, while the source offers a beat in every cycle, the
+  // sink takes every weight and an APB read is under way.
+  int s_after_reset = 0;
+  int m_after_reset = 0;
+  int apb_after_reset = 0;
+  int watching = 0;
+
+  // Follow s_axis and m_axis from the assertion of rst_n to its release
+  // A value sampled at an edge is the one that the edge before set, so the handshake has dropped within three
+  // edges when the fourth edge samples it low.
+  task automatic watch_compute();
+    int edges;
+    bit s_low;
+    bit m_low;
+    edges = 0;
+    s_low = 0;
+    m_low = 0;
+    forever begin
+      @(posedge clk);
+      if (rst_n === 1'b1)
+        break;
+      edges++;
+      if (s_low && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high again at edge %0d after rst_n asserted", edges));
+      if (s_low && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        fail($sformatf("beat transferred at edge %0d after rst_n asserted, after s_axis_tready had dropped", edges));
+      if (m_low && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid high again at edge %0d after rst_n asserted", edges));
+      if (!s_low && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        s_after_reset++;
+      if (!m_low && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        m_after_reset++;
+      s_low = s_low || s_axis_tready === 1'b0;
+      m_low = m_low || m_axis_tvalid === 1'b0;
+      if (edges == DROP_EDGES + 1) begin
+        if (!s_low)
+          fail($sformatf("s_axis_tready still high at edge %0d after rst_n asserted", edges));
+        if (!m_low)
+          fail($sformatf("m_axis_tvalid still high at edge %0d after rst_n asserted", edges));
+      end
+    end
+  endtask
+
+  // Follow apb_pready from the assertion of presetn to its release
+  task automatic watch_apb();
+    int edges;
+    bit low;
+    edges = 0;
+    low = 0;
+    forever begin
+      @(posedge pclk);
+      if (presetn === 1'b1)
+        break;
+      edges++;
+      if (low && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready high again at pclk edge %0d after presetn asserted", edges));
+      if (!low && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+        apb_after_reset++;
+      low = low || apb_pready === 1'b0;
+      if (edges == DROP_EDGES + 1 && !low)
+        fail($sformatf("apb_pready still high at pclk edge %0d after presetn asserted", edges));
+    end
+  endtask
+
+  // Wait for a cycle in which a beat and a weight beat both transfer while an APB access is under way
+  task automatic wait_traffic();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!broken && waited < STALL_LIMIT &&
+               !(s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1 && own_psel === 1'b1));
+    if (waited >= STALL_LIMIT) begin
+      fail("no cycle with a beat and a weight beat taken while an APB access is under way");
+      broken = 1;
+    end
+  endtask
+
+  task automatic configure_own();
+    own_reads_stop();
+    own_write(12'h008, 32'h0000_0000);
+    own_write(12'h004, 32'h0000_0007);
+    resync_next = 0;
+    own_reads = 1;
+  endtask
+
+  task automatic run_reset_ports();
+    real fraction;
+    int kind;
+    string name;
+    int resumed;
+    power_on();
+    own = 1;
+    own_m_tready = 1;
+    agent.shadow_reset();
+    configure_own();
+    for (int k = 0; k < 400; k++)
+      plan_symbol(4'(k % 14), BEATS_PER_SYMBOL);
+    own_run = 1;
+    check_edges = 1;
+    check_count = 1;
+
+    for (int i = 0; i < PORT_RESETS && !broken; i++) begin
+      kind = i % 3;
+      fraction = real'((i * 37 + seed * 11) % 89 + 5) / 100.0;
+      name = kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "rst_n and presetn";
+      wait_traffic();
+      if (broken)
+        break;
+      // Assert presetn alone in the access phase of a read, which completes in its first access cycle
+      if (kind == 1) begin
+        @(posedge pclk);
+        while (!(own_psel === 1'b1 && own_penable === 1'b0))
+          @(posedge pclk);
+        #(10.0 * fraction);
+      end else begin
+        #(period_ns * fraction);
+      end
+      $display("%s at %0.3f ns, %0.2f of a period after the edge, %0d beats and %0d reads so far", name, $realtime,
+               fraction, source_beats, own_reads_done);
+      if (kind != 1)
+        rst_n = 0;
+      if (kind != 0)
+        presetn = 0;
+      watching = 0;
+      if (kind != 1)
+        fork
+          begin
+            watching++;
+            watch_compute();
+            watching--;
+          end
+        join_none
+      if (kind != 0)
+        fork
+          begin
+            watching++;
+            watch_apb();
+            watching--;
+          end
+        join_none
+      #(RESET_NS + real'(agent.random_range(0, 20)));
+      rst_n = 1;
+      presetn = 1;
+      while (watching > 0)
+        @(posedge clk);
+
+      // Configure again after presetn, and start a new symbol after both resets
+      if (kind == 2)
+        own_withdraw();
+      if (kind != 0) begin
+        agent.shadow_reset();
+        configure_own();
+      end
+      resumed = source_beats;
+      repeat (200) @(posedge clk);
+      while (!broken && source_beats == resumed)
+        @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    own_reads_stop();
+    own_run = 0;
+    $display("%0d resets: %0d beats, %0d weight beats and %0d APB accesses completed after an assertion and %s",
+             PORT_RESETS, s_after_reset, m_after_reset, apb_after_reset, "before the handshake dropped");
+    $display("%0d beats transferred, %0d taken by the block", source_beats, block_beats);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -666,6 +979,7 @@ module port_tb;
       "local_sum":   run_local_sum();
       "late_write":  run_late_write();
       "one_beat":    run_one_beat();
+      "reset_ports": run_reset_ports();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d errors", agent.errors);

@@ -39,7 +39,9 @@ test=local_sum pace=random seed=3
 test=local_sum pace=last_gap seed=5
 test=late_write
 test=late_write seed=2
-test=one_beat"
+test=one_beat
+test=reset_ports seed=7
+test=reset_ports seed=8"
 
 # The clock-gate cell comes from the PDK unless a model stands in tb/
 cell_models=""
