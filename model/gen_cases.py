@@ -741,6 +741,28 @@ def case_chain4_skew_beyond_east(writer, seed, lanes):
               ready=(0, 61, 150, 152), dmrs_masks=SKEW_DMRS_MASKS)
 
 
+# The burst cases send one carrier's DMRS symbol 2 back to back, held back so that its last beat comes a set number
+# of cycles after the other carriers' last beat of it, which reach the port at the radio's rate. Every carrier's
+# local sum follows its own last beat by the same number of cycles, so the carriers' local sums of symbol 2 are
+# as far apart as their last beats, within the skew bound. The model takes every exchange as in time.
+BURST_SYMBOLS = 6
+
+
+class Burst:
+    def __init__(self, instance, symbol, cycles):
+        self.instance = instance
+        self.symbol = symbol
+        self.cycles = cycles
+
+
+def case_chain4_burst_west(writer, seed, lanes):
+    # The west end takes DMRS in symbol 2 and the others in 3, and the west end's last beat of 2 comes 129 cycles
+    # after the others'. Every instance also takes DMRS in symbol 0, so that the others measure symbol 2 and its
+    # total shows who took part. No instance times out.
+    run_chain(writer, case_rng(seed, writer.name), lanes, [], dmrs_masks=(0x0005, 0x0009, 0x0009, 0x0009),
+              symbol_count=BURST_SYMBOLS, ptrs_mask=0x3FFF, burst=Burst(0, 2, 129))
+
+
 # The longer reset cases share one stimulus of eight symbols. Instances 1 to 3 take a second DMRS symbol at 6, so
 # that an instance whose estimates a reset cleared has weights again at the end.
 LONG_SYMBOLS = 8
@@ -840,12 +862,13 @@ def turn_difference(value):
 
 
 def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002, 0x0004, 0x0011), symbol_count=6,
-              discards=()):
+              discards=(), ptrs_mask=None, burst=None):
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.005)
     count = 4
     east = count - 1
     positions = [POSITION_WEST, POSITION_MIDDLE, POSITION_MIDDLE, POSITION_EAST]
-    ptrs_mask = (1 << symbol_count) - 1
+    if ptrs_mask is None:
+        ptrs_mask = (1 << symbol_count) - 1
     symbols = list(range(symbol_count))
     slot = 17
 
@@ -1052,6 +1075,12 @@ def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002
         ]
         if reset.release is not None:
             summary.append('reset%d.release %d' % (number, reset.release))
+    if burst is not None:
+        summary += [
+            'burst.instance %d' % burst.instance,
+            'burst.symbol %d' % burst.symbol,
+            'burst.cycles %d' % burst.cycles,
+        ]
     summary += [
         'phase_step %d' % int(math.ceil(step)),
         'rotation_epsilon %d' % ROTATION_EPSILON,
@@ -1060,6 +1089,8 @@ def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002
         summary.append('%d.position %d' % (index, positions[index]))
         if skews is not None:
             summary.append('%d.skew %d' % (index, skews[index]))
+        elif burst is not None:
+            summary.append('%d.skew 0' % index)
         summary.append('%d.beats_in %d' % (index, len(in_lines[index])))
         summary.append('%d.beats_out %d' % (index, len(out_lines[index])))
         if index in first_reset:
@@ -1092,6 +1123,7 @@ CASES = [
     ('chain4_skew_bound', case_chain4_skew_bound),
     ('chain4_skew_beyond', case_chain4_skew_beyond),
     ('chain4_skew_beyond_east', case_chain4_skew_beyond_east),
+    ('chain4_burst_west', case_chain4_burst_west),
     ('chain4_held_east', case_chain4_held_east),
     ('chain4_middle_sum', case_chain4_middle_sum),
     ('chain4_middle_total', case_chain4_middle_total),

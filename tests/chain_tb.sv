@@ -15,12 +15,16 @@ module chain_tb;
   localparam int SUBARRAYS = 8;
   localparam int SUBCARRIERS = 1584;
   localparam real PI = 3.14159265358979;
+  localparam int BURST_EARLY = 24;
+  localparam int BURST_SLACK = 2;
+  localparam int BURST_STEPS = 8;
 
   real period_ns = 0.678;
   string folder = "tests/cases/chain4";
   string reset_point = "middle";
   string skew_name = "";
   string discard_name = "";
+  string burst_name = "";
   bit  preset_skew = 0;
   int  seed = 1;
   int  stage = 0;
@@ -91,6 +95,11 @@ module chain_tb;
   int reset_gap [$];
   int reset_west [$];
   int reset_tag [$];
+
+  // Carrier whose symbol arrives as a burst, that symbol, and the cycles by which its last beat follows the others'
+  int burst_instance = -1;
+  int burst_symbol = -1;
+  int burst_cycles = 0;
 
   // Whether each carrier's cascade was in reset when the total of a tag reached its east edge
   bit total_in_reset [CARRIERS][int];
@@ -330,6 +339,33 @@ module chain_tb;
       end
     end
 
+    // Report each time-out as it is counted, and fail one that the model does not count in a burst case
+    // The model's counts run from the carrier's last reset, as the status register's do.
+    int west_timeouts = 0;
+    int total_timeouts = 0;
+
+    always @(posedge clk) begin
+      if (rst_n[i] !== 1'b1) begin
+        west_timeouts = 0;
+        total_timeouts = 0;
+      end else if (stage >= 2) begin
+        if (dut.err_west_timeout === 1'b1) begin
+          west_timeouts++;
+          $display("carrier %0d: west time-out in cycle %0d", i, agent.cycle);
+          if (burst_name != "" && west_timeouts > expected_value(i, "errors_west_timeout", 0))
+            agent.fail($sformatf("west time-out in cycle %0d, %0d counted, the model counts %0d", agent.cycle,
+                                 west_timeouts, expected_value(i, "errors_west_timeout", 0)));
+        end
+        if (dut.err_total_timeout === 1'b1) begin
+          total_timeouts++;
+          $display("carrier %0d: total time-out in cycle %0d", i, agent.cycle);
+          if (burst_name != "" && total_timeouts > expected_value(i, "errors_total_timeout", 0))
+            agent.fail($sformatf("total time-out in cycle %0d, %0d counted, the model counts %0d", agent.cycle,
+                                 total_timeouts, expected_value(i, "errors_total_timeout", 0)));
+        end
+      end
+    end
+
     // Note whether the cascade was in reset when a total reached the east edge
     // The east input register takes the pulse at this edge, so the reset that counts is the one before it.
     always @(posedge clk)
@@ -440,6 +476,14 @@ module chain_tb;
       int target;
       int delay;
       int tag;
+      int first;
+      int beats;
+      int offset;
+      int due;
+      int predicted;
+      int spacing;
+      int mark_cycles [2];
+      int mark_beats [2];
       agent.name = $sformatf("carrier %0d", i);
       wait (stage >= 1);
       agent.seed(seed * 4 + i);
@@ -457,7 +501,49 @@ module chain_tb;
       // The radio delivers a symbol in about 13,000 cycles, so back-to-back input would let DMRS pacing split the carriers.
       agent.pace_interval = BEAT_INTERVAL;
       agent.pace_start = start_cycle + skew[i];
-      agent.source_start(agent.in_data.size());
+      if (i != burst_instance)
+        agent.source_start(agent.in_data.size());
+
+      // Hold the burst symbol back, then send it back to back
+      // Every carrier starts at the same cycle here, so the pace of this carrier's own beats gives the cycle of the
+      // others' last beat. The stream starts a little early, and gaps near the symbol's start take up the
+      // difference, so that the rest of the symbol, its tail included, streams back to back.
+      if (i == burst_instance) begin
+        first = agent.symbol_first[burst_symbol];
+        beats = agent.symbol_first[burst_symbol + 1] - first;
+        agent.source_start(first);
+        while (agent.tlast_cycle.size() < burst_symbol && !broken)
+          @(posedge clk);
+        offset = agent.tlast_cycle[burst_symbol - 1] - (agent.pace_start + (first - 1) * BEAT_INTERVAL);
+        due = agent.pace_start + (first + beats - 1) * BEAT_INTERVAL + offset;
+        target = due + burst_cycles;
+        $display("carrier %0d: symbol %0d held back, its last beat due at cycle %0d, %0d after the others'", i,
+                 burst_symbol, target, burst_cycles);
+        while (agent.cycle < target - 2 * (beats - 1) - BURST_EARLY && !broken)
+          @(posedge clk);
+        agent.source_start(agent.in_data.size());
+
+        // Measure the pace between two beats, then plan a gap after each of several later beats while it is early
+        for (int k = 0; k < 2; k++) begin
+          while (agent.source_index <= first + 16 + 32 * k && !broken)
+            @(posedge clk);
+          mark_cycles[k] = agent.last_handshake_cycle;
+          mark_beats[k] = agent.source_index;
+        end
+        spacing = (mark_cycles[1] - mark_cycles[0] + (mark_beats[1] - mark_beats[0]) / 2) /
+                  (mark_beats[1] - mark_beats[0]);
+        // A gap shortens the next spacing or two, so the last beat moves by up to two cycles less than the gap.
+        // A gap of two cycles is the smallest that moves it at all.
+        for (int k = 0; k < BURST_STEPS && !broken; k++) begin
+          while (agent.source_index <= first + 64 + 32 * k && !broken)
+            @(posedge clk);
+          predicted = agent.last_handshake_cycle + spacing * (first + beats - agent.source_index);
+          if (target > predicted)
+            agent.beat_gap_plan[agent.source_index + 8] = target - predicted > 2 ? target - predicted : 2;
+          $display("carrier %0d: beat %0d of symbol %0d taken, last beat due %0d cycles early, %0d cycles apart", i,
+                   agent.source_index - 1 - first, burst_symbol, target - predicted, spacing);
+        end
+      end
 
       // Apply the resets of this carrier in the order of the plan
       for (int j = 0; j < reset_count && !broken; j++) begin
@@ -734,6 +820,40 @@ module chain_tb;
     end
   endfunction
 
+  // Check that the burst symbol's last beat came where the plan puts it
+  function automatic void check_burst();
+    int tag;
+    int burst_last;
+    int latest;
+    int earliest;
+    tag = int'(carrier[0].agent.symbol_tag[burst_symbol]);
+    burst_last = -1;
+    latest = -1;
+    earliest = -1;
+    for (int c = 0; c < CARRIERS; c++)
+      foreach (tlast_tags[c][k])
+        if (tlast_tags[c][k] == tag) begin
+          if (c == burst_instance) begin
+            burst_last = tlast_cycles[c][k];
+          end else begin
+            if (latest < 0 || tlast_cycles[c][k] > latest)
+              latest = tlast_cycles[c][k];
+            if (earliest < 0 || tlast_cycles[c][k] < earliest)
+              earliest = tlast_cycles[c][k];
+          end
+        end
+    if (burst_last < 0 || latest < 0) begin
+      carrier[0].agent.fail($sformatf("no last beat of symbol %0d to time the burst by", burst_symbol));
+      return;
+    end
+    $display("symbol %0d: burst at carrier %0d ended %0d cycles after the others' last beats, which lay %0d apart",
+             burst_symbol, burst_instance, burst_last - latest, latest - earliest);
+    if (burst_last - latest < burst_cycles || burst_last - latest > burst_cycles + BURST_SLACK)
+      carrier[0].agent.fail($sformatf("carrier %0d: last beat of symbol %0d came %0d cycles after the others', %s %0d",
+                                      burst_instance, burst_symbol, burst_last - latest, "planned",
+                                      burst_cycles));
+  endfunction
+
   // Check that the solver of every carrier took each restart decision that the model lists
   function automatic void check_restarts_seen();
     string key;
@@ -921,6 +1041,7 @@ module chain_tb;
     void'($value$plusargs("reset_point=%s", reset_point));
     void'($value$plusargs("skew=%s", skew_name));
     void'($value$plusargs("discard=%s", discard_name));
+    void'($value$plusargs("burst=%s", burst_name));
     if (reset_point != "middle" && reset_point != "late" && reset_point != "late_east" &&
         reset_point != "held_east" && reset_point != "middle_sum" && reset_point != "middle_total" &&
         reset_point != "east_then_middle" && reset_point != "middle_then_east" && reset_point != "all" &&
@@ -938,12 +1059,19 @@ module chain_tb;
                discard_name);
       broken = 1;
     end
+    if (burst_name != "" && (reset_point != "middle" || skew_name != "" || discard_name != "")) begin
+      $display("ERROR +burst=%s names a case of its own, so +reset_point, +skew and +discard are not taken with it",
+               burst_name);
+      broken = 1;
+    end
     if ($value$plusargs("cases=%s", folder))
       folder = {folder, "/chain4"};
     if (skew_name != "")
       folder = {folder, "_skew_", skew_name};
     else if (discard_name != "")
       folder = {folder, "_discard_", discard_name};
+    else if (burst_name != "")
+      folder = {folder, "_burst_", burst_name};
     else if (reset_point != "middle")
       folder = {folder, "_", reset_point};
     for (int c = 0; c < CARRIERS; c++)
@@ -957,7 +1085,7 @@ module chain_tb;
     if (carrier[0].agent.expect_value.exists("resets"))
       reset_count = int'(carrier[0].agent.expect_value["resets"]);
     // Only a case that discards a symbol may run without a reset
-    if (reset_count < 1 && discard_name == "") begin
+    if (reset_count < 1 && discard_name == "" && burst_name == "") begin
       $display("ERROR %s/expect.txt names no resets", folder);
       broken = 1;
     end
@@ -1005,6 +1133,27 @@ module chain_tb;
     if (preset_skew)
       for (int c = 0; c < CARRIERS; c++)
         skew[c] = int'(carrier[0].agent.expect_value[$sformatf("%0d.skew", c)]);
+
+    // Read which carrier sends a burst, which starts all carriers at the same cycle
+    if (burst_name != "") begin
+      if (carrier[0].agent.expect_value.exists("burst.instance"))
+        burst_instance = int'(carrier[0].agent.expect_value["burst.instance"]);
+      if (carrier[0].agent.expect_value.exists("burst.symbol"))
+        burst_symbol = int'(carrier[0].agent.expect_value["burst.symbol"]);
+      if (carrier[0].agent.expect_value.exists("burst.cycles"))
+        burst_cycles = int'(carrier[0].agent.expect_value["burst.cycles"]);
+      if (burst_instance < 0 || burst_instance >= CARRIERS || burst_symbol < 1 ||
+          burst_cycles < BURST_EARLY || !preset_skew) begin
+        $display("ERROR %s/expect.txt: burst at carrier %0d, symbol %0d, %0d cycles, %s", folder, burst_instance,
+                 burst_symbol, burst_cycles, preset_skew ? "skews given" : "no skews");
+        broken = 1;
+      end
+      for (int c = 1; c < CARRIERS; c++)
+        if (skew[c] != skew[0]) begin
+          $display("ERROR %s/expect.txt: a burst needs every carrier at the same skew", folder);
+          broken = 1;
+        end
+    end
 
     for (int j = 0; j < reset_count && !preset_skew; j++) begin
       if (reset_kind[j] != RESET_SUM)
@@ -1058,6 +1207,8 @@ module chain_tb;
 
     repeat (2) @(posedge clk);
     check_reset_points();
+    if (!broken && burst_name != "")
+      check_burst();
     if (!broken && totals_seen != total_lines)
       carrier[0].agent.fail($sformatf("%0d chain totals seen, %0d expected", totals_seen, total_lines));
     if (!broken) begin
