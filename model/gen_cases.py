@@ -677,18 +677,22 @@ ROTATION_EPSILON = 256
 RESET_INSIDE = 0
 RESET_SUM = 1
 RESET_TOTAL = 2
+RESET_LAST = 3
 RESET_BEAT = 1584
 
 
 class ChainReset:
     """A reset of one chain instance. A reset with a release is held from the point in symbol into symbol
-    release, where rst_n rises at beat RESET_BEAT, and the instance drops every symbol in between."""
+    release, where rst_n rises at beat RESET_BEAT, and the instance drops every symbol in between. A reset at
+    RESET_LAST falls shortly before the instance's last beat of symbol, so it drops that symbol as well, and it
+    lasts hold cycles, which end inside symbol release."""
 
-    def __init__(self, instance, symbol, point, release=None):
+    def __init__(self, instance, symbol, point, release=None, hold=None):
         self.instance = instance
         self.symbol = symbol
         self.point = point
         self.release = release
+        self.hold = hold
 
 
 def case_chain4(writer, seed, lanes):
@@ -761,6 +765,16 @@ def case_chain4_burst_west(writer, seed, lanes):
     # total shows who took part. No instance times out.
     run_chain(writer, case_rng(seed, writer.name), lanes, [], dmrs_masks=(0x0005, 0x0009, 0x0009, 0x0009),
               symbol_count=BURST_SYMBOLS, ptrs_mask=0x3FFF, burst=Burst(0, 2, 129))
+
+
+def case_chain4_burst_east(writer, seed, lanes):
+    # The east end takes DMRS in symbol 2 and the others in 3, and its last beat of 2 comes 128 cycles after the
+    # west end's. With DMRS in symbol 0 as well, the west end holds a ref when the total of 2 is due. Instance 2
+    # is reset shortly before its last beat of 2 and held for 600 cycles, past the exchange, so the east end times
+    # out on the west sum and the total passes instance 2 in reset. The west end takes that total.
+    run_chain(writer, case_rng(seed, writer.name), lanes, [ChainReset(2, 2, RESET_LAST, release=3, hold=600)],
+              dmrs_masks=(0x0009, 0x0009, 0x0009, 0x0005), symbol_count=BURST_SYMBOLS, ptrs_mask=0x3FFF,
+              burst=Burst(3, 2, 128))
 
 
 # The longer reset cases share one stimulus of eight symbols. Instances 1 to 3 take a second DMRS symbol at 6, so
@@ -894,7 +908,8 @@ def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002
         return any(r.instance == index and r.symbol == time and r.point == point for r in resets)
 
     def held(index, time):
-        return any(r.instance == index and r.release is not None and r.symbol < time < r.release for r in resets)
+        return any(r.instance == index and r.release is not None and time < r.release and
+                   (r.symbol < time or (r.symbol == time and r.point == RESET_LAST)) for r in resets)
 
     def released(index, time):
         return any(r.instance == index and r.release == time for r in resets)
@@ -1075,6 +1090,8 @@ def run_chain(writer, rng, lanes, resets, ready=None, dmrs_masks=(0x0012, 0x0002
         ]
         if reset.release is not None:
             summary.append('reset%d.release %d' % (number, reset.release))
+        if reset.hold is not None:
+            summary.append('reset%d.hold %d' % (number, reset.hold))
     if burst is not None:
         summary += [
             'burst.instance %d' % burst.instance,
@@ -1124,6 +1141,7 @@ CASES = [
     ('chain4_skew_beyond', case_chain4_skew_beyond),
     ('chain4_skew_beyond_east', case_chain4_skew_beyond_east),
     ('chain4_burst_west', case_chain4_burst_west),
+    ('chain4_burst_east', case_chain4_burst_east),
     ('chain4_held_east', case_chain4_held_east),
     ('chain4_middle_sum', case_chain4_middle_sum),
     ('chain4_middle_total', case_chain4_middle_total),

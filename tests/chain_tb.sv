@@ -82,7 +82,9 @@ module chain_tb;
   localparam int RESET_INSIDE = 0;
   localparam int RESET_SUM = 1;
   localparam int RESET_TOTAL = 2;
+  localparam int RESET_LAST = 3;
   localparam int RESET_BEAT = 1584;
+  localparam int LAST_LEAD = 8;
   int reset_count = 0;
   int reset_instance [$];
   int reset_symbol [$];
@@ -95,6 +97,8 @@ module chain_tb;
   int reset_gap [$];
   int reset_west [$];
   int reset_tag [$];
+  int reset_hold [$];
+  int reset_taken [$];
 
   // Carrier whose symbol arrives as a burst, that symbol, and the cycles by which its last beat follows the others'
   int burst_instance = -1;
@@ -636,6 +640,41 @@ module chain_tb;
           end
         end
 
+        // Reset shortly before the last beat of a symbol, and hold it past the symbol's exchange
+        // The carrier never takes that last beat. The beats that fall due meanwhile are dropped, as the radio goes
+        // on sending them, so that the carrier resumes in step with the others inside the release symbol.
+        if (reset_kind[j] == RESET_LAST) begin
+          reset_tag[j] = int'(agent.symbol_tag[reset_symbol[j]]);
+          target = agent.symbol_first[reset_symbol[j] + 1] - 1 - LAST_LEAD;
+          while (agent.source_index < target && !broken)
+            @(posedge clk);
+          @(posedge clk);
+          #(period_ns * real'(reset_phase[j]) / 100.0);
+          reset_cycle[j] = agent.cycle;
+          reset_taken[j] = agent.tlast_cycle.size();
+          $display("carrier %0d: rst_n at beat %0d of symbol %0d, held for %0d cycles", i,
+                   agent.source_index - agent.symbol_first[reset_symbol[j]], reset_symbol[j], reset_hold[j]);
+          rst_n[i] = 0;
+          agent.compute_reset(1);
+          agent.source_withdraw();
+          repeat (reset_hold[j])
+            @(posedge clk);
+          target = agent.source_index;
+          while (target < agent.in_data.size() && agent.pace_start + target * BEAT_INTERVAL <= agent.cycle)
+            target++;
+          if (target < agent.symbol_first[reset_release[j]] || (reset_release[j] + 1 < agent.symbol_first.size() &&
+                                                                target >= agent.symbol_first[reset_release[j] + 1]))
+            agent.fail($sformatf("rst_n released at beat %0d, outside symbol %0d", target, reset_release[j]));
+          for (int k = agent.source_index; k < target; k++)
+            if (agent.in_last[k])
+              agent.last_count++;
+          $display("carrier %0d: rst_n released at beat %0d of symbol %0d, beats %0d to %0d dropped", i,
+                   target - agent.symbol_first[reset_release[j]], reset_release[j], agent.source_index, target - 1);
+          agent.source_index = target;
+          rst_n[i] = 1;
+          agent.source_start(agent.in_data.size());
+        end
+
         // Reset while the total passes, once the carrier's own sum has left
         // The east end sends its total four cycles after it holds both its local sum and the west sum, and the
         // reset reaches the cascade in two.
@@ -810,6 +849,16 @@ module chain_tb;
         if (index > 0 && (reset_west[j] < 0 || reset_west[j] >= reset_cycle[j]))
           carrier[0].agent.fail($sformatf("rst_n at cycle %0d, before the west sum of symbol %0d arrived",
                                           reset_cycle[j], reset_symbol[j]));
+      end
+
+      // Before the last beat, and still in reset when the total passes
+      if (reset_kind[j] == RESET_LAST) begin
+        if (reset_taken[j] != reset_symbol[j])
+          carrier[0].agent.fail($sformatf("carrier %0d took %0d last beats before rst_n, %0d planned", index,
+                                          reset_taken[j], reset_symbol[j]));
+        if (!(total_in_reset[index].exists(reset_tag[j]) && total_in_reset[index][reset_tag[j]]))
+          carrier[0].agent.fail($sformatf("the total of symbol %0d reached carrier %0d with its cascade out of reset",
+                                          reset_symbol[j], index));
       end
 
       // While the total passes
@@ -1101,9 +1150,13 @@ module chain_tb;
       reset_gap.push_back(-1);
       reset_west.push_back(-1);
       reset_tag.push_back(-1);
+      reset_hold.push_back(int'(expected_plan(j, "hold", -1)));
+      reset_taken.push_back(-1);
       if (reset_instance[j] < 0 || reset_instance[j] >= CARRIERS || reset_symbol[j] < 1 || reset_kind[j] < 0 ||
-          reset_kind[j] > RESET_TOTAL || (reset_release[j] >= 0 && (reset_kind[j] != RESET_SUM ||
-                                                                     reset_release[j] <= reset_symbol[j] + 1))) begin
+          reset_kind[j] > RESET_LAST ||
+          (reset_release[j] >= 0 && reset_kind[j] == RESET_SUM && reset_release[j] <= reset_symbol[j] + 1) ||
+          (reset_release[j] >= 0 && reset_kind[j] != RESET_SUM && reset_kind[j] != RESET_LAST) ||
+          (reset_kind[j] == RESET_LAST && (reset_release[j] <= reset_symbol[j] || reset_hold[j] < 1))) begin
         $display("ERROR %s/expect.txt: reset %0d at instance %0d, symbol %0d, point %0d, release %0d", folder, j,
                  reset_instance[j], reset_symbol[j], reset_kind[j], reset_release[j]);
         broken = 1;

@@ -32,7 +32,7 @@ test=reset_apb seed=11
 test=reset_both seed=13"
 chain_runs="seed=1 reset_point=late reset_point=late_east skew=take skew=bound skew=beyond skew=beyond_east
 reset_point=held_east reset_point=middle_sum reset_point=middle_total reset_point=east_then_middle
-reset_point=middle_then_east reset_point=all reset_point=middle_sum_dmrs discard=dmrs burst=west"
+reset_point=middle_then_east reset_point=all reset_point=middle_sum_dmrs discard=dmrs burst=west burst=east"
 port_runs="test=local_sum pace=back_to_back
 test=local_sum pace=radio
 test=local_sum pace=random seed=3
