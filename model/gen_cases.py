@@ -627,14 +627,15 @@ def case_negative_mean(writer, seed, lanes):
 
 def case_local_sum(writer, seed, lanes):
     # Every kind of symbol once or more: plain, PTRS at offset 23 with dense spacing, good DMRS, DMRS cut short
-    # by tlast on beat 1,000 and on beat 3,165, and one-beat symbols of each kind, then a second slot that takes
-    # estimates again.
+    # by tlast on beat 1,000, 3,165 and 3,164, a one-beat PTRS symbol behind the first of those, and two short
+    # symbols behind a good DMRS symbol. Beat 3,165 completes DMRS group 395, which leaves the longest drain. A
+    # second slot takes estimates again and ends with a one-beat DMRS symbol.
     rng = case_rng(seed, writer.name)
     radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
     carrier = Carrier(rng)
-    lengths = {5: 1001, 6: 1, 10: 1, 11: 3166, 12: 1}
+    lengths = {5: 1001, 6: 1, 9: 1, 10: 2, 11: 3166, 12: 3165}
     plans = [SymbolPlan(40, symbol, length=lengths.get(symbol, BEATS_PER_SYMBOL)) for symbol in range(14)]
-    plans += [SymbolPlan(41, 2), SymbolPlan(41, 3)]
+    plans += [SymbolPlan(41, 2), SymbolPlan(41, 3), SymbolPlan(41, 5, length=1)]
     plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x1924, 0x22CA, dense=1, offset=23)
     run_single(writer, rng, plans, radio, [carrier], None, lanes)
 

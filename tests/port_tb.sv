@@ -4,7 +4,7 @@
 module port_tb;
 
   // Cycles from the cycle in which a symbol's last beat transfers to the cycle in which its local sum is ready
-  parameter int LOCAL_SUM = 142;
+  parameter int LOCAL_SUM = 144;
 
   localparam real RESET_NS = 40.0;
   localparam int TOTAL_LAG = 4;
