@@ -11,7 +11,6 @@ module port_tb;
   localparam int STALL_LIMIT = 40000;
   localparam int BEATS_PER_SYMBOL = 3168;
   localparam int WRITE_DELAY = 3;
-  localparam int DROP_EDGES = 3;
   localparam int PORT_RESETS = 12;
   localparam int RESYNC_SYMBOLS = 3;
   localparam logic [2:0] CONTROL_IDLE = 3'd0;
@@ -364,55 +363,59 @@ module port_tb;
     end
   end
 
-  // Handshake edges
-  // The handshakes come from registers, so each may change only at a rising edge of its own clock.
-  bit      check_edges = 0;
-  realtime clk_edge = 0.0;
-  realtime pclk_edge = 0.0;
-
-  always @(posedge clk)
-    clk_edge = $realtime;
-
-  always @(posedge pclk)
-    pclk_edge = $realtime;
-
-  always @(s_axis_tready)
-    if (check_edges && $realtime != clk_edge)
-      fail($sformatf("s_axis_tready went %b at %0.3f ns, %0.3f ns after a rising clk edge", s_axis_tready,
-                     $realtime, $realtime - clk_edge));
-
-  always @(m_axis_tvalid)
-    if (check_edges && $realtime != clk_edge)
-      fail($sformatf("m_axis_tvalid went %b at %0.3f ns, %0.3f ns after a rising clk edge", m_axis_tvalid,
-                     $realtime, $realtime - clk_edge));
-
-  always @(apb_pready)
-    if (check_edges && $realtime != pclk_edge)
-      fail($sformatf("apb_pready went %b at %0.3f ns, %0.3f ns after a rising pclk edge", apb_pready, $realtime,
-                     $realtime - pclk_edge));
-
-  // Beats taken, at the port and in the block
-  // The port register holds a beat in the cycle after the edge that took it, so each cycle's take matches the
-  // previous edge's transfer.
-  bit check_count = 0;
+  // Transfers through a reset
+  // Each edge is judged by rst_n as sampled there. The port register holds a beat in the cycle after the edge that
+  // took it, so each cycle's take matches the previous edge's transfer. At the first two edges at which rst_n is low
+  // the port register can still capture the beat offered, which did not transfer, so the input side's own reset must
+  // be asserted when rst_n is released, to clear it.
+  bit check_resets = 0;
+  bit rst_low_before = 0;
   bit transfer_before = 0;
   int source_beats = 0;
   int block_beats = 0;
+  int reset_captures = 0;
+  int reset_weights = 0;
 
   always @(posedge clk) begin
+    bit transfer;
     bit taken;
+    transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
     taken = dut.u_axis_in.port_valid === 1'b1 && dut.u_axis_in.port_ready === 1'b1;
-    if (check_count) begin
-      if (taken && !transfer_before)
-        fail($sformatf("the block took a beat at the edge of cycle %0d, which did not transfer at the port",
-                       cycle - 1));
-      else if (!taken && transfer_before)
-        fail($sformatf("a beat transferred in cycle %0d, and the block did not take it", cycle - 1));
-      block_beats += int'(taken);
-      source_beats += int'(transfer_before);
+    if (check_resets) begin
+      if (rst_n !== 1'b1 && transfer)
+        fail($sformatf("a beat transferred at the edge of cycle %0d, at which rst_n is low", cycle));
+      if (rst_n !== 1'b1 && !rst_low_before && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        reset_weights++;
+      if (rst_low_before && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid high at the edge of cycle %0d, after rst_n was low at the edge before", cycle));
+      if (rst_low_before) begin
+        reset_captures += int'(taken);
+      end else begin
+        if (taken && !transfer_before)
+          fail($sformatf("the block took a beat at the edge of cycle %0d, which did not transfer at the port",
+                         cycle - 1));
+        else if (!taken && transfer_before)
+          fail($sformatf("a beat transferred in cycle %0d, and the block did not take it", cycle - 1));
+        block_beats += int'(taken);
+        source_beats += int'(transfer_before);
+      end
+      if (rst_low_before && rst_n === 1'b1 && dut.rst_axis_in !== 1'b1)
+        fail($sformatf("rst_n released at the edge of cycle %0d while the input side was not in reset", cycle));
     end
-    transfer_before = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    transfer_before = transfer;
+    rst_low_before = rst_n !== 1'b1;
   end
+
+  // Check apb_pready as presetn falls and whenever it rises
+  always @(negedge presetn) begin
+    #0.001;
+    if (check_resets && presetn === 1'b0 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready still %b at %0.3f ns, after presetn asserted", apb_pready, $realtime));
+  end
+
+  always @(posedge apb_pready)
+    if (check_resets && presetn !== 1'b1)
+      fail($sformatf("apb_pready rose at %0.3f ns while presetn is low", $realtime));
 
   // Nonzero weight beats per symbol number
   int weight_beats [16];
@@ -562,31 +565,49 @@ module port_tb;
   endtask
 
   // Resets
-
-  function automatic real random_phase_ns();
-    return period_ns * real'(agent.random_range(2, 98)) / 100.0;
+  // rst_n and presetn are asserted and released synchronously, a short time after a rising edge of their own
+  // clocks and within their input delays.
+  function automatic real rst_delay_ns();
+    return real'(agent.random_range(10, 90)) / 1000.0;
   endfunction
 
+  function automatic real preset_delay_ns();
+    return real'(agent.random_range(50, 3950)) / 1000.0;
+  endfunction
+
+  task automatic drive_rst_n(bit value);
+    @(posedge clk);
+    #(rst_delay_ns());
+    rst_n = value;
+  endtask
+
+  task automatic drive_presetn(bit value);
+    @(posedge pclk);
+    #(preset_delay_ns());
+    presetn = value;
+  endtask
+
+  task automatic drive_resets(bit value);
+    fork
+      drive_rst_n(value);
+      drive_presetn(value);
+    join
+  endtask
+
   task automatic power_on();
-    #0.5;
-    rst_n = 0;
-    presetn = 0;
+    drive_resets(0);
     #100.0;
-    rst_n = 1;
-    presetn = 1;
+    drive_resets(1);
     repeat (4) @(posedge clk);
+    check_resets = 1;
   endtask
 
   task automatic full_reset();
-    @(posedge clk);
-    #(random_phase_ns());
-    rst_n = 0;
-    presetn = 0;
+    drive_resets(0);
     agent.compute_reset(0);
     agent.shadow_reset();
     #(100.0);
-    rst_n = 1;
-    presetn = 1;
+    drive_resets(1);
   endtask
 
   // Wait until the source has handed over a beat index
@@ -711,12 +732,10 @@ module port_tb;
       beat = agent.random_range(8, BEATS_PER_SYMBOL - 60);
       while (own_index < beat && !broken)
         @(posedge clk);
-      @(posedge clk);
-      #(random_phase_ns());
+      drive_rst_n(0);
       $display("rst_n at beat %0d of %s symbol %0d", own_index, kind_name(numbers[k]), numbers[k]);
-      rst_n = 0;
       #(RESET_NS);
-      rst_n = 1;
+      drive_rst_n(1);
       while (plan_length.size() > 0 && !broken)
         @(posedge clk);
     end
@@ -796,70 +815,9 @@ module port_tb;
                        sum_delays[k], sum_names[0], sum_delays[0]));
   endtask
 
-  // Handshakes through a reset of either domain
-  // Each reset falls at its own fraction of the clock period, while the source offers a beat in every cycle, the
-  // sink takes every weight and an APB read is under way.
-  int s_after_reset = 0;
-  int m_after_reset = 0;
-  int apb_after_reset = 0;
-  int watching = 0;
-
-  // Follow s_axis and m_axis from the assertion of rst_n to its release
-  // A value sampled at an edge is the one that the edge before set, so the handshake has dropped within three
-  // edges when the fourth edge samples it low.
-  task automatic watch_compute();
-    int edges;
-    bit s_low;
-    bit m_low;
-    edges = 0;
-    s_low = 0;
-    m_low = 0;
-    forever begin
-      @(posedge clk);
-      if (rst_n === 1'b1)
-        break;
-      edges++;
-      if (s_low && s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready high again at edge %0d after rst_n asserted", edges));
-      if (s_low && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
-        fail($sformatf("beat transferred at edge %0d after rst_n asserted, after s_axis_tready had dropped", edges));
-      if (m_low && m_axis_tvalid !== 1'b0)
-        fail($sformatf("m_axis_tvalid high again at edge %0d after rst_n asserted", edges));
-      if (!s_low && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
-        s_after_reset++;
-      if (!m_low && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
-        m_after_reset++;
-      s_low = s_low || s_axis_tready === 1'b0;
-      m_low = m_low || m_axis_tvalid === 1'b0;
-      if (edges == DROP_EDGES + 1) begin
-        if (!s_low)
-          fail($sformatf("s_axis_tready still high at edge %0d after rst_n asserted", edges));
-        if (!m_low)
-          fail($sformatf("m_axis_tvalid still high at edge %0d after rst_n asserted", edges));
-      end
-    end
-  endtask
-
-  // Follow apb_pready from the assertion of presetn to its release
-  task automatic watch_apb();
-    int edges;
-    bit low;
-    edges = 0;
-    low = 0;
-    forever begin
-      @(posedge pclk);
-      if (presetn === 1'b1)
-        break;
-      edges++;
-      if (low && apb_pready !== 1'b0)
-        fail($sformatf("apb_pready high again at pclk edge %0d after presetn asserted", edges));
-      if (!low && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
-        apb_after_reset++;
-      low = low || apb_pready === 1'b0;
-      if (edges == DROP_EDGES + 1 && !low)
-        fail($sformatf("apb_pready still high at pclk edge %0d after presetn asserted", edges));
-    end
-  endtask
+  // Transfers through a reset of either domain
+  // Each reset is asserted while the source offers a beat in every cycle, the sink takes every weight and an APB
+  // read is under way. The monitors above hold the checks.
 
   // Wait for a cycle in which a beat and a weight beat both transfer while an APB access is under way
   task automatic wait_traffic();
@@ -885,7 +843,6 @@ module port_tb;
   endtask
 
   task automatic run_reset_ports();
-    real fraction;
     int kind;
     string name;
     int resumed;
@@ -897,53 +854,43 @@ module port_tb;
     for (int k = 0; k < 400; k++)
       plan_symbol(4'(k % 14), BEATS_PER_SYMBOL);
     own_run = 1;
-    check_edges = 1;
-    check_count = 1;
 
     for (int i = 0; i < PORT_RESETS && !broken; i++) begin
       kind = i % 3;
-      fraction = real'((i * 37 + seed * 11) % 89 + 5) / 100.0;
       name = kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "rst_n and presetn";
       wait_traffic();
       if (broken)
         break;
-      // Assert presetn alone in the access phase of a read, which completes in its first access cycle
-      if (kind == 1) begin
+
+      // Assert rst_n alone just after an edge that took a beat and a weight
+      // presetn falls in the access phase of a read, which completes in its first access cycle.
+      if (kind == 0) begin
+        #(rst_delay_ns());
+        rst_n = 0;
+      end else begin
         @(posedge pclk);
         while (!(own_psel === 1'b1 && own_penable === 1'b0))
           @(posedge pclk);
-        #(10.0 * fraction);
-      end else begin
-        #(period_ns * fraction);
+        fork
+          begin
+            #(preset_delay_ns());
+            presetn = 0;
+          end
+          if (kind == 2)
+            drive_rst_n(0);
+        join
       end
-      $display("%s at %0.3f ns, %0.2f of a period after the edge, %0d beats and %0d reads so far", name, $realtime,
-               fraction, source_beats, own_reads_done);
-      if (kind != 1)
-        rst_n = 0;
-      if (kind != 0)
-        presetn = 0;
-      watching = 0;
-      if (kind != 1)
-        fork
-          begin
-            watching++;
-            watch_compute();
-            watching--;
-          end
-        join_none
-      if (kind != 0)
-        fork
-          begin
-            watching++;
-            watch_apb();
-            watching--;
-          end
-        join_none
+      $display("%s asserted at %0.3f ns, %0d beats and %0d reads so far", name, $realtime, source_beats,
+               own_reads_done);
+
+      // Hold and release each reset on its own clock
       #(RESET_NS + real'(agent.random_range(0, 20)));
-      rst_n = 1;
-      presetn = 1;
-      while (watching > 0)
-        @(posedge clk);
+      fork
+        if (kind != 1)
+          drive_rst_n(1);
+        if (kind != 0)
+          drive_presetn(1);
+      join
 
       // Configure again after presetn, and start a new symbol after both resets
       if (kind == 2)
@@ -960,9 +907,10 @@ module port_tb;
     repeat (100) @(posedge clk);
     own_reads_stop();
     own_run = 0;
-    $display("%0d resets: %0d beats, %0d weight beats and %0d APB accesses completed after an assertion and %s",
-             PORT_RESETS, s_after_reset, m_after_reset, apb_after_reset, "before the handshake dropped");
-    $display("%0d beats transferred, %0d taken by the block", source_beats, block_beats);
+    $display("%0d resets: %0d beats transferred and %0d taken by the block while rst_n was high, %0d weight beats %s",
+             PORT_RESETS, source_beats, block_beats, reset_weights, "transferred at the first edge of a reset");
+    $display("%0d beats captured by the port register at edges at which rst_n was low, and cleared by its reset",
+             reset_captures);
   endtask
 
   // Run selection
