@@ -1276,6 +1276,57 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
    * - ``+test=reset_both +seed=13``
      - Both resets together, at the minimum length
      - pass
+   * - Port test, ``+test=local_sum +pace=back_to_back``
+     - One instance at ``POSITION`` 3, offered back to back. Each local sum
+       is timed by the total that leaves 4 cycles after it, and must be
+       ready exactly 144 cycles after the cycle in which the symbol's last
+       beat transfers. The symbols are plain, PTRS at ``PTRS_OFFSET`` 23
+       with ``PTRS_DENSE``, good DMRS, DMRS cut short by tlast on beat
+       1,000, 3,164 and 3,165, one-beat PTRS and DMRS symbols, a one-beat
+       and a two-beat symbol behind a good DMRS symbol, and three resync
+       symbols after ``rst_n``, with every weight checked.
+     - pass, 21 local sums at 144
+   * - Port test, ``+test=local_sum +pace=radio``
+     - As above, with one beat every 4 cycles
+     - pass, 21 local sums at 144
+   * - Port test, ``+test=local_sum +pace=random +seed=3``
+     - As above, with ``s_axis_tvalid`` high in 61% of cycles
+     - pass, 21 local sums at 144
+   * - Port test, ``+test=local_sum +pace=last_gap +seed=5``
+     - As above, back to back with a gap of 1 to 40 cycles before each
+       last beat and of 0 to 40 cycles before each symbol
+     - pass, 21 local sums at 144
+   * - Port test, ``+test=late_write``
+     - A plain and a DMRS symbol back to back from the reset
+       configuration, with a write of ``DMRS_MASK`` begun 3 cycles after
+       the DMRS symbol's first beat transfers. That symbol keeps the old
+       mask, so its weights match the model and are not all zero. Every
+       first beat transfers only once the control is idle after the
+       previous symbol, and ``s_axis_tready`` is low in the cycle after
+       every last beat.
+     - pass
+   * - Port test, ``+test=late_write +seed=2``
+     - As above, with another ``pclk`` phase
+     - pass
+   * - Port test, ``+test=one_beat``
+     - A good DMRS symbol, a one-beat symbol and a good PTRS symbol back to
+       back. Each first beat waits for the control, and every local sum
+       follows its last beat by the same number of cycles.
+     - pass
+   * - Port test, ``+test=reset_ports +seed=7``
+     - ``rst_n``, ``presetn`` and both, four times each, while a beat and a
+       weight transfer in every cycle and an ``ID`` read is under way.
+       ``rst_n`` is asserted and released 10 to 90 ps after a ``clk`` edge,
+       and ``presetn`` 0.05 to 3.95 ns after a ``pclk`` edge. No beat
+       transfers at an edge at which ``rst_n`` is low, ``m_axis_tvalid`` is
+       low at every edge that follows one at which ``rst_n`` is low, and
+       ``apb_pready`` is low while ``presetn`` is low. The
+       port register must take exactly the beats that transfer while
+       ``rst_n`` is high, and the input side must be in reset at the release.
+     - pass, 2 beats captured and cleared in each ``rst_n`` reset
+   * - Port test, ``+test=reset_ports +seed=8``
+     - As above, with other delays and another ``pclk`` phase
+     - pass, 2 beats captured and cleared in each ``rst_n`` reset
    * - Chain test, ``+seed=1``
      - Four instances with different DMRS positions, sources paced at one
        beat every 4 cycles like the radio, skewed symbols and a reset of the
@@ -1332,6 +1383,20 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        the east end after its last beat of symbol 3, and with all four
        instances reset together inside symbol 2.
      - pass
+   * - Chain test, ``+burst=west``
+     - Six symbols, DMRS in symbol 2 at the west end and in 3 at the others.
+       The west end's symbol 2 arrives back to back with its last beat 129
+       cycles after the others'. No instance times out, and the total of
+       symbol 2 holds all four instances.
+     - pass, latency 232
+   * - Chain test, ``+burst=east``
+     - Six symbols, DMRS in symbol 2 at the east end and in 3 at the others.
+       The east end's symbol 2 arrives back to back with its last beat 128
+       cycles after the west end's, and instance 2 is reset shortly before
+       its last beat of symbol 2 for 600 cycles. The east end times out on
+       the west sum, the total passes instance 2 in reset, and the west end
+       takes it without a time-out.
+     - pass, latency 232
 
 Every run also checks that no last beat is taken while more than 128 weight
 beats of earlier symbols are owed, and every chain run checks the rotation of
