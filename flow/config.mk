@@ -66,6 +66,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_SLACK_MARGIN = 3
 
+# The same reference register sets the port budgets for setup. On layout
+# r21d a cascade input met setup by 4 ps in the flow and missed by 2.1 ps in
+# sign-off, so the repair on the routed layout keeps 10 ps in hand.
+export ECO_SETUP_SLACK_MARGIN = 10
+
 # SLVT logic cells go back to LVT in rounds of falling setup slack (ps),
 # and each path that falls below the margin gets its cells back. On the
 # first release 2.0 layout this kept the worst slack at 4.6 ps and took the

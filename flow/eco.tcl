@@ -36,8 +36,16 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/vt_recovery.tcl
 vt_recovery $::env(VT_RECOVERY_ROUNDS) $::env(VT_RECOVERY_MARGIN)
 summary "Vt"
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+
+# Repair hold on the paths that only the test mode opens. The layout holds
+# test_mode at 0 to time the functional reset path, but in shift mode the
+# resets reach the logic through the synchronisers' bypass, and rst_n is a
+# timed input with a hold check.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement
 
