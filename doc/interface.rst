@@ -38,8 +38,8 @@ high.
    * - ``rst_n``
      - in
      - 1
-     -
-     - compute reset, active low, asserted asynchronously
+     - ``clk``
+     - compute reset, active low, asserted and released at a rising edge
    * - ``pclk``
      - in
      - 1
@@ -48,8 +48,8 @@ high.
    * - ``presetn``
      - in
      - 1
-     -
-     - APB reset, active low, asserted asynchronously
+     - ``pclk``
+     - APB reset, active low, asserted and released at a rising edge
    * - ``s_axis_tdata``
      - in
      - 256
@@ -321,13 +321,15 @@ symbols leave ``est_valid`` unchanged.
 
 ``s_axis_tready`` falls while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is
 0, while the input clock gate wakes up, in every second cycle of a DMRS
-symbol, before a first beat while the solver still holds the previous symbol,
-and under the input throttle. The specification (Input pacing and throttle)
-gives each condition. ``s_axis_tready`` comes from a register and is decided
-a cycle ahead, so the block can take one more beat before each of these
-stalls. The throttle of a symbol's last beat is the exception, because it
-holds at the port itself. When ``s_axis_tvalid`` wakes the
-input, ``s_axis_tready`` rises at the second edge after it. The exact stall
+symbol, after every beat with tlast until the solver is free again, and under
+the input throttle. The specification (Input pacing and throttle) gives each
+condition. ``s_axis_tready`` comes from a register and is decided a cycle
+ahead, so the block can take one more beat before the pacing and
+``ENABLE`` stalls. After a beat with tlast and under the throttle it is low
+in the next cycle, so a symbol's first beat is accepted only once the solver
+is free, and a beat that the throttle holds is never taken early. When
+``s_axis_tvalid`` wakes the input, ``s_axis_tready`` rises at the second edge
+after it. The exact stall
 cycles are free, and ``STALLS`` counts them. At two lanes a DMRS symbol can
 stall for about 5,000 cycles near its start, so a source that delivers at the
 radio's rate must be able to hold about 1,200 beats.
@@ -470,9 +472,9 @@ specification (Solver).
 Timing and skew
 ~~~~~~~~~~~~~~~
 
-The local sum of a symbol is ready 112 cycles after the cycle in which the
-symbol's last beat is taken, or 133 cycles after it for a good DMRS symbol
-(111 and 132 in releases 1.0 to 1.2, whose sample ports had no register).
+The local sum of a symbol is ready 144 cycles after the cycle in which the
+symbol's last beat is taken, for every kind of symbol and any pacing of its
+beats.
 With c the cycle in which an instance's local sum of tag t is ready, and every
 pulse counted in the cycle in which it is on the pins:
 
@@ -485,7 +487,7 @@ pulse counted in the cycle in which it is on the pins:
 * an east end or a single instance sends its total west two cycles after the
   cycle in which it would send the sum east by these rules, and the total
   leaves each instance to the west two cycles after it arrives;
-* a total of tag t that arrives in cycle q is taken when q <= c + 319.
+* a total of tag t that arrives in cycle q is taken when c <= q <= c + 319.
 
 After a west time-out, an instance h hops east of the one that timed out
 takes the late sum only if its own local sum was ready at least 2h + 1 cycles
@@ -498,7 +500,7 @@ other at the four instances. Within that skew, every west sum arrives in time
 when no sum is lost, and after a west time-out anywhere in the chain every
 instance that is not in reset still takes the total. The *pnce specification*
 derives the bound (Cascade timing). Last beats of a symbol within 130 cycles of
-each other meet it, whatever the DMRS positions.
+each other meet it with 21 cycles to spare, whatever the DMRS positions.
 
 The windows are counted in ``clk`` cycles, so they are shorter in time at the
 faster grade:
@@ -524,11 +526,11 @@ The chain test's run ``skew=bound`` places the four local sums of a tag 0,
 39, 107 and 151 cycles apart, at the edge of the window, and passes at
 625 ps; ``skew=beyond`` and ``skew=beyond_east`` place them outside it.
 
-A chain must not mix release 2.0 with releases 1.0 to 1.2. The local sums of
-release 2.0 are ready one cycle later after the same last beat, so the
-windows above would hold only with that cycle taken out of the carriers'
-skew, and no chain test has run such a mix. Release 1.x instances also meet
-only the 678 ps grade.
+A chain must not mix this release with earlier ones. The local sums of
+earlier releases are ready after other delays from the last beat, between 111
+and 142 cycles depending on the kind of symbol and its pacing, and no chain
+test has run such a mix. Release 1.x instances also meet only the 678 ps
+grade.
 
 Reset of one instance
 ~~~~~~~~~~~~~~~~~~~~~
@@ -704,7 +706,7 @@ Registers
      - RO
      - 0
      - [7:0] framing errors, [15:8] west time-outs, [23:16] total time-outs,
-       [31:24] dropped tags, each saturating at 255
+       [31:24] dropped west sums and totals, each saturating at 255
 
 Unused bits read 0, and writes to them are ignored. A write to a RO or
 unmapped address, or a read of an unmapped address, completes with
@@ -722,7 +724,8 @@ the write sets ``CTRL.ENABLE`` from 0 to 1, and it ends resync at once. Every
 such write is a transfer, even one that rewrites the same value.
 
 The status registers cross from ``clk`` to ``pclk`` the same way, over and
-over. A read returns a value that ``clk`` held a few ``pclk`` cycles earlier.
+over. A read returns a value that ``clk`` held within the nine ``pclk``
+cycles before the access completes.
 
 Configuration changes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,11 +757,17 @@ outcome of that exchange undefined.
 Resets
 ------
 
-Each reset is asserted asynchronously and must last at least 40 ns. At
-power-up, assert both together. The reset synchronizer's output drops
-``s_axis_tready`` and ``m_axis_tvalid`` (for ``rst_n``) or ``apb_pready``
-(for ``presetn``) combinationally, so no transfer is accepted or offered while
-the logic behind the port is in reset. The compute side's registers, the
+Each reset must be asserted and released at a rising edge of its own clock,
+from a register in the chip, and must last at least 40 ns: ``rst_n`` reaches
+the pin within 100 ps of the ``clk`` edge, and ``presetn`` within 4 ns of the
+``pclk`` edge. At power-up, assert both together. ``rst_n`` gates
+``s_axis_tready`` straight from the pin, so the port takes no beat at the
+first edge after the assertion. ``m_axis_tvalid`` falls at the first edge at
+which ``rst_n`` is low, and a weight offered before it can still transfer at
+that edge. ``presetn`` gates ``apb_pready`` straight from the pin. Each of
+these paths is timed against its own clock, in the block and in the hand-off
+views, and no transfer is accepted or offered while the logic behind the port
+is in reset. The compute side's registers, the
 cascade's sum valids among them, return to their reset values at the third rising
 edge of ``clk`` after ``rst_n`` asserts, and leave reset after the fourth edge
 that follows its release. The return path of the cascade totals has no reset
@@ -783,8 +792,9 @@ edge of ``pclk`` after ``presetn`` asserts.
        Then ``ENABLE`` is 0 and ``s_axis_tready`` stays low. The symbol in
        progress continues intact when you set ``ENABLE`` again.
    * - ``m_axis``
-     - ``m_axis_tvalid`` drops at once and stays low until the first good
-       symbol after the reset. The weights not yet transferred are lost.
+     - ``m_axis_tvalid`` falls at the first edge at which ``rst_n`` is low
+       and stays low until the first good symbol after the reset. The
+       weights not yet transferred are lost.
      - Unaffected. Symbols already taken emit their weights.
    * - cascade
      - A pulse that arrives in the first two cycles after ``rst_n`` asserts
@@ -793,7 +803,9 @@ edge of ``pclk`` after ``presetn`` asserts.
        From then until the cascade leaves reset, no sum leaves and arriving
        sums are ignored, but totals that arrive at the east edge are
        forwarded west as usual. After the release no symbol waits for a
-       west sum or a total.
+       west sum or a total. Totals registered at the east edge before the
+       fourth edge after the release are only forwarded, and from that edge
+       on each is also counted as a dropped tag.
      - ``POSITION`` returns to 0 (middle) in ``clk``, so at a chain end the
        outcome of an exchange in flight is undefined, as for any change of
        ``POSITION`` in flight. At the east end, the others time out until
@@ -827,7 +839,9 @@ the block took, and none is taken twice.
 A write that is waiting for its acknowledge when ``rst_n`` asserts completes
 after the resend, and ``clk`` then holds the whole APB configuration including
 the written value. The resend carries start = 0, so the start bit of such a
-write is lost and does not end resync. A write caught by ``presetn`` is lost
+write is lost and does not end resync. Whether the start bit of a write that
+begins after ``rst_n`` asserts and before the resend is acknowledged ends
+resync is free. A write caught by ``presetn`` is lost
 with the other register values, and you must repeat it.
 
 

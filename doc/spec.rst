@@ -437,7 +437,7 @@ For inputs cI, cQ of up to 45 bits::
 
 Small inputs are not scaled up, so a weak correlation gives a coarse angle.
 For example ATAN2(1, 0) is 63738, not 0. This is intended, and the model does
-the same.
+the same. ATAN2(0, 0) is 0.
 
 SINCOS
 ~~~~~~
@@ -619,9 +619,10 @@ anywhere in the chain, the east end sends its total by cycle c_3 + 164, and it
 reaches the west end's east input after two more hops, in cycle c_3 + 168. ``TOTAL_WAIT`` (320 cycles)
 takes it up to cycle c_0 + 319, so the east end may lag the west end by up to
 151 cycles. The interface requires the local sums within 151 cycles of each
-other. A good DMRS symbol's local sum is ready 21 cycles later than that of
-other symbols, so last beats within 130 cycles meet the bound whatever the
-DMRS positions, and so do the 128 cycles that the latency target asks for.
+other. Every symbol's local sum is ready 144 cycles after its last beat is
+taken, whatever its kind and the pacing of its beats (Input pacing and
+throttle), so last beats within 130 cycles meet the bound with 21 cycles to
+spare, and so do the 128 cycles that the latency target asks for.
 
 
 Lanes and output order
@@ -658,15 +659,26 @@ slices drain, the symbol's correlations go to the solver, and the next
 symbol's first beat is accepted only once the solver is free again. The
 solver is free when the lanes have taken its phasors.
 
-Every ``s_axis_*`` input goes into a port register before any logic, and
-``s_axis_tready`` is driven by one register, gated only by the reset
-synchronizer's output. Behind the port register, a held register takes each
-beat when the rules below allow it and presents it to the slices in the next
-cycle. ``s_axis_tready`` is decided a cycle ahead from registered state alone,
-and it is high only when the port register will be free at the next edge.
-The port register can therefore take one beat ahead of a stall, and that beat
-waits there with ``s_axis_tready`` low. The last-beat rule below is checked
-at the port itself, so a symbol's last beat is never taken early.
+The control hands every symbol to the solver 38 cycles after the cycle in
+which the port took its last beat, so the local sum is ready 144 cycles after
+it whatever the kind of symbol. The longest drain ends at least one cycle
+before the hand-over. It comes when the last beat completes DMRS group 395:
+the smoother then still has the jobs of groups 394 and 395, 12 cycles each,
+and the multiplier pipeline and the last SRAM write follow. PTRS, plain, discarded and one-beat
+symbols drain sooner and wait for the same cycle.
+
+Every ``s_axis_*`` input goes into a port register, and ``s_axis_tready`` is
+driven by one register, gated only by the ``rst_n`` pin. Behind the port
+register, a held register takes each beat when the rules below allow it and
+presents it to the slices in the next cycle. ``s_axis_tready`` is decided a
+cycle ahead from registered state and from ``s_axis_tvalid`` and
+``s_axis_tlast`` of the current cycle, and it is high only when the port
+register will be free at the next edge. The port register can therefore take
+one beat ahead of the pacing and ``ENABLE`` stalls, and that beat waits there
+with ``s_axis_tready`` low. After a beat with tlast the port closes at once,
+and it opens for the next first beat only when the control is idle again. The
+throttle's beat limit is also checked at the port, so no beat that it holds
+is taken early.
 
 ``s_axis_tready`` is low, at once or after the port register has filled,
 while any of the following holds:
@@ -677,15 +689,16 @@ while any of the following holds:
 * ``CTRL.ENABLE`` is 0 in ``clk``.
 * The input clock gate is closed.
 * The cycle after a DMRS beat, by the pacing above.
-* A first beat is offered while the solver still holds the previous symbol.
+* A beat with tlast has been taken and the solver does not yet hold that
+  symbol, or the solver still holds it.
 * A DMRS write waits for a lane read (the write-behind-read rule above).
 * The symbol's last beat is offered while more than 128 output beats of
   earlier symbols remain to be emitted, or while the solver still holds an
-  earlier symbol.
+  earlier symbol. The 128-beat limit holds beat 3,167 only.
 
 The last rule keeps the latency within R3 below eight lanes. When the last
 beat is taken, at most 128 older beats stand before the symbol's own weights,
-and 128 plus the 234 cycles of the latency budget is below 400. The exact
+and 128 plus the 260 cycles of the latency budget is below 400. The exact
 stall timing is free, and the ``STALLS`` register counts every stall cycle.
 
 At two lanes the write-behind-read rule is the longest stall. A DMRS symbol
@@ -834,8 +847,9 @@ Resets
 ------
 
 ``rst_n`` resets the compute side and ``presetn`` the APB side. Each is
-asserted asynchronously and released through its own ``pnce_reset_sync`` (two
-flops, asynchronous assert, synchronous release). In ``test_mode`` the
+asserted and released at a rising edge of its own clock, and passes through
+its own ``pnce_reset_sync`` (two flops, asynchronous assert, synchronous
+release). In ``test_mode`` the
 synchronizer passes the raw pin through, so the pins control reset during scan.
 Each reset then takes effect and is released with its pin, so the APB side
 leaves reset at the first ``pclk`` edge after ``presetn`` rises, two edges
@@ -846,9 +860,11 @@ reset, and neither have the valids of the cascade's return path, so that a
 middle instance or a west end forwards totals while it is in reset (Cascade
 timing).
 
-The compute synchronizer's output drives only one root register and the two
-stream handshakes. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with it
-at the ports, so both drop at once when ``rst_n`` asserts. The root register
+The compute synchronizer's output drives only one root register.
+``s_axis_tready`` is gated with the ``rst_n`` pin, so it drops in the cycle in
+which ``rst_n`` is asserted, and ``m_axis_tvalid`` with a register that
+samples the pin, so it drops at the next edge. Both paths are timed from the
+pin's input delay. The root register
 feeds one reset register per unit on the ungated clock (input slice,
 reference generator, each slice, solver, cascade, each lane, output buffer,
 control and the ``clk`` side of the APB block). Every unit therefore enters
@@ -857,7 +873,7 @@ it together with the others, after the fourth edge that follows the release.
 Control and the input slice open the root gates from their own reset
 registers, so every gated branch has clock edges from the gate's opening to
 the release.
-``apb_pready`` drops at once from the ``presetn`` synchronizer.
+``apb_pready`` is gated with the ``presetn`` pin.
 
 Both resets have the same minimum length of 40 ns, that is four ``pclk``
 periods or 59 ``clk`` cycles. The longest thing a reset must clear is the other
@@ -969,7 +985,8 @@ cycles. With the input back to back the output bounds the rate. The next
 symbol's last beat waits until at most 128 older beats remain, and its first
 weight follows about 200 cycles after that, so a symbol without DMRS takes
 about 6,540 cycles and a DMRS symbol about 11,300 (Input pacing and
-throttle). The workload measures 7,224 cycles per symbol over the slot.
+throttle). The workload measures 7,252 cycles per symbol over the slot, with
+``DMRS_MASK`` 0x0804, ``PTRS_MASK`` 0x2AAA and ``PTRS_CFG`` 0x02D.
 Every lane count keeps up with the carrier, but only two lanes were built and
 run at the top level.
 
@@ -1172,8 +1189,8 @@ R3 counts from the symbol's last beat at the latest instance of the chain:
 
    * - Step after a symbol's last beat
      - Cycles
-   * - Correlator drain, including the SRAM read
-     - 12
+   * - Hand-over, a fixed wait that covers the slices' longest drain
+     - 38
    * - Eight phases, one pipelined CORDIC
      - 24
    * - g_s and a_s, two sequential dividers
@@ -1187,11 +1204,12 @@ R3 counts from the symbol's last beat at the latest instance of the chain:
    * - Broadcast, lane pipeline and output buffer
      - 16
    * - Total, against 400
-     - 234
+     - 260
 
-As built, the solver takes 106 cycles from the hand-over to its local sum and
-60 cycles from the total to its phasors, and each cascade hop takes two
-cycles in each direction. The testbench measures the first-weight latency
+As built, the control hands each symbol over 38 cycles after its last beat,
+the solver takes 106 cycles from the hand-over to its local sum and 60
+cycles from the total to its phasors, and each cascade hop takes two cycles
+in each direction. The testbench measures the first-weight latency
 with the output always ready:
 
 .. list-table::
@@ -1201,15 +1219,18 @@ with the output always ready:
    * - Run
      - Worst latency
      - Limit
-   * - Workload, one instance with modeled neighbors
-     - 225 cycles
+   * - Workload, one instance at ``POSITION`` 0 with modeled neighbors
+     - 231 cycles
      - 400
    * - Chain test, four instances
-     - 221 cycles
+     - 232 cycles
      - 400
 
-In the workload the first weight of a symbol without DMRS follows its last
-beat by 198 or 199 cycles, and that of a DMRS symbol by 225.
+In the workload the modeled west neighbor sends its sum 4 cycles after the
+instance's last beat, and the modeled east neighbor returns the total 10
+cycles after the instance's sum leaves east. The first weight of every
+symbol, with or without DMRS, then follows its last beat by 230 or 231
+cycles.
 
 
 Verification
@@ -1232,11 +1253,13 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - What it exercises
      - Result
    * - ``+test=workload``
-     - One slot back to back with the weights always accepted and the
-       neighbors modeled. It prints ``FIGURE symbol_cycles`` and
+     - One slot back to back at ``POSITION`` 0 with the weights always
+       accepted and the neighbors modeled: the west sum comes 4 cycles after
+       the last beat and the total returns 10 cycles after the sum leaves
+       east. It prints ``FIGURE symbol_cycles`` and
        ``FIGURE latency_cycles`` for the goals of 13,150 and 400 cycles, then
        idles for a measured window that gives the power ratio.
-     - pass, 7,224 cycles per symbol, latency 225
+     - pass, 7,252 cycles per symbol, latency 231
    * - ``+test=channels``
      - Random channels, a non-trivial smoother, dense PTRS and symbols
        without PTRS, then a case whose PTRS means are all negative, with a
@@ -1331,7 +1354,7 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - Four instances with different DMRS positions, sources paced at one
        beat every 4 cycles like the radio, skewed symbols and a reset of the
        east end in mid-slot, with the R3 latency over the chain
-     - pass, latency 221
+     - pass, latency 232
    * - Chain test, ``+reset_point=late``
      - The inputs of the first chain run, with ``rst_n`` of the west end
        between a quarter and half of the measured gap (114 cycles) from its
@@ -1339,7 +1362,7 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        west sum, and the west end drops the late total, counts it and
        discards symbol 3 in resync. The run fails if the reset falls outside
        the gap or a sum for that tag leaves.
-     - pass, latency 215
+     - pass, latency 226
    * - Chain test, ``+reset_point=late_east``
      - The inputs of the first chain run, with ``rst_n`` of the east end
        after its last beat of symbol 2 and after the west sum has reached
@@ -1349,7 +1372,7 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        origin, and the weights of every instance are checked against the
        model. The run fails if the reset falls outside that window or a
        total for that tag leaves.
-     - pass, latency 215
+     - pass, latency 226
    * - Chain test, ``+skew=take``, ``+skew=bound``, ``+skew=beyond``
      - A reset of instance 1 after its last beat of symbol 2, with the local
        sums of that symbol set so that the east end takes the late west sum
@@ -1408,7 +1431,11 @@ bound depends on the time since the chain started.
 Each reset run first sweeps a 40 ns reset, its phase stepped through the
 ``clk`` period, over twelve beat, idle and exchange situations and over every
 ``clk`` cycle of a ``CTRL`` write's crossing (118 cycles), and checks after
-each that the port takes beats again and the registers read back right.
+each that the port takes beats again and the registers read back right. The
+sweep asserts the resets between clock edges, which the interface no longer
+allows: the handshakes still fall at once there, because they are gated from
+the pins, but only the port bench's ``reset_ports`` runs assert the resets as
+the interface requires.
 
 The top-level runs use the built ``LANES`` = 2 only. The unit bench of the
 lanes and the output buffer (``tests/unit/run_lane_unit.sh``) covers 2 to 8
