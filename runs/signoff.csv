@@ -18,22 +18,22 @@ pnce,setup_slack_ns,0.004123
 pnce,synth_cells,83553
 pnce,timed_endpoints,78470
 pnce,wire_length_um,868344
-pnce_1600,bench_idle_end_ns,69322
-pnce_1600,bench_idle_start_ns,66759
-pnce_1600,bench_latency_cycles,225
-pnce_1600,bench_load_end_ns,61629
-pnce_1600,bench_load_start_ns,3352
-pnce_1600,bench_symbol_cycles,7224
-pnce_1600,cell_area_um2,14734.4
+pnce_1600,bench_idle_end_ns,69572
+pnce_1600,bench_idle_start_ns,67009
+pnce_1600,bench_latency_cycles,231
+pnce_1600,bench_load_end_ns,61858
+pnce_1600,bench_load_start_ns,3492
+pnce_1600,bench_symbol_cycles,7252
+pnce_1600,cell_area_um2,14877.8
 pnce_1600,core_area_um2,60361.2
 pnce_1600,die_area_um2,62561
-pnce_1600,excepted_endpoints,1860
-pnce_1600,exceptions,12
-pnce_1600,hold_slack_ns,0.001407
+pnce_1600,excepted_endpoints,912
+pnce_1600,exceptions,10
+pnce_1600,hold_slack_ns,0.003018
 pnce_1600,max_delays_ns,10.625
 pnce_1600,period_ns,0.625
-pnce_1600,power_mw,76.2624
-pnce_1600,setup_slack_ns,0.000133
-pnce_1600,synth_cells,82458
-pnce_1600,timed_endpoints,80106
-pnce_1600,wire_length_um,891392
+pnce_1600,power_mw,76.6161
+pnce_1600,setup_slack_ns,0.004788
+pnce_1600,synth_cells,83119
+pnce_1600,timed_endpoints,80142
+pnce_1600,wire_length_um,860076
