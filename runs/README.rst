@@ -81,6 +81,12 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `2.0 r20-8 <release_2_0_runs.rst>`_        ECO             +3.6      0.000        +3.2 ps   n/a         0      n/a
 `2.0 r20-8 <release_2_0_runs.rst>`_        sign-off        +0.1      n/a          +1.4 ps   n/a         n/a    14,734
 `release 2.0 <release_2_0.rst>`_           sign-off        +0.1      0.000        +1.4 ps   n/a         0      14,734
+`2.1 r21b <release_2_1_runs.rst>`_         ECO             -28.4     n/a          +2.4 ps   n/a         0      n/a
+`2.1 r21c <release_2_1_runs.rst>`_         ECO             -26.1     -0.079       +3.3 ps   n/a         0      n/a
+`2.1 r21d <release_2_1_runs.rst>`_         ECO             +4.0      0.000        +4.6 ps   n/a         0      n/a
+`2.1 r21d <release_2_1_runs.rst>`_         sign-off        -2.1      n/a          -13.5 ps  n/a         n/a    14,881
+`2.1 r21e <release_2_1_runs.rst>`_         ECO             +7.5      0.000        +4.6 ps   n/a         0      n/a
+`2.1 r21e <release_2_1_runs.rst>`_         sign-off        +4.8      n/a          +3.0 ps   n/a         n/a    14,878
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks
