@@ -73,6 +73,7 @@ module pnce_axis_in_unit_tb;
 
     // Input side
     wire        in_open_ok;
+    wire        in_last_taken;
     wire [11:0] in_beat_limit;
     wire        in_busy;
     wire        in_sym_start;
@@ -144,6 +145,7 @@ module pnce_axis_in_unit_tb;
         .in_open_ok      (in_open_ok),
         .in_beat_limit   (in_beat_limit),
         .in_busy         (in_busy),
+        .in_last_taken   (in_last_taken),
         .in_sym_start    (in_sym_start),
         .in_sym_number   (in_sym_number),
         .in_sym_end      (in_sym_end),
@@ -198,6 +200,7 @@ module pnce_axis_in_unit_tb;
         .cfg_coef2        (cfg_coef2),
         .cfg_lambda       (cfg_lambda),
         .cfg_weight_shift (cfg_weight_shift),
+        .in_last_taken    (in_last_taken),
         .in_sym_start     (in_sym_start),
         .in_sym_number    (in_sym_number),
         .in_sym_end       (in_sym_end),
