@@ -4,6 +4,98 @@ pnce release notes
 Each release of ``pnce`` has its section here, the newest first, and a
 release record in ``runs/``.
 
+Release 2.1
+-----------
+
+Release 2.1 of ``pnce`` repairs three defects at release 2.0's ports that
+a chain built as the interface describes would meet, and makes the repair
+on the routed layout fail on its own router violations. It keeps release
+2.0's grade, outline and 998 pins. It is not signed off: the idle window
+still draws more than 15% of the loaded window's standard-cell power at SS.
+Its figures come from layout run r21e (``runs/release_2_1_runs.rst``) and
+from its release run (``runs/release_2_1.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* Every symbol's local sum is ready 144 cycles after its last beat is
+  taken, whatever its kind and the pacing of its beats. The control hands
+  each symbol to the solver 38 cycles after the last beat, when the slices
+  have drained. Release 2.0 gave 112 cycles for a plain symbol and up to
+  142 for a DMRS symbol, against the 21 cycles of spread that the skew
+  bound assumed. The first weight now follows the last beat by 230 or 231
+  cycles.
+* A symbol's first beat is accepted only once the solver is free:
+  ``s_axis_tready`` is low in the cycle after every beat with tlast and
+  rises for the next first beat only when the control is idle again, and
+  the throttle's beat limit is checked at the port for every beat.
+* ``rst_n`` and ``presetn`` are asserted and released at a rising edge of
+  their own clocks (100 ps and 4 ns of input budget). ``s_axis_tready`` and
+  ``apb_pready`` are gated from the pins, and ``m_axis_tvalid`` from a
+  register that samples ``rst_n``, so each handshake changes only by a path
+  timed against its clock, in the block and in the views. The slack gate
+  checks those paths.
+* ``make eco`` fails on a router violation in the ECO's DRC report and on a
+  signal net without a wire, so CI fails with it.
+* Sign-off's constant-output and unread-input allowances name only the bits
+  that their reasons cover, and the crossing entry from ``presetn`` lists
+  the registers that it covers.
+* The flow swaps the output unit's clock gate to SLVT, and the repair on the
+  routed layout keeps 10 ps of setup in hand and repairs hold once more
+  with the test mode's reset bypass open.
+
+For the chip
+~~~~~~~~~~~~
+
+The integration notes (Release 2.1) list what the chip changes: the resets
+on their own clocks with their budgets, the local sums at one cycle for
+every symbol, the first-weight latency of 230 or 231 cycles, the first-beat
+rule, and no chain that mixes release 2.1 with earlier releases.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 2.1
+     - Release 2.0
+   * - 1. Sign-off with the release bars, nothing open
+     - not met: the idle ratio and its planted fault are open
+     - not met: the same
+   * - 2. Idle power at SS, at most 15% of full load
+     - missed: 17.33% at 625 ps
+     - missed: 16.86% at 625 ps
+   * - 3. Sign-off power at most 87.6 mW
+     - 76.6 mW (2.217 mW leakage, 14,878 um2, 4,092 hold cells)
+     - 76.3 mW (2.223 mW leakage, 14,734 um2, 3,505 hold cells)
+   * - 4. Abutted pair, 40 ps of skew on the sum and the total
+     - met: 82.7 and 107.5 ps
+     - met: 90.7 and 108.6 ps
+   * - 5. Views, cascade pins, abutted timing, rate, latency
+     - met: views within 10 ps, 156 pin pairs, 7,252 cycles, 231 and 232
+     - met: views within 10 ps, 156 pin pairs, 7,224 cycles, 225 and 221
+
+Release run
+~~~~~~~~~~~
+
+The release run of commit ``333a0a0`` (``runs/release_2_1.rst``) gave
+SIGNOFF OPEN: 30 checks passed, among them the rebuilt views, the record,
+structure and crossings with the narrowed entries, DRC, LVS, slack (setup
++4.8 ps, hold +3.0 ps) and clocks, and the fault check failed only on the
+idle check's planted fault, which ``signoff/pending`` lists. The own checks
+then passed 9 of 10, with the idle ratio failed at 17.33%.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+In a clean checkout of the release commit, with ``build/`` a link to an
+empty folder outside it, ``make signoff`` builds release 2.1 to GDS, writes
+its views, runs sign-off with ``signoff/pnce_1600.toml`` and then the own
+checks.
+
 Release 2.0
 -----------
 

@@ -1471,6 +1471,13 @@ terms, which makes the first weight one cycle later. The cascade's inner
 registers are gated, and the cascade's budgets follow from the abutted
 pair (Cascade timing).
 
+Release 2.1 repairs release 2.0's ports. Its control hands every symbol
+over at one cycle after the last beat (Input pacing and throttle), its port
+takes a first beat only once the solver is free, and its resets are
+asserted and released on their own clocks (Resets). In release 2.0 the
+local sums came 112 to 142 cycles after the last beat, by the kind of
+symbol and the pacing of its beats.
+
 Release 1.0 differs in three registers. Its return path is reset, so a
 middle instance or a west end in reset drops the totals that reach it. Its
 solver clears ``ref_valid`` on a total only when ``tp_valid`` is 1 and P_t
