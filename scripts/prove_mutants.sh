@@ -58,7 +58,9 @@ declare -A quiet=(
 # Units that the window proof cuts out, their outputs free
 # The root clock gates stay in, because the input unit's beat registers run on the input gate's clock.
 window_cut="pnce_slice pnce_solver pnce_refgen pnce_cascade pnce_lane pnce_axis_out pnce_sram"
-window_seconds=${PROVE_WINDOW_SECONDS:-1200}
+# The window keeps the input unit and the control, with the hand-over count and the port rules. The proof
+# took 1,007 s on an idle machine and ran out at 1,200 s beside a sign-off run.
+window_seconds=${PROVE_WINDOW_SECONDS:-2400}
 
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 failures=0
