@@ -151,13 +151,17 @@ names any that is missing. The test command, which CI runs through
 
     make ci
 
-On commit `cadbe5b`, `.ci/run` in a clean clone with an empty `HOME`
-passed in 1,208 s on this machine. It runs the model's self-test, the unit testbenches, the mutant proofs,
-sign-off's function checks with mutants and coverage, the chain runs, the
+On commit `f8c26f0`, `.ci/run` in a clean clone with an empty `HOME`
+passed in 2,217 s on this machine; after it only the documents and the
+window proof's time limit changed (`c21e3ef`). It runs the model's
+self-test, the unit testbenches, the mutant proofs, sign-off's function
+checks with mutants and coverage, the chain runs and the port bench's runs, the
 flow at full size through detailed routing and the repair on the routed
 layout, the comparison of its pins and outline with release 1.1's abstract
 and its planted fault, sign-off's early constraint check on the placed
-layout, equivalence of the final netlist and the slack gate. In a clean checkout, `make signoff` builds the design from `rtl/` to
+layout, equivalence of the final netlist and the slack gate with its reset paths. `make eco`
+itself fails on a router violation or an unrouted net in the routed-layout
+repair. In a clean checkout, `make signoff` builds the design from `rtl/` to
 GDS, writes the hand-off views, runs the whole sign-off and then `make
 own-checks`. Each sign-off run also plants faults, in the input of every own
 check and in a committed view (`signoff/pnce.faults.toml`), and expects each
