@@ -683,9 +683,8 @@ is taken early.
 ``s_axis_tready`` is low, at once or after the port register has filled,
 while any of the following holds:
 
-* ``rst_n`` is asserted. ``s_axis_tready`` is gated with the reset
-  synchronizer's output at the port, so it drops at once and no beat is taken
-  by logic in reset.
+* ``rst_n`` is asserted. ``s_axis_tready`` is gated with the ``rst_n`` pin,
+  so it is low from the cycle in which ``rst_n`` is asserted.
 * ``CTRL.ENABLE`` is 0 in ``clk``.
 * The input clock gate is closed.
 * The cycle after a DMRS beat, by the pacing above.
@@ -1226,8 +1225,8 @@ with the output always ready:
      - 232 cycles
      - 400
 
-In the workload the modeled west neighbor sends its sum 4 cycles after the
-instance's last beat, and the modeled east neighbor returns the total 10
+In the workload the modeled west neighbor sends its sum 5 cycles after the
+instance's last beat, and the modeled east neighbor returns the total 11
 cycles after the instance's sum leaves east. The first weight of every
 symbol, with or without DMRS, then follows its last beat by 230 or 231
 cycles.
@@ -1254,8 +1253,8 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
      - Result
    * - ``+test=workload``
      - One slot back to back at ``POSITION`` 0 with the weights always
-       accepted and the neighbors modeled: the west sum comes 4 cycles after
-       the last beat and the total returns 10 cycles after the sum leaves
+       accepted and the neighbors modeled: the west sum comes 5 cycles after
+       the last beat and the total returns 11 cycles after the sum leaves
        east. It prints ``FIGURE symbol_cycles`` and
        ``FIGURE latency_cycles`` for the goals of 13,150 and 400 cycles, then
        idles for a measured window that gives the power ratio.
@@ -1472,7 +1471,7 @@ registers are gated, and the cascade's budgets follow from the abutted
 pair (Cascade timing).
 
 Release 2.1 repairs release 2.0's ports. Its control hands every symbol
-over at one cycle after the last beat (Input pacing and throttle), its port
+over 38 cycles after the last beat (Input pacing and throttle), its port
 takes a first beat only once the solver is free, and its resets are
 asserted and released on their own clocks (Resets). In release 2.0 the
 local sums came 112 to 142 cycles after the last beat, by the kind of
