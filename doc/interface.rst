@@ -325,7 +325,9 @@ symbol, after every beat with tlast until the solver is free again, and under
 the input throttle. The specification (Input pacing and throttle) gives each
 condition. ``s_axis_tready`` comes from a register and is decided a cycle
 ahead, so the block can take one more beat before the pacing and
-``ENABLE`` stalls. After a beat with tlast and under the throttle it is low
+``ENABLE`` stalls. A first beat taken so still starts its symbol with the
+snapshot of the cycle in which it transferred, and ``ENABLE`` holds the
+symbol from its second beat on. After a beat with tlast and under the throttle it is low
 in the next cycle, so a symbol's first beat is accepted only once the solver
 is free, and a beat that the throttle holds is never taken early. When
 ``s_axis_tvalid`` wakes the input, ``s_axis_tready`` rises at the second edge

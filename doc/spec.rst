@@ -675,7 +675,10 @@ cycle ahead from registered state and from ``s_axis_tvalid`` and
 ``s_axis_tlast`` of the current cycle, and it is high only when the port
 register will be free at the next edge. The port register can therefore take
 one beat ahead of the pacing and ``ENABLE`` stalls, and that beat waits there
-with ``s_axis_tready`` low. After a beat with tlast the port closes at once,
+with ``s_axis_tready`` low. A symbol's first beat never waits there. The input
+side takes it at the next edge whatever ``ENABLE`` does and takes the
+symbol's snapshot in the cycle after, before any register write that began
+after the beat transferred can reach ``clk``. After a beat with tlast the port closes at once,
 and it opens for the next first beat only when the control is idle again. The
 throttle's beat limit is also checked at the port, so no beat that it holds
 is taken early.

@@ -151,9 +151,15 @@ module pnce_axis_in (
     // A beat with tlast leaves full_after high, so the next first beat waits at least one cycle.
     wire stream_accept = ~hold_accept & limit_plus & (pace_accept == 2'd0);
     wire ready_accept = cfg_enable & ~port_last & stream_accept;
-    wire first_idle = in_open_ok & ~in_sym_end & ~(held_full & hold_first);
     wire stream_idle = ~hold_idle & limit_now & (pace_idle == 2'd0);
-    wire ready_idle = cfg_enable & (busy | port_full) & (symbol_open ? stream_idle : first_idle);
+
+    // Take a first beat in the cycle after it transfers, whatever ENABLE does meanwhile, because its transfer
+    // at the port is the symbol's snapshot. The port opens for a first beat only under the conditions below, so
+    // they still hold in the transfer cycle.
+    wire first_idle = in_open_ok & ~in_sym_end & ~(held_full & hold_first);
+    wire ready_first = (busy | port_full | tready_reg) & first_idle;
+    wire ready_stream = cfg_enable & (busy | port_full) & stream_idle;
+    wire ready_idle = symbol_open ? ready_stream : ready_first;
     wire take_next = accept ? ready_accept : ready_idle;
 
     // Hold every beat at the port that the beat limit holds, so that no beat waits in the port register for
