@@ -361,7 +361,7 @@ ci: check-programs model-test unit-tests mutant-proofs
 .PHONY: ci-function ci-layout
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
-	bash tests/run_bench.sh chain local_sum late_write one_beat reset_ports
+	bash tests/run_bench.sh chain local_sum late_write one_beat enable_pause reset_ports
 
 ci-layout:
 	$(MAKE) -j1 flow-ci

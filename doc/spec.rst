@@ -1338,6 +1338,22 @@ for two lanes. A wrong tag in the vectors is (t + 8) mod 16 for tag t.
        back. Each first beat waits for the control, and every local sum
        follows its last beat by the same number of cycles.
      - pass
+   * - Port test, ``+test=enable_pause``
+     - A DMRS symbol and PTRS symbols back to back, and the source then
+       holds the next symbol until the input side is idle. The write that
+       clears ``ENABLE`` is timed so that ``ENABLE`` reaches ``clk`` in the
+       cycle in which that symbol's first beat transfers, and the bench
+       fails the run if the two cycles differ. ``SCRAMBLING_ID`` and
+       ``DMRS_MASK`` are written during the pause, then ``ENABLE`` is set
+       again. The paused symbol must keep the old values to its last
+       weight, and the next symbol takes the new ones. ``STALLS`` must
+       equal the source's stall cycles in which ``ENABLE`` reads 1 in
+       ``clk``. In every port test, ``in_sym_start`` must follow each first
+       beat's transfer by exactly two cycles.
+     - pass
+   * - Port test, ``+test=enable_pause +seed=2``
+     - As above, with another ``pclk`` phase
+     - pass
    * - Port test, ``+test=reset_ports +seed=7``
      - ``rst_n``, ``presetn`` and both, four times each, while a beat and a
        weight transfer in every cycle and an ``ID`` read is under way.

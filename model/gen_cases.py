@@ -652,6 +652,22 @@ def case_late_write(writer, seed, lanes):
     run_single(writer, rng, plans, radio, [carrier], None, lanes)
 
 
+def case_enable_pause(writer, seed, lanes):
+    # DMRS symbol 0, then PTRS symbols back to back. The bench clears ENABLE so that it reaches clk in the cycle in
+    # which the first beat of symbol 3 transfers, writes SCRAMBLING_ID and DMRS_MASK during the pause, and sets
+    # ENABLE again. Symbol 3 keeps the old values, symbol 4 is a DMRS symbol under the new scrambling ID, and
+    # symbol 5 takes its estimates.
+    rng = case_rng(seed, writer.name)
+    radio = Radio(rng, start=rng.uniform(0, 1), step=0.004)
+    carrier = Carrier(rng)
+    plans = [SymbolPlan(17, symbol) for symbol in range(6)]
+    plans[0].writes = base_writes(rng, POSITION_SINGLE, 0x0001, 0x3FFE, offset=4, weight_shift=0,
+                                  scrambling_id=0x69D9)
+    plans[4].writes = [ctrl(POSITION_SINGLE, enable=0), (REG_SCRAMBLING_ID, 0x1090), (REG_DMRS_MASK, 0x0011),
+                       ctrl(POSITION_SINGLE)]
+    run_single(writer, rng, plans, radio, [carrier], None, lanes)
+
+
 def case_one_beat(writer, seed, lanes):
     # A good DMRS symbol, a one-beat symbol whose only beat carries tlast, and a good PTRS symbol
     rng = case_rng(seed, writer.name)
@@ -1134,6 +1150,7 @@ CASES = [
     ('local_sum', case_local_sum),
     ('late_write', case_late_write),
     ('one_beat', case_one_beat),
+    ('enable_pause', case_enable_pause),
     ('chain4', case_chain4),
     ('chain4_late', case_chain4_late),
     ('chain4_late_east', case_chain4_late_east),

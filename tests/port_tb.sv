@@ -258,6 +258,10 @@ module port_tb;
     return "plain";
   endfunction
 
+  // Snapshot queue, filled by the port monitor below
+  int         start_due [$];
+  logic [3:0] start_number [$];
+
   // Port monitor
   // Every symbol that ends at the port waits for its total, oldest first. A reset clears the queue, because the
   // symbols in flight are lost.
@@ -317,6 +321,8 @@ module port_tb;
         first_number = s_axis_tuser[3:0];
         first_kind = resync_next ? "resync" : kind_name(first_number);
         first_cycles.push_back(cycle);
+        start_due.push_back(cycle + 2);
+        start_number.push_back(first_number);
         if (check_first && awaiting_control)
           fail($sformatf("first beat of symbol %0d transferred in cycle %0d, while the control still held %s, %s %0d",
                          first_number, cycle, last_names[$], "whose last beat transferred in cycle",
@@ -362,6 +368,80 @@ module port_tb;
       end
     end
   end
+
+  // Snapshot after every first beat
+  // The control takes a symbol's snapshot on in_sym_start, which must follow the first beat's transfer at the port
+  // by exactly two cycles, whatever ENABLE does meanwhile. A reset in between drops the check.
+  int late_firsts [$];
+  int snapshot_cycles [$];
+  int firsts_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      start_due.delete();
+      start_number.delete();
+      late_firsts.delete();
+    end else begin
+      if (dut.u_ctrl.in_sym_start === 1'b1) begin
+        snapshot_cycles.push_back(cycle);
+        foreach (late_firsts[k])
+          $display("in_sym_start for the first beat that transferred in cycle %0d came in cycle %0d, %0d cycles late",
+                   late_firsts[k], cycle, cycle - late_firsts[k] - 2);
+        late_firsts.delete();
+      end
+      if (start_due.size() > 0 && start_due[0] == cycle) begin
+        if (dut.u_ctrl.in_sym_start !== 1'b1) begin
+          fail($sformatf("first beat of symbol %0d transferred in cycle %0d, and no in_sym_start followed in cycle %0d",
+                         start_number[0], cycle - 2, cycle));
+          late_firsts.push_back(cycle - 2);
+        end
+        firsts_checked++;
+        void'(start_due.pop_front());
+        void'(start_number.pop_front());
+      end
+    end
+  end
+
+  // ENABLE as clk sees it
+  // STALLS counts only while ENABLE reads 1 in clk, so the stall cycles in which it reads 0 are kept apart.
+  bit enable_before = 0;
+  int enable_falls [$];
+  int enable_rises [$];
+  int paused_stalls = 0;
+
+  always @(posedge clk) begin
+    bit enable_now;
+    enable_now = dut.u_apb.cfg_enable === 1'b1;
+    if (enable_before && !enable_now)
+      enable_falls.push_back(cycle);
+    if (!enable_before && enable_now)
+      enable_rises.push_back(cycle);
+    if (!enable_now && rst_n === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)
+      paused_stalls++;
+    enable_before = enable_now;
+  end
+
+  // Totals leaving west, in order
+  longint total_nums [$];
+  longint total_dens [$];
+
+  always @(posedge clk)
+    if (casc_w_total_valid === 1'b1 && rst_n === 1'b1) begin
+      total_nums.push_back(longint'($signed(casc_w_total_num)));
+      total_dens.push_back(longint'($signed(casc_w_total_den)));
+    end
+
+  // Release the held source as the configuration request toggles
+  // The source then offers its beat at the clk edge at which the synchronizer's first stage takes the request.
+  bit release_armed = 0;
+  int release_cycle = -1;
+
+  always @(dut.u_apb.cfg_req)
+    if (release_armed) begin
+      agent.source_gap = 0;
+      release_armed = 0;
+      release_cycle = cycle;
+    end
 
   // Transfers through a reset
   // Each edge is judged by rst_n as sampled there. The port register holds a beat in the cycle after the edge that
@@ -641,6 +721,10 @@ module port_tb;
       end
     end
     repeat (400) @(posedge clk);
+
+    // Leave out the stall cycles in which ENABLE read 0, which STALLS does not count
+    agent.stall_cycles -= paused_stalls;
+    paused_stalls = 0;
     agent.check_status(int'(expected("reg_symbols", agent.count_last(0))), expected("reg_errors", 0), 1);
   endtask
 
@@ -793,6 +877,139 @@ module port_tb;
                number);
   endtask
 
+  // ENABLE cleared as a symbol's first beat transfers
+  // Symbols 0 to 2 arrive back to back, and the source then holds symbol 3 back until the input side and the
+  // control are idle. The bench starts the write that clears ENABLE and lets the source offer the first beat at the
+  // clk edge at which the first synchronizer stage takes the toggled request. tvalid is seen at the edge at which
+  // cfg_req_c changes, port_valid then opens tready a cycle later, and the beat transfers two edges after tvalid
+  // is seen, in the first cycle in which cfg_enable reads 0. SCRAMBLING_ID and DMRS_MASK are written during the
+  // pause, and ENABLE is set again. Symbol 3 must keep the old values to its last weight.
+  localparam int PAUSE_SYMBOL = 3;
+  localparam int HOLD_CYCLES = 1000000;
+
+  task automatic run_enable_pause();
+    int writes [$];
+    int last;
+    int waited;
+    int idle;
+    int clear_begin;
+    int clear_done;
+    int started;
+    int transfer;
+    int fall;
+    int index;
+    bit aborted;
+    power_on();
+    start_vectors("enable_pause");
+    check_first = 1;
+
+    // Find the writes listed before the symbol after the paused one, the first of which clears ENABLE
+    foreach (agent.config_symbol[i])
+      if (agent.config_symbol[i] == PAUSE_SYMBOL + 1)
+        writes.push_back(i);
+    if (writes.size() < 2 || {agent.config_address[writes[0]][11:2], 2'b00} != 12'h004 ||
+        agent.config_data[writes[0]][0] !== 1'b0 || {agent.config_address[writes[$]][11:2], 2'b00} != 12'h004 ||
+        agent.config_data[writes[$]][0] !== 1'b1) begin
+      fail($sformatf("enable_pause: config.hex must list a CTRL write with ENABLE 0 first and one with ENABLE 1 %s",
+                     "last before the symbol after the paused one"));
+      broken = 1;
+      return;
+    end
+
+    // Send symbols 0 to 2 and hold symbol 3 back
+    agent.gap_plan[PAUSE_SYMBOL] = HOLD_CYCLES;
+    agent.source_start(agent.in_data.size());
+    waited = 0;
+    while (!broken && last_cycles.size() < PAUSE_SYMBOL) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * STALL_LIMIT) begin
+        fail($sformatf("only %0d of the first %0d symbols ended", last_cycles.size(), PAUSE_SYMBOL));
+        broken = 1;
+        return;
+      end
+    end
+    last = last_cycles[PAUSE_SYMBOL - 1];
+
+    // Wait until the input side and the control are idle, so that tready follows tvalid by two edges
+    waited = 0;
+    while (!(dut.u_ctrl.state === CONTROL_IDLE && dut.u_axis_in.busy === 1'b0 &&
+             dut.u_axis_in.port_valid === 1'b0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail($sformatf("input side not idle %0d cycles after the last beat of %s", waited, last_names[$]));
+        broken = 1;
+        return;
+      end
+    end
+    idle = cycle;
+    $display("last beat of %s in cycle %0d, input side and control idle from cycle %0d", last_names[$], last, idle);
+
+    // Clear ENABLE and release the source as the request toggles
+    clear_begin = cycle;
+    release_armed = 1;
+    agent.apb_write(agent.config_address[writes[0]], agent.config_data[writes[0]], aborted);
+    clear_done = cycle;
+    if (aborted || release_armed) begin
+      fail("the write that clears ENABLE did not complete, or its request never toggled");
+      release_armed = 0;
+      broken = 1;
+      return;
+    end
+    $display("CTRL = %08h began after cycle %0d, its request toggled in cycle %0d, completed in cycle %0d",
+             agent.config_data[writes[0]], clear_begin, release_cycle, clear_done);
+
+    // Confirm that the first beat transferred in the first cycle in which cfg_enable read 0
+    // The write completes several pclk cycles after the toggle, so a beat that has not transferred by then waits
+    // for ENABLE, and the vectors no longer hold.
+    transfer = first_cycles.size() > PAUSE_SYMBOL ? first_cycles[PAUSE_SYMBOL] : -1;
+    fall = enable_falls.size() > 0 && enable_falls[$] > idle ? enable_falls[$] : -1;
+    if (transfer < 0)
+      $display("first beat of symbol %0d not transferred, cfg_enable first read 0 in cycle %0d", PAUSE_SYMBOL, fall);
+    else
+      $display("first beat of symbol %0d transferred in cycle %0d, cfg_enable first read 0 in cycle %0d",
+               PAUSE_SYMBOL, transfer, fall);
+    if (transfer < 0 || fall < 0 || transfer != fall) begin
+      fail($sformatf("could not make the first beat of symbol %0d transfer in the cycle in which ENABLE falls",
+                     PAUSE_SYMBOL));
+      broken = 1;
+      return;
+    end
+
+    // Write the other fields during the pause, then set ENABLE again
+    for (int k = 1; k < writes.size(); k++) begin
+      index = writes[k];
+      started = cycle;
+      agent.apb_write(agent.config_address[index], agent.config_data[index], aborted);
+      if (aborted)
+        fail($sformatf("write 0x%03h aborted", agent.config_address[index]));
+      $display("write 0x%03h = %08h began after cycle %0d and completed in cycle %0d", agent.config_address[index],
+               agent.config_data[index], started, cycle);
+      agent.apb_read_check(agent.config_address[index], agent.config_data[index] &
+                           agent.register_mask(agent.config_address[index]));
+    end
+    if (enable_rises.size() == 0 || enable_rises[$] <= fall)
+      fail("cfg_enable never read 1 again");
+    else
+      $display("cfg_enable read 1 again in cycle %0d, %0d cycles after the transfer", enable_rises[$],
+               enable_rises[$] - transfer);
+
+    // Check every weight and total, and show the paused symbol's
+    wait_beats(agent.in_data.size());
+    finish_vectors();
+    wait_totals();
+    if (snapshot_cycles.size() > PAUSE_SYMBOL)
+      $display("in_sym_start of symbol %0d in cycle %0d, %0d cycles after its first beat transferred", PAUSE_SYMBOL,
+               snapshot_cycles[PAUSE_SYMBOL], snapshot_cycles[PAUSE_SYMBOL] - transfer);
+    if (total_nums.size() > PAUSE_SYMBOL)
+      $display("total of symbol %0d: num %0d den %0d, the model's num %0d den %0d", PAUSE_SYMBOL,
+               total_nums[PAUSE_SYMBOL], total_dens[PAUSE_SYMBOL], longint'($signed(agent.casc_sum_num[PAUSE_SYMBOL])),
+               longint'($signed(agent.casc_sum_den[PAUSE_SYMBOL])));
+    else
+      fail($sformatf("no total of symbol %0d", PAUSE_SYMBOL));
+  endtask
+
   // A one-beat symbol right after a good one, and a good one after it
   task automatic run_one_beat();
     power_on();
@@ -928,8 +1145,10 @@ module port_tb;
       "late_write":  run_late_write();
       "one_beat":    run_one_beat();
       "reset_ports": run_reset_ports();
+      "enable_pause": run_enable_pause();
       default:       fail($sformatf("unknown test %s", test));
     endcase
+    $display("%0d first beats checked for in_sym_start two cycles after their transfer", firsts_checked);
     $display("%0d errors", agent.errors);
     if (agent.errors == 0 && !broken)
       $display("BENCH PASS");

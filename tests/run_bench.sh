@@ -40,6 +40,8 @@ test=local_sum pace=last_gap seed=5
 test=late_write
 test=late_write seed=2
 test=one_beat
+test=enable_pause
+test=enable_pause seed=2
 test=reset_ports seed=7
 test=reset_ports seed=8"
 
