@@ -144,7 +144,7 @@ eco: $(ECO)/6_final.gds
 	LAYOUT_DB=$(ECO)/6_final.odb ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt PENDING=signoff/pending \
 	    $(LAYOUT_TOOL) scripts/check_eco_route.tcl 2>&1 | tee $(ECO_REPORTS)/eco_route_check.log
 
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/vt_recovery.tcl
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/hold_repair.tcl flow/vt_recovery.tcl flow/clock_trim.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco BASE_RESULTS=$(RESULTS)
 	$(ORFS_ECO) do-6_report do-gds
 	LAYOUT_DB=$(ECO)/6_final.odb LAYOUT_SDC=$(ECO)/6_final.sdc BLOCK_SDC=$(SDC_FILE) PARASITICS=extraction \

@@ -61,10 +61,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # sign-off's to 0.3 ps between registers. Input ports differ more, since
 # their budgets hang on a register near the clock's mean arrival, which the
 # flow and sign-off each pick on their own wires: one input port met hold
-# by 1 ps in the flow and missed by 0.5 ps in sign-off. Global-route repair
-# keeps 5 ps in hand, and the repair on the routed layout 3 ps.
+# by 1 ps in the flow and missed by 0.5 ps in sign-off. SRAM inputs differ
+# too: on layout r22 one met hold by 3.8 ps in the flow and missed by
+# 0.2 ps in sign-off, which read its clock 1.1 ps later and its
+# reconvergence credit 2 ps smaller. Global-route repair keeps 5 ps in
+# hand, and the repair on the routed layout 6 ps.
 export HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_HOLD_SLACK_MARGIN = 6
+
+# Skew over the registers and SRAMs that the routed layout is trimmed to
+# before its repair, 4 ps inside the 60 ps bound. Layout r22 gave 61.0 ps.
+export CLOCK_SKEW_TARGET = 56
 
 # The same reference register sets the port budgets for setup. On layout
 # r21d a cascade input met setup by 4 ps in the flow and missed by 2.1 ps in

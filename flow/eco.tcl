@@ -24,6 +24,10 @@ proc summary {stage} {
 }
 summary before
 
+# Bring the clock skew within its bound before the repair
+source $::env(FLOW_DIR)/clock_trim.tcl
+summary trim
+
 # Repair setup, then hold with the margin of the routed layout, on the
 # extracted wires
 source $::env(FLOW_DIR)/hold_repair.tcl
