@@ -24,16 +24,16 @@ pnce_1600,bench_latency_cycles,231
 pnce_1600,bench_load_end_ns,61858
 pnce_1600,bench_load_start_ns,3492
 pnce_1600,bench_symbol_cycles,7252
-pnce_1600,cell_area_um2,14877.8
+pnce_1600,cell_area_um2,14875.1
 pnce_1600,core_area_um2,60361.2
 pnce_1600,die_area_um2,62561
 pnce_1600,excepted_endpoints,912
 pnce_1600,exceptions,10
-pnce_1600,hold_slack_ns,0.003018
+pnce_1600,hold_slack_ns,0.00314
 pnce_1600,max_delays_ns,10.625
 pnce_1600,period_ns,0.625
-pnce_1600,power_mw,76.6161
-pnce_1600,setup_slack_ns,0.004788
-pnce_1600,synth_cells,83119
+pnce_1600,power_mw,75.3985
+pnce_1600,setup_slack_ns,0.002615
+pnce_1600,synth_cells,85120
 pnce_1600,timed_endpoints,80142
-pnce_1600,wire_length_um,860076
+pnce_1600,wire_length_um,894189
