@@ -4,6 +4,80 @@ pnce release notes
 Each release of ``pnce`` has its section here, the newest first, and a
 release record in ``runs/``.
 
+Release 2.2
+-----------
+
+Release 2.2 of ``pnce`` repairs one defect of release 2.1's input side. It
+keeps release 2.1's grade, outline, pins and LEF abstract. It is not signed
+off: the idle window still draws more than 15% of the loaded window's
+standard-cell power at SS. Its figures come from layout run r22a
+(``runs/release_2_2_runs.rst``) and from its release run
+(``runs/release_2_2.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* A symbol's first beat that the port takes in the cycle in which a
+  cleared ``ENABLE`` reaches ``clk`` starts its symbol at the next edge, so
+  the symbol keeps the snapshot of the cycle in which its first beat
+  transferred. Release 2.1 held that beat in the port register until
+  ``ENABLE`` was set again, and the symbol took the configuration written
+  during the pause. The port bench's ``enable_pause`` runs show both.
+* The repair on the routed layout first trims the clock skew over the
+  registers and SRAMs to 56 ps at SS, by threshold-voltage swaps at either
+  end of the tree, and repairs hold with 6 ps in hand instead of 3.
+
+For the chip
+~~~~~~~~~~~~
+
+The integration notes (Release 2.2) list what the chip changes: the first
+beat's snapshot, the clock figures of the new layout, and no chain that
+mixes release 2.2 with earlier releases.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 2.2
+     - Release 2.1
+   * - 1. Sign-off with the release bars, nothing open
+     - not met: the idle ratio and its planted fault are open
+     - not met: the same
+   * - 2. Idle power at SS, at most 15% of full load
+     - missed: 16.96% at 625 ps
+     - missed: 17.33% at 625 ps
+   * - 3. Sign-off power at most 87.6 mW
+     - 75.4 mW (2.202 mW leakage, 14,875 um2, 3,489 hold cells)
+     - 76.6 mW (2.217 mW leakage, 14,878 um2, 4,092 hold cells)
+   * - 4. Abutted pair, 40 ps of skew on the sum and the total
+     - met: 86.2 and 112.2 ps
+     - met: 82.7 and 107.5 ps
+   * - 5. Views, cascade pins, abutted timing, rate, latency
+     - met: views within 10 ps, 156 pin pairs, 7,252 cycles, 231 and 232
+     - met: the same
+
+Release run
+~~~~~~~~~~~
+
+The release run of commit ``4b8bec3`` with the release bars
+(``runs/release_2_2.rst``) gave SIGNOFF FAIL on one item only: 30 checks
+passed, among them the rebuilt views, the record, DRC, LVS, slack (setup
++2.6 ps, hold +3.1 ps) and clocks, and the fault check failed on the idle
+check's planted fault, which ``signoff/pending`` lists. The own checks then
+passed 9 of 10, with the idle ratio failed at 16.96%.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+In a clean checkout of the release commit, with ``build/`` a link to an
+empty folder outside it, ``make signoff`` builds release 2.2 to GDS, writes
+its views, runs sign-off with ``signoff/pnce_1600.toml`` and then the own
+checks.
+
 Release 2.1
 -----------
 

@@ -1496,6 +1496,12 @@ asserted and released on their own clocks (Resets). In release 2.0 the
 local sums came 112 to 142 cycles after the last beat, by the kind of
 symbol and the pacing of its beats.
 
+Release 2.2 repairs release 2.1's input side. A symbol's first beat that
+the port takes in the cycle in which a cleared ``ENABLE`` reaches ``clk``
+starts its symbol at the next edge (Input pacing and throttle). In release
+2.1 that beat waited in the port register until ``ENABLE`` was set again,
+and the symbol took the configuration written during the pause.
+
 Release 1.0 differs in three registers. Its return path is reset, so a
 middle instance or a west end in reset drops the totals that reach it. Its
 solver clears ``ref_valid`` on a total only when ``tp_valid`` is 1 and P_t

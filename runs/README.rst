@@ -87,6 +87,11 @@ Run                                        Stage           WNS (ps)  TNS (ns)   
 `2.1 r21d <release_2_1_runs.rst>`_         sign-off        -2.1      n/a          -13.5 ps  n/a         n/a    14,881
 `2.1 r21e <release_2_1_runs.rst>`_         ECO             +7.5      0.000        +4.6 ps   n/a         0      n/a
 `2.1 r21e <release_2_1_runs.rst>`_         sign-off        +4.8      n/a          +3.0 ps   n/a         n/a    14,878
+`2.2 r22 <release_2_2_runs.rst>`_          detailed route  +8.8      0.000        -18.7 ps  n/a         0      n/a
+`2.2 r22 <release_2_2_runs.rst>`_          ECO             +1.6      0.000        +3.1 ps   n/a         0      n/a
+`2.2 r22 <release_2_2_runs.rst>`_          sign-off        +2.6      n/a          -0.2 ps   n/a         n/a    n/a
+`2.2 r22a <release_2_2_runs.rst>`_         ECO             +2.0      0.000        +6.1 ps   n/a         0      n/a
+`2.2 r22a <release_2_2_runs.rst>`_         sign-off        +2.6      n/a          +3.1 ps   n/a         n/a    14,875
 =========================================  ==============  ========  ===========  ========  ==========  =====  ==========
 
 Records without a layout stage of their own: the own checks

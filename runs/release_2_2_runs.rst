@@ -102,3 +102,30 @@ far from its floorplan region, to lane 0 (+2.6 ps).
 
 If neither end can be swapped, the trim says so and stops, and the clock
 report then fails on the skew.
+
+Sign-off of r22a with ``--only`` and ``--record`` passed size, placement,
+structure, bench, crossings, electrical, slack, power, routing, exceptions,
+clocks, constrained, sdc and goals, and renewed ``runs/signoff.csv``. The
+own checks pass 9 of 10, with the idle ratio failed at 16.96%.
+
+======================  ==================  ==================
+Figure                  r22a                release 2.1 (r21e)
+======================  ==================  ==================
+Setup, SS (sign-off)    +2.6 ps             +4.8 ps
+Hold, FF (sign-off)     +3.1 ps             +3.0 ps
+Power (``power_mw``)    75.40 mW            76.62 mW
+Leakage, TT             2.202 mW            2.217 mW
+Cell area               14,875 um2          14,878 um2
+Synthesized cells       85,120              83,119
+Hold cells              3,489               4,092
+Clock insertion, SS     358.9 ps            363.0 ps
+Clock skew, SS          54.6 ps             56.2 ps
+Cascade edges, SS       11.0 ps             17.5 ps
+SLVT share              8.1%                9.4%
+Idle ratio, SS          16.96%              17.33%
+Units far from region   7                   1
+======================  ==================  ==================
+
+The new netlist placed differently: seven units now lie far from their
+floorplan regions (``make unit-regions``), against one in r21e. No
+placement setting changed between the two releases.
