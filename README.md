@@ -168,9 +168,9 @@ names any that is missing. The test command, which CI runs through
 
     make ci
 
-On commit `f8c26f0`, `.ci/run` in a clean clone with an empty `HOME`
-passed in 2,217 s on this machine; after it only the documents and the
-window proof's time limit changed (`c21e3ef`). It runs the model's
+On commit `f74e8b3`, `.ci/run` in a clean clone with an empty `HOME`
+passed in 1,683 s on this machine; after it only this paragraph changed.
+It runs the model's
 self-test, the unit testbenches, the mutant proofs, sign-off's function
 checks with mutants and coverage, the chain runs and the port bench's runs, the
 flow at full size through detailed routing and the repair on the routed
