@@ -43,7 +43,10 @@ two cycles after each first beat's transfer. On release 2.1's RTL (commit
    ERROR dut at 17533.9 ns: own total of input symbol 3: num fff570a000 den 004000 anchor 1, expected 0000272000 004000 1
      output symbol 3 (tuser 3): 6336 of 6336 beats differ
 
-Both runs pass on release 2.2's RTL (commit ``bcfcf48``), where symbol 3's
+The run's own check that the transfer and the fall of ``ENABLE`` share a
+cycle was seen to fail, with both seeds, in a scratch copy of the bench
+that released the source one cycle late. Both runs pass on release 2.2's
+RTL (commit ``bcfcf48``), where symbol 3's
 total carries num 2,564,096 as the model gives, and the monitor holds in
 the other nine port runs. The bench's 38 runs and the input unit's bench
 pass too, with 7,252 cycles per symbol and a latency of 231 cycles as in

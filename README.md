@@ -169,7 +169,7 @@ names any that is missing. The test command, which CI runs through
     make ci
 
 On commit `f74e8b3`, `.ci/run` in a clean clone with an empty `HOME`
-passed in 1,683 s on this machine; after it only this paragraph changed.
+passed in 1,683 s on this machine; after it only documents changed.
 It runs the model's
 self-test, the unit testbenches, the mutant proofs, sign-off's function
 checks with mutants and coverage, the chain runs and the port bench's runs, the
